@@ -1,0 +1,255 @@
+========================
+Jubbah-MIU Design Review
+========================
+
+The plan in Jubbah-MIU Specification was reviewed before design work, and a
+second time later, each time from the requirements and the plan alone. Each
+finding below is a failing case worked through the plan, with its severity, the
+fix now in the specification or the reason for none, and the test or run that
+covers it. A finding stays open until that test or run exists and passes.
+
+1 First Review
+==============
+
+The findings of the first review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 28 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - The mode bit was looked up one stage before the sector addresses
+       existed. A unit-stride write from 0x3C0 crosses from a fine into a
+       coarse block, and sector 0x400 was placed by the fine hash on the
+       location of coarse sector 0x501.
+     - high
+     - Edge 1 forms the beat's four sector addresses and the block-mode bit of
+       each. Edge 2 hashes. The read latency stays at 11.
+     - directed write and read across a fine and a coarse block, against the
+       reference model
+     - open
+   * - R2
+     - Return credits had no buffer behind them. When two slices return a
+       sector to one reorder lane in one cycle, the lane's single write port
+       takes one and the other has nowhere to wait. With one entry per port
+       over a five-cycle loop, reads fell to 40%.
+     - high
+     - A return buffer for each slice in the return crossbar, with matching
+       credits, bypassed when the lane is free. It is now five sectors per port
+       (S4).
+     - ``test=tile_2d`` and a random run with lane collisions, Murphi pipeline
+       model
+     - open
+   * - R3
+     - A queue depth chosen by cell count alone can break 85%. A tile four
+       sectors wide at a 16-sector stride sends a sub-request every cycle to
+       one sub-bank of each slice for four beats, which a queue shallower than
+       its credit loop cannot take. One step of depth was also overstated.
+     - high
+     - The depth is set within 2 to 6, nearest 22,000 cells among the depths at
+       which both throughput figures reach 85%, and the credit loop is no
+       longer than the depth. The loop is four cycles, so the depth is 4, 5 or
+       6.
+     - ``test=tile_2d`` at the chosen depth with this tile, synthesis counts in
+       the run record
+     - open
+   * - R4
+     - A slice can finish reads in several sub-banks in one cycle, but it has
+       two return ports and a macro's output lasts one cycle. Three
+       back-to-back 2x2 tile reads granted three reads in one slice in one
+       cycle, and the third output was lost.
+     - medium
+     - A slice grants at most two reads per cycle, each only with a return
+       credit. Writes are not limited.
+     - Murphi pipeline model, directed test with three back-to-back tile reads
+       on one slice
+     - open
+   * - R5
+     - The first fine hash put four consecutive rows of a column tile at 1 KB
+       pitch on one slice, so each beat needed four sub-requests in one slice
+       and throughput fell to 50%. Pitches of 64 B and 16 KB failed alike.
+     - medium
+     - The fine slice is the XOR of all six 2-bit fields of the sector index,
+       so four aligned rows at any power-of-two pitch fall on four slices. The
+       bijection and the 16 KB group property still hold.
+     - ``test=tile_2d`` with column tiles at 64 B, 1 KB and 16 KB pitch, model
+       test of the bijection
+     - open
+   * - R6
+     - The divider's phase came from the release of the core reset, so ``aclk``
+       could rise on even or odd core edges, differently after each reset. AXI
+       inputs driven 1.0 ns after the fabric's edge would then be sampled 0.909
+       ns after it.
+     - high
+     - The divider gate is enabled by the registered input ``aclk_en`` from the
+       chip's clock controller, in the fabric's phase. No reset acts on the
+       divider. The enable's timing was corrected by S1.
+     - reset tests that release each reset on even and odd core edges, with an
+       AXI access in the first cycle after
+     - open
+   * - R7
+     - The queue-depth rule could drop 2D tiles below 85%. This is R3, found
+       from the credit loop.
+     - medium
+     - As R3.
+     - As R3.
+     - open
+   * - R8
+     - After a core reset alone the TAP's start bit is still 1, and the MBIST
+       controller took it as a new start. It would overwrite all 24 macros once
+       the datapath drained.
+     - medium
+     - The controller starts on a rising edge of the synchronized start bit,
+       and only after it has seen the bit low since the last core reset.
+     - reset test with a core reset while start is held at 1, then traffic that
+       reads back its own data
+     - open
+   * - R9
+     - A core reset cleared the MBIST done and fail flags while the TAP's
+       synchronized done still read 1. The TAP could capture done with no fail
+       bit and report a failing macro as passing.
+     - medium
+     - The flags are not cleared by the core reset. They are cleared when a
+       test starts and by the TAP reset, and done is set last.
+     - reset test with a core reset in each TCK cycle of a status capture, with
+       a failing macro model
+     - open
+   * - R10
+     - The locked cell figures are ceilings at twice the estimates, so the size
+       check alone passes a netlist that cannot be placed at 54% utilization.
+     - low
+     - No change. Synthesis settings alone move the count by half, so the
+       locked figure is a ceiling. The size is held to the estimates by the
+       sizing parameter and by the project's own count against 22,000 and
+       18,000 cells.
+     - synthesis count in every run record
+     - open
+   * - R11
+     - Four slices of 125 um and five 10 um channels need 550 um, but the top
+       outline was 540 um. Slice utilization rose to 56%, and a 2 um sliver was
+       left between the middle macros.
+     - high
+     - The top outline is about 550 x 275 um. The middle macros stand back to
+       back, and each logic column is about 29 um.
+     - floorplan check (utilization, aspect, channels) on every placement
+     - open
+   * - R12
+     - Macro power was counted twice. The kit's Liberty already gives the
+       macros about 3.1 mW and 6.0 mW at the virus activity, and sign-off adds
+       the stated figure, so the macros would draw about 170 mW against 72 mW.
+     - medium
+     - Sign-off gets macro views made at build time from the kit's with zero
+       energy and leakage. A check fails when an instance is more than 2% off
+       its figure.
+     - power report check in ``make signoff``
+     - open
+   * - R13
+     - The size check admits far more than the estimates. This is R10.
+     - low
+     - As R10.
+     - As R10.
+     - open
+   * - R14
+     - The port registers and write beat holding, about 2,100 flip-flops, did
+       not fit the 1,500 cells given to them, so the top's units summed above
+       18,000 cells without saying so.
+     - medium
+     - The units carry 2,500 cells for them, and the sum is stated. With the
+       larger return buffers of S4 it is about 28,500 cells.
+     - synthesis count by module in the first run record
+     - open
+   * - R15
+     - One step of queue depth was stated as 2,400 flip-flops a slice, four
+       times its real size.
+     - low
+     - Corrected to 600 flip-flops, about 1,500 cells and 300 um2.
+     - synthesis counts at two depths in the run record
+     - open
+
+2 Second Review
+===============
+
+The cases of the second review that held for the plan are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 28 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - S1
+     - With ``aclk_en`` driven in the core cycle just before the fabric's edge,
+       the registered enable opens the gate one core cycle late, and ``aclk``
+       rises half its period after the fabric clock. AXI inputs launched with
+       1.0 ns delay arrive after the block samples them, and a ready that falls
+       after ``aclk`` is missed by the fabric. Timing on ``aclk`` and a bench
+       clocked from ``aclk`` both pass.
+     - high
+     - ``aclk_en`` is high in the core cycle that starts two core edges before
+       each rising edge of the fabric clock, so ``aclk`` rises with it.
+     - AXI bench driven from an independent fabric clock model that checks the
+       phase of ``aclk``, and the ``aclk_en`` input budget
+     - open
+   * - S2
+     - ``rst_axil_n`` asserted alone just before a ``clk`` edge, during coarse
+       traffic, could clear the block-mode vector inside the setup window of
+       the expander's mode flip-flops, which are not in reset. The hash and the
+       credit check could read the bit differently, so that a credit of one
+       sub-bank was taken for a sub-request to another, and a queue could
+       overflow or the port hang.
+     - high
+     - ``rst_axil_n`` goes only to a two-flop synchronizer on ``aclk``, so the
+       AXI domain enters and leaves reset synchronously. The minimum length
+       allows for the delay.
+     - reset test with ``rst_axil_n`` alone in each core cycle of coarse
+       traffic, checking data and credits, and the clock-domain crossing check
+     - open
+   * - S3
+     - Nothing gave the hardened slices any power in the top's IR analysis,
+       although the top's 2.5% share covers the drop to the slice pins. The
+       slices hold 56 mW of macro power and about 88,000 of the 106,000 cells,
+       so the top could pass with most of its load missing.
+     - high
+     - Each slice instance draws its measured virus power in the top analysis,
+       spread over its supply pins as in its analysis. A check fails when the
+       top's total current differs from the sum of the slices' and the top's
+       power by more than 2%.
+     - power balance check in ``make signoff`` on the top's IR run
+     - open
+   * - S4
+     - A read takes its return credit at the grant (edge 5), and the credit is
+       back in time for a grant at edge 10. Over this five-cycle loop four
+       credits per slice carry 0.8 sectors per cycle, so unit-stride reads
+       reach only 80%, and 67% with a wire stage in the return crossbar. The
+       queue depth does not help.
+     - high
+     - ``RETURN_CREDITS`` is 5 per return port, ten per slice, with a FIFO of
+       five sectors for each port at the top. Each stage added to the loop adds
+       one per port. The top's estimate is raised to about 28,500 cells.
+     - ``test=unit_stride`` and ``test=tile_2d`` at 85% or more, directed test
+       of one slice returning two sectors per cycle, Murphi pipeline model
+     - open
+   * - S5
+     - A write with base 0, stride 1, two rows and two columns covers sectors
+       0, 1, 1 and 2. Lanes 1 and 2 both write sector 1 and can reach slice 1
+       in one cycle, and no rule said which is older. A crossbar that picks
+       ports by lane parity leaves lane 1's data in memory where tensor order
+       expects lane 2's.
+     - medium
+     - The lower lane is older. It gets the last credit first and takes
+       ``req0_``, and the slice queues ``req0_`` before ``req1_``, also for one
+       sub-bank.
+     - directed writes with overlapping rows, read back against the reference
+       model
+     - open

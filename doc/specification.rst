@@ -1,0 +1,819 @@
+========================
+Jubbah-MIU Specification
+========================
+
+1 Design
+========
+
+Jubbah-MIU is the scratchpad port of one tensor cluster in an AI training
+accelerator. It holds 64 KB in sixteen 4 KB sub-banks, spread over four
+hardened slices, and moves up to four 16-byte sectors per core cycle between
+the cluster and the sub-banks. The peak is 64 B per cycle, 70.4 GB/s at the
+core clock of 1.1 GHz. The block is built in ASAP7, and the die carries 144
+of them, one per tensor cluster.
+
+The cluster sends 2D tensor descriptors on a request channel and write data on
+a 512-bit channel, and it takes read data back on a 512-bit channel in tensor
+order. Software programs an eight-region range table over AXI4-Lite. The table
+selects fine, XOR-hashed sector striping or coarse 4 KB striping for each
+region. Unit-stride streams and 2D tiles in fine regions sustain at least 85%
+of the peak. The ports, registers and the rules seen at them are given in
+Jubbah-MIU Interface.
+
+1.1 Levels and Units
+--------------------
+
+The design has two levels. The top, ``jubbah_miu``, holds the cluster
+interfaces, the control logic and the reorder banks. The partition,
+``miu_slice``, is hardened once and placed four times (``u_slice0`` to
+``u_slice3``), and it takes no parameter from the top. The units are listed in
+the following table.
+
+======  ========================  ==================================================  ===============
+Level   Unit                      Function                                            Estimated cells
+======  ========================  ==================================================  ===============
+top     ``miu_axil_regs``         AXI4-Lite slave, region table, status, on aclk       2,000
+top     ``miu_expander``          descriptor walk, mode lookup, hash, credits, issue   4,000
+top     ``miu_req_xbar``          four sub-requests to eight slice request ports       2,500
+top     ``miu_ret_xbar``          eight return ports to four lanes, return buffers     12,000
+top     ``miu_reorder`` (x4)      one lane each, two ``fakeregfile_128x64``            4 x 900
+top     ``miu_rd_out``,           512-bit port registers, write beat FIFO,             2,500
+        ``miu_wr_in``             write completion
+top     ``miu_tap``,              IEEE 1149.1 TAP, MBIST of the eight register         1,900
+        ``miu_mbist_top``,        files, clock divider, synchronizers
+        clock and reset units
+slice   ``miu_slice_in``          two request port registers, local crossbar           3,000
+slice   ``miu_subbank`` (x4)      queue, grant, ``fakeram_256x128`` wrapper            4 x 3,800
+slice   ``miu_slice_ret``         return arbitration onto two ports, credits           2,500
+slice   ``miu_mbist_slice``       March C- of the four sub-banks                       1,300
+======  ========================  ==================================================  ===============
+
+The slice's units add up to about 22,000 cells. The top's add up to about
+28,500 cells, against the planned 18,000 and a ceiling of 36,000. The return
+crossbar carries most of the difference. It holds five sectors for each of the
+eight slice return ports (section 4.4), 40 slots of 137 bits (128 data bits
+and a 9-bit tag), where the first estimate of 5,000 cells counted 16 slots.
+Scaling the storage part of that estimate to 40 slots gives about 12,000
+cells. All cell counts in this table are estimates. Measured counts by module
+are given in the run records.
+
+1.2 Memories
+------------
+
+The macros are the kit's abstract views and are taken as given. Their timing
+is typical-only, so sign-off derates it by 10%, and the macro timing figures
+in this document are estimates. The macros are listed in the following table.
+
+========================  ==============  ============  ===============================  ============
+Macro                     Count           Size (um)     Use                              Pins
+========================  ==============  ============  ===============================  ============
+``fakeram_256x128``       16 (4 a slice)  16.72 x 84.0  sub-bank, one access a cycle     west edge,
+                                                                                         M4
+``fakeregfile_128x64``    8 (2 a lane)    8.36 x 33.6   reorder lane, one write and one  west edge,
+                                                        read a cycle                     M4
+========================  ==============  ============  ===============================  ============
+
+Each macro sits behind a wrapper that holds its MBIST multiplexer
+(``miu_sram_256x128`` and ``miu_regfile_128x64``). The project writes its own
+behavioural models, because the kit's models OR the written data into the old
+contents and the register file's model has the wrong ports. The models return
+unknown data on a read without an enable and on a register-file read and write
+of one address in one cycle, so that a design fault shows in simulation.
+
+1.3 Sizing Parameter
+--------------------
+
+The sizing parameter is ``SUBBANK_QUEUE_DEPTH``, planned at 4 and allowed from
+2 to 6. A queue entry holds about 150 bits (row, data, write flag and tag), so
+one step of depth moves a slice by 600 flip-flops, about 1,500 cells and
+300 um2. The depth is set after the first synthesis, to bring the slice nearest
+22,000 cells among the depths at which both throughput figures reach 85%. The
+sub-bank credit loop must not be longer than the depth, and section 4.3 shows
+that this loop is four cycles, so only the depths 4, 5 and 6 meet the rule.
+The chosen depth and the counts at two depths are given in the run records.
+
+2 Address Map
+=============
+
+An address is a 12-bit sector index ``s`` over the 64 KB, with 16 bytes to a
+sector. The mode of a sector is the mode of its 4 KB block, ``s[11:8]``. A
+fine sector is placed by a hash. Its slice is the XOR of all six 2-bit fields
+of ``s``, its sub-bank is ``s[3:2] ^ s[7:6] ^ s[11:10]`` and its row is
+``s[11:4]``. A coarse sector goes to slice ``s[9:8]``, sub-bank ``s[1:0]`` and
+row ``{s[11:10], s[7:2]}``. The storage map is stated for verification in
+Jubbah-MIU Interface, section 3.1.
+
+2.1 Properties of the Map
+-------------------------
+
+The map has the following properties. Each was also checked by enumerating
+all sectors, bases and pitches.
+
+1. Each mode is a bijection on the 64 KB. For the fine map, the row gives
+   ``s[11:4]``, the sub-bank then gives ``s[3:2]`` and the slice gives
+   ``s[1:0]``. For the coarse map, the row gives ``s[11:10]`` and ``s[7:2]``,
+   the slice gives ``s[9:8]`` and the sub-bank gives ``s[1:0]``.
+2. Within one fine row, the slice and sub-bank are an invertible function of
+   ``s[3:0]``, so the sixteen sectors of a row occupy the sixteen sub-banks.
+3. Four rows at a pitch of ``2^p`` sectors (``p`` from 0 to 10) fall on four
+   slices when bits ``p+1`` and ``p`` of the first row's sector index are 0,
+   as they are for a tile whose base is aligned to four times the pitch. The
+   four rows then differ only in those two bits, which enter the slice XOR
+   either as one whole field or as the high bit of one field and the low bit
+   of the next. This covers column tiles at 64 B, 1 KB and 16 KB pitch.
+4. Four consecutive sectors from any base put at most two sectors in one
+   slice, so a unit-stride beat always fits the limit of two sub-requests per
+   slice per cycle.
+5. Both maps send a 16 KB group (fixed ``s[11:10]``) onto the rows whose two
+   upper bits equal ``s[11:10]``, in all sixteen sub-banks. These are the same
+   1,024 locations for both modes. Sectors of different modes can therefore
+   share a location only when they lie in one 16 KB group.
+
+The exact hash may be changed if the throughput runs call for it, but property
+5 must hold for any replacement.
+
+2.2 Region Table
+----------------
+
+The register file holds eight regions, each with an enable, a mode, and a base
+and limit in 4 KB blocks. It compiles them into a 16-bit block-mode vector in
+the aclk domain, where the lowest-numbered enabled region that covers a block
+gives its mode, and the default-mode bit covers the rest. The expander reads
+the vector at edge 1 of the pipeline, over a path between synchronous clocks.
+Since the mode is looked up for each sector, one descriptor may cross regions.
+The register file sets a status bit when two blocks of one 16 KB group have
+different modes, and it does not block such a table. A change of the table
+while traffic is in flight gives each sector the old or the new mode, and
+software changes the table only while the idle status bit is 1. The registers
+are given in Jubbah-MIU Interface, section 4.
+
+3 Ordering
+==========
+
+Ordering is the main job of the block. Requests are issued in the order of
+acceptance, and within a descriptor in tensor order. Order is then kept by the
+following rules.
+
+1. All sub-requests for one storage location go to one sub-bank queue, and
+   each path from the expander to a sub-bank queue keeps issue order. This
+   holds across modes as well, because two sectors that alias share one
+   sub-bank.
+2. The expander issues at most two sub-requests to one slice per cycle. When
+   it issues two, the lower lane is the older and takes ``req0_``, and the
+   slice writes ``req0_`` into its queue before ``req1_``, also when both go
+   to one sub-bank.
+3. A beat may be issued over several cycles. A lane issues only if all
+   earlier lanes of the beat that go to the same sub-bank issue in the same
+   cycle or earlier.
+4. The block-mode bits of a beat's four sectors are captured with the beat at
+   edge 1 and held while the beat waits, so a table change takes effect at
+   one beat boundary in issue order.
+5. Each read beat is given the next of 128 reorder beats when it is issued,
+   and the reorder banks release beats in allocation order. Reads therefore
+   return in acceptance order across descriptors.
+6. A reorder entry is never read in the cycle in which it is written, because
+   the head only sees scoreboard bits that were set at an earlier edge.
+
+3.1 Protocol Models
+-------------------
+
+The return order and the credit protocol are model-checked in Murphi, at the
+smallest size at which requests collide. One model holds the messages
+(descriptor beats, sub-requests, credits, returns and reorder retirement) and
+treats a message that a state does not expect as an error. The other follows
+the pipeline cycle by cycle, with the scoreboard, the credit counters and only
+the stalls and bypasses of this section and section 4. Both check ownership,
+data, order and deadlock. The model results and the choices made while writing
+them are given in the run records.
+
+4 Pipeline
+==========
+
+Sector ``k`` of a tensor travels in lane ``k mod 4`` and beat ``k / 4``. The
+uncontended read path is registered at the clock edges in the following
+table, counted from the request handshake at edge 0.
+
+====  ===================================================================
+Edge  Stage
+====  ===================================================================
+0     descriptor captured at the port register, write beat at its FIFO
+1     four sector addresses of the beat, lane mask, block-mode bit of each
+2     hash, credit and per-slice check, sub-requests into the eight slice
+      request port registers
+3     slice input register
+4     local crossbar, sub-bank queue entry written
+5     grant, macro input register
+6     macro access (read data valid about 218 ps later, an estimate)
+7     slice return register
+8     return crossbar, reorder register file written, scoreboard bit set
+9     head check, reorder read address taken
+10    ``rd_data`` and ``rd_valid`` output register
+====  ===================================================================
+
+The sub-bank grant loop (queue state, grant, dequeue, next grant) closes in
+one cycle, and the macro inputs are driven from flip-flops. No combinational
+path crosses the partition boundary. Slice outputs come from flip-flops, and
+slice inputs end in slice flip-flops.
+
+4.1 Read Latency
+----------------
+
+The cluster samples the first read beat at edge 11, so the read latency is 11
+cycles against a limit of 13. The two spare edges are held for one wire stage
+in either crossbar, should placed timing need one. A stage in the request
+crossbar lengthens the sub-bank credit loop by one cycle, and a stage in the
+return crossbar lengthens the return credit loop by one cycle, so each stage
+also raises the matching credit count by one (sections 4.3 and 4.4). The
+measured latency is given in the run records.
+
+4.2 Queues at the Cluster Ports
+-------------------------------
+
+The request port register feeds a descriptor queue of two entries, and write
+beats enter a FIFO of two beats, which may fill before their descriptor
+arrives. The expander walks one beat per cycle, and a write beat is issued
+only with its data. Each read beat takes one of 128 reorder beats, which is
+many times the eight edges between allocation (edge 2) and release (edge 10),
+so the reorder banks limit throughput only while the cluster holds
+``rd_ready`` low.
+
+4.3 Sub-bank Credit Loop
+------------------------
+
+The top holds one credit counter for each of the sixteen sub-bank queues,
+reset to ``SUBBANK_QUEUE_DEPTH``, and issues a sub-request only with a credit
+in hand. The loop is traced in the following table for a sub-request that
+finds its queue empty.
+
+====  ==================================================================
+Edge  Step
+====  ==================================================================
+2     sub-request registered at the top, credit taken
+3     slice input register
+4     queue entry written
+5     grant and dequeue, ``credit_queue`` pulse registered with the grant
+6     the top's issue check uses the incoming pulse, and the credit is
+      taken again
+====  ==================================================================
+
+The loop is four cycles, so one sub-bank accepts a sub-request every cycle
+only with a depth of at least four. The ``credit_queue`` flip-flop must be
+loaded at the edge of the dequeue, because a pulse registered one edge later
+makes the loop five cycles. A wire stage in the request crossbar makes it five
+cycles, and the depth must then be at least 5. The loop length of the RTL is
+given in the run records.
+
+4.4 Return Credit Loop
+----------------------
+
+Each slice return port has ``RETURN_CREDITS`` = 5 credits, ten to a slice. They
+stand for a FIFO of five sectors at the top for each return port, bypassed
+when it is empty and its lane is free. Each reorder lane takes one sector per
+cycle from the eight FIFO heads, and a sector that loses its lane's one write
+port waits in its FIFO. A slice grants at most two reads in one cycle, and
+only with a return credit in hand, because it has two return ports and a
+macro's output lasts one cycle. Writes are not limited. The loop is traced in
+the following table.
+
+====  ==================================================================
+Edge  Step
+====  ==================================================================
+5     grant of a read, return credit taken
+6     macro access
+7     slice return register
+8     reorder lane written through the bypass, ``credit_return`` pulse
+      registered at the top
+9     the slice's credit counter counts the pulse
+10    next grant that can use the credit
+====  ==================================================================
+
+The loop is five cycles. A return port that carries one sector per cycle
+therefore needs five credits, and a slice needs ten to sustain two sectors
+per cycle. With the four credits per slice of the first plan, a slice carries
+four sectors in five cycles, so unit-stride reads, which need one sector per
+slice per cycle, would reach only 80% (Jubbah-MIU Design Review, finding
+S4). Each stage added to the loop needs one more credit and one more FIFO slot
+per port.
+
+5 Clocks and Modes
+==================
+
+The clocks are listed in the following table.
+
+============  ==================================  ========  ==========  ==========================
+SDC name      Source                              Period    Modes       Relation
+============  ==================================  ========  ==========  ==========================
+``clk``       port ``clk``                        0.909 ns  func        core clock
+``aclk``      gate output in                      1.818 ns  func        generated from ``clk``,
+              ``miu_clock_divider``                                     edges 1, 2 and 5
+``jtag_tck``  port ``jtag_tck``                   50 ns     func,       asynchronous to ``clk``
+                                                            shift
+``scan_clk``  port ``clk``                        10 ns     shift       all scan flip-flops
+============  ==================================  ========  ==========  ==========================
+
+5.1 Divided Clock
+-----------------
+
+The divided clock is made by an integrated clock gate inside
+``miu_clock_divider``. A plain flip-flop without reset samples the input
+``aclk_en`` on ``clk``, and its output is the gate's enable. The chip's clock
+controller drives ``aclk_en`` high in the core cycle that starts two core edges
+before each rising edge of the fabric's 550 MHz clock. If the fabric clock
+rises at core edges 0, 2 and 4, ``aclk_en`` is high from edge -2 to edge -1,
+from edge 0 to edge 1 and so on. The flip-flop captures it at edge -1, the
+gate's latch passes it while ``clk`` is low, and ``aclk`` rises at edge 0,
+together with the fabric clock. The AXI4-Lite ports therefore see the fabric's
+phase at the boundary, in all its ports and after any reset (Jubbah-MIU Design
+Review, findings R6 and S1). The gate passes one core pulse, so ``aclk`` is
+high for 0.455 ns of its 1.818 ns period.
+
+No reset acts on the divider. ``aclk_en`` must pulse whenever the AXI domain is
+used or reset, because that domain is reset synchronously on ``aclk``. The
+gates keep ``aclk`` in the core clock's tree, so the tree builder balances it
+with the other gated branches of ``clk``.
+
+5.2 Modes
+---------
+
+The modes are listed in the following table.
+
+=====  ===========  =============  ==================================================
+Mode   ``scan_en``  ``test_mode``  Clocks
+=====  ===========  =============  ==================================================
+func   0            0              ``clk``, ``aclk`` and ``jtag_tck``, MBIST included
+shift  1            1              ``scan_clk`` on port ``clk``, and ``jtag_tck``
+=====  ===========  =============  ==================================================
+
+In shift mode ``test_mode`` holds all clock gates open, the divider's gate
+included, so the ``aclk`` flip-flops shift on ``scan_clk``. The slice has
+``clk`` and ``scan_clk`` only.
+
+5.3 Clock-Domain Crossings
+--------------------------
+
+The crossings are few. Between ``jtag_tck`` and the core domain, the MBIST
+start bit and the done flag pass through two-flop synchronizers, and the fail
+bits pass as a qualified status word (section 7.2). The three reset inputs are
+synchronized as section 6 describes. The paths between ``clk`` and ``aclk``
+are synchronous and are timed as such.
+
+6 Resets
+========
+
+There are three resets. Each is synchronized into its own domain, and the
+functional flip-flops take a synchronous reset from a synchronizer output. Only
+the synchronizers, the TAP and the divider flip-flop use asynchronous inputs.
+The structure is given in the following table.
+
+===============  ==============================  =================================================
+Reset            Synchronizer                    Domain reset
+===============  ==============================  =================================================
+``rst_core_n``   ``miu_reset_sync`` on ``clk``,  core domain from the synchronizer output, the
+                 asserted asynchronously,        slices one edge later from a registered copy,
+                 released at the second edge     and the AXI domain
+``rst_axil_n``   ``miu_sync`` on ``aclk``,       AXI domain, from the AND of this output and the
+                 synchronous in both directions  core synchronizer output
+``jtag_trst_n``  ``miu_reset_sync`` on           TAP, cleared asynchronously and released at the
+                 ``jtag_tck``, and ``miu_sync``  second TCK edge. The ``clk`` copy aborts MBIST
+                 on ``clk``                      and clears the MBIST flags.
+===============  ==============================  =================================================
+
+The ``clk`` copy of ``jtag_trst_n`` is synchronous in both directions for the
+same reason as the AXI reset (Jubbah-MIU Design Review, finding S2). An
+asynchronous assertion would change the MBIST state, which gates
+``req_ready`` and the macro multiplexers, at an arbitrary time while the rest
+of the core domain runs.
+
+6.1 Rules at Assertion
+----------------------
+
+The core reset is asserted asynchronously, so the first ``clk`` edge after it
+may fall in the setup window of flip-flops that take it. The following rules
+keep that edge harmless.
+
+1. The handshake outputs of the cluster channels (``req_ready``,
+   ``wr_ready``, ``rd_valid`` and ``wrc_valid``) and of the AXI4-Lite channels
+   are ANDed with the synchronized reset of their domain, so they fall as
+   the reset is asserted.
+2. The MBIST done and fail flags, which the core reset does not clear, are
+   written only while the core synchronizer output is high. A core reset
+   during a test therefore cannot set a flag from a state register that is
+   being cleared.
+3. A clock gate whose flip-flops have a reset is held open by a registered
+   reset signal while its domain is in reset, so that those flip-flops see
+   clock edges during the reset.
+4. The slices take their reset one edge after the top. Any value that the top
+   drives in the first cycle of a reset reaches at most a slice's input
+   register and queue write, which the slice's reset clears before a macro
+   access can use it.
+
+6.2 Effect of Each Reset
+------------------------
+
+The following table states what each reset alone does in each domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - Reset alone
+     - Core domain and slices
+     - AXI domain
+     - TAP and MBIST
+   * - ``rst_core_n``
+     - Cleared. Requests, beats, reads and completions in flight are lost.
+       A write in flight reaches memory for some sectors and not others.
+       Memory contents are kept.
+     - Cleared. The region table and the default mode return to 0, so all
+       blocks are fine. An AXI response that is owed is not sent.
+     - The TAP runs on. A pending or running test is stopped, done stays 0
+       and the fail bits keep what was found. No test starts again until the
+       start bit has been seen low.
+   * - ``rst_axil_n``
+     - Runs on. Each sector in flight gets the old or the new mode, which is
+       fine after the reset.
+     - Cleared as above. An AXI response that is owed is not sent.
+     - Not affected.
+   * - ``jtag_trst_n``
+     - Runs on. A pending test is cancelled before it touches memory. A
+       stopped test leaves memory contents undefined, and traffic resumes.
+     - Runs on. STATUS and MBIST_FAIL show the cleared flags.
+     - The TAP is reset and the start bit is 0. A running test is stopped,
+       and done and the fail bits are cleared.
+
+The sticky ``wr_last_error`` status bit lives in the core domain and is
+cleared by the core reset alone. The port-level outcomes for transfers in
+flight are given in Jubbah-MIU Interface, section 7.
+
+6.3 Minimum Lengths
+-------------------
+
+Each minimum length is derived from the synchronizer, the pipeline behind it
+and the slower clock that the reset must reach. An edge is counted as clean
+when the port or synchronizer level meets setup and hold at it. An edge at
+either end of a pulse may be unclean, because the resets are asynchronous to
+the clocks.
+
+**Core reset.** The synchronizer output falls with the port, and the first
+``clk`` edge after that may be unclean. The core flip-flops need one clean
+edge. The slices take the registered copy, which adds one edge. The AXI domain
+needs one clean ``aclk`` edge, and two consecutive ``clk`` edges always hold
+one. The port must therefore stay low over 1 + max(1 + 1, 2) = 3 ``clk``
+edges, which a pulse of 3 x 0.909 = 2.73 ns guarantees. The synchronizer holds
+the reset for two more edges after the release, which adds margin but is not
+counted. The specified minimum is 4 ``clk`` cycles (3.64 ns), which leaves one
+cycle of margin.
+
+**AXI reset.** The first synchronizer stage must sample the port low at one
+clean ``aclk`` edge. A pulse that holds two ``aclk`` edges has at most one
+unclean edge, since the setup and hold windows together are far shorter than
+the period, so the need is 2 x 1.818 = 3.64 ns. The second stage then holds the
+domain in reset for at least one ``aclk`` cycle, which clears the
+whole domain. The domain enters reset two ``aclk`` edges after the
+first clean sample, and it stays in reset for as many cycles as the port was
+sampled low. The specified minimum is 3 ``aclk`` cycles (6 ``clk`` cycles,
+5.45 ns), which gives two clean samples.
+
+**TAP reset.** The TAP is cleared asynchronously and needs no TCK edge. The
+``clk`` copy must sample the port low at one clean ``clk`` edge, which needs
+two ``clk`` edges (1.82 ns). The abort and the flag clear then follow at the
+next edges. The TCK-side status logic is safe after a short reset because the
+done edge detector is reset as if done had been seen (section 7.2), so TCK
+need not run during the reset. The specified minimum is 2 TCK cycles
+(100 ns), far above the 1.82 ns that the logic needs, so that a reset made by
+a JTAG host at its clock rate always suffices.
+
+All three resets must be asserted at power-up with ``clk`` running and
+``aclk_en`` pulsing. The TAP reset at power-up also clears the MBIST flags,
+which no other reset clears.
+
+7 MBIST and TAP
+===============
+
+7.1 MBIST
+---------
+
+``miu_mbist_top`` tests the eight reorder register files, and each
+``miu_mbist_slice`` tests its four sub-banks, all with March C- in parallel,
+through the MBIST multiplexers in the macro wrappers. The test runs at the
+core clock in func mode and overwrites the memories. March C- makes ten
+accesses to each row, so a test lasts at least 2,560 ``clk`` cycles, and the
+measured length is given in the run records.
+
+The controller starts on a rising edge of the synchronized start bit, and
+only once it has seen that bit low since the last core reset (Jubbah-MIU
+Design Review, finding R8). It then clears the flags, holds ``req_ready``
+low and waits until the datapath has drained. The drain ends when the block
+is idle apart from write beats held ahead of their descriptor. Those beats are
+kept in their FIFO and used by the next write descriptor after the test. The
+drain cannot wait for them, because their descriptor cannot be accepted while
+``req_ready`` is low. The controller then raises ``mbist_run`` to the four
+slices and runs its own part. Done is set last, after all fail bits are final.
+
+The done and fail flags are not cleared by the core reset, because the TAP
+could otherwise capture a stale done beside cleared fail bits (Jubbah-MIU
+Design Review, finding R9). They are cleared when a test starts and by the
+``clk`` copy of the TAP reset.
+
+7.2 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and
+``jtag_trst_n``. The block has no boundary cells, so EXTEST and
+SAMPLE/PRELOAD select the bypass register. The instructions and data
+registers are given in Jubbah-MIU Interface, section 5.
+
+The status word seen at Capture-DR comes from a TCK-domain copy. The copy is
+loaded when the synchronized done rises, and it is cleared when an Update-DR
+changes the start bit from 0 to 1 and by ``jtag_trst_n``. The fail bits are
+stable while done is 1, so the copy never shows done beside fail bits of
+another test. The edge detector of the synchronized done is reset to 1, as if
+done had been seen high. After a TAP reset with TCK stopped, the synchronizer
+can still hold the done of the cleared test, and a detector reset to 0 would
+take it for a new rise and load a passing status word.
+
+Test-Logic-Reset reached through TMS resets the instruction register and the
+start bit only. It neither aborts a test nor clears the status word, because
+debug hosts pass through Test-Logic-Reset before each access and would
+otherwise lose the result.
+
+8 Test
+======
+
+Every functional flip-flop is a scan flip-flop, except those of the TAP, of
+the reset synchronizers (including the two ``miu_sync`` instances that carry
+resets) and of the divider. There are twenty chains, four in each slice and
+four at the top. Slice ``s`` uses ``scan_in[4s+7:4s+4]`` and
+``scan_out[4s+7:4s+4]``, and the top's chains use bits 3 to 0. Chains are
+stitched by location after the first global placement, and no chain ends on a
+synchronizer's first stage. ``scan_en`` is distributed by a buffer tree.
+
+Clock gates are the kit's integrated gate (``ICGx2_ASAP7_75t_L``) behind the
+``miu_clock_gate`` wrapper, with the test enable driven by ``test_mode``. Scan
+shift runs at 100 MHz on port ``clk``. The chain lengths are given in the run
+records.
+
+9 Floorplan
+===========
+
+9.1 Slice
+---------
+
+The slice outline is set by its area at 54% utilization, counting cells, taps
+and macros over the core, as shown in the following table. The figures are
+estimates until RTL freeze, when the measured area fixes the outline.
+
+==============================================  ==================
+Item                                            Figure
+==============================================  ==================
+standard-cell area (22,000 cells)               about 2,800 um2
+macro area (4 x 16.72 x 84.0 um)                5,618 um2
+tap cells (one per 25 um on 463 rows)           about 90 um2
+core area at 54% ((2,800 + 5,618 + 90) / 0.54)  about 15,750 um2
+outline, square                                 about 125 x 125 um
+==============================================  ==================
+
+The four macros stand along the south edge in two mirrored pairs, with their
+pin edges facing two logic columns that hold the queues and grants. The two
+middle macros stand back to back with no gap. Each column is
+(125.0 - 4 x 16.72) / 2 = 29.06 um wide. The macros are placed as the
+following table shows, with ``x`` measured from the west core edge.
+
+=====  ================  ==============  ================
+Macro  x (um)            Pin edge faces  Orientation
+=====  ================  ==============  ================
+0      0.00 to 16.72     east            mirrored about y
+1      45.78 to 62.50    west            as drawn
+2      62.50 to 79.22    east            mirrored about y
+3      108.28 to 125.00  west            as drawn
+=====  ================  ==============  ================
+
+The macros reach 84.0 um up from the south edge. The band above them is
+41 um high and holds the request and return port registers and the local
+crossbar, with the slice's pins on its north edge facing the top's band. The
+slice's scan ports are on its south edge. Macros are placed on the
+manufacturing grid and flush with the core edge. No row beside a macro is
+narrower than 14 um, because such rows receive no well taps.
+
+9.2 Top
+-------
+
+The four slices stand in a row along the south edge, with channels of 10 um
+between them, at the west, east and south edges, and between the slices and
+the top's band. The main figures are derived in the following table.
+
+==========================================  ===============================
+Item                                        Figure
+==========================================  ===============================
+width (4 x 125 + 5 x 10)                    550 um
+height at 2:1                               275 um
+north band (275 - 10 - 125 - 10)            550 x 130 um
+channel width (limit 12 um)                 10 um
+north-edge pins                             1,102
+north-edge pin pitch                        0.48 um, on M5 and M7
+==========================================  ===============================
+
+The band is far larger than the top's cells and macros need (about
+3,600 um2 of cells and 2,247 um2 of register files in 71,500 um2). Its height
+comes from the 2:1 outline, and the spare area lets the cells near the north
+edge spread out, where the pins pull them and where cell density, clock
+buffers and current peak.
+
+The channels are 10 um, 2 um inside the limit. The central channel carries the
+clock trunk and the south-edge signals that go to the band, about 125
+signals. It offers 208 vertical tracks on M5 and 156 on M7, so it is less
+than half full.
+
+9.3 North-Edge Pins
+-------------------
+
+The north edge carries the cluster channels in the cluster's pin order, 1,102
+pins (51 request, 515 write, 527 read and 9 completion). The edge is 550 um,
+so the even pitch is 0.499 um. The pins alternate between M5 and M7. Each
+layer then has pins 0.96 um apart, which is 20 M5 tracks (0.048 um) and 15 M7
+tracks (0.064 um), so both stay on their tracks at a combined pitch of
+0.48 um. The 1,102 pins span 1,101 x 0.48 = 528.5 um, which leaves 10.8 um at
+each end, in line with the side channels.
+
+The edge is split into four lane groups from west to east, each holding the
+``wr_data`` and ``rd_data`` bits of one lane, with the other 78 pins
+(handshakes, ids, masks and the request fields) at the centre. The groups are
+placed as the following table shows.
+
+============  ======  ====================
+Group         Pins    x (um)
+============  ======  ====================
+lane 0        256     10.8 to 133.2
+lane 1        256     133.6 to 256.0
+centre        78      256.5 to 293.5
+lane 2        256     294.0 to 416.4
+lane 3        256     416.8 to 539.2
+============  ======  ====================
+
+Reorder lane ``j`` sits under its pin group, the expander and request crossbar
+at the band's centre, and the return crossbar along the band's south side,
+above the slices' request and return pins. The AXI register file, TAP and
+MBIST controller sit at the band's south centre. They are fed by the
+south-edge pins, which are grouped at the mouth of the central channel,
+except that each slice's scan pins lie on the south edge below that slice.
+
+10 Clock Tree
+=============
+
+The clock enters at the centre of the south edge and runs up the central
+channel as a buffered trunk of about 210 um to the band's centre. There it
+splits to the band's sinks and to the four slices' clock pins on their north
+edges, 142 um away for the inner slices and 278 um for the outer ones. The
+slice's tree is built in the slice, and the top balances its sinks to the
+insertion delay that the slice's timing views give. The skew limit is 100 ps
+across the hierarchy, measured flat. The macros' clock pins are moved onto the
+register tree after the tree is built. ``aclk`` branches from the divider's
+gate at the band's south centre, and ``jtag_tck`` has a small separate tree
+for the TAP there. The measured skew and insertion delays are given in the run
+records.
+
+11 Power Grid and IR Drop
+=========================
+
+Bumps on a 50 um grid over the die alternate between VDD and VSS. Each bump
+feeds its rail's M9 straps where they pass under its pad, and the feed points
+are generated from the layout. The layers of the grid are listed in the
+following table.
+
+=====  ======  ========================================================
+Level  Layer   Use
+=====  ======  ========================================================
+slice  M1, M2  rails along the rows
+slice  M5      vertical straps
+slice  M6      horizontal straps, which are the slice's supply pins
+top    M1, M2  rails along the rows of the band
+top    M5, M6  straps in the band
+top    M7      vertical straps over the whole die, which meet the slices'
+               M6 straps
+top    M8, M9  straps over the whole die, power only
+=====  ======  ========================================================
+
+Signals stop at M6 in the slice and at M7 at the top.
+
+11.1 Drop Shares
+----------------
+
+The limit is 3% of the supply per rail at 1.25 times the virus power. Static
+drop is linear in current, so the limit is checked at the virus power itself,
+divided by 1.25. The drops of the two levels add, and the limit is shared as
+the following table shows, in mV at the typical corner's 0.70 V.
+
+=======================================  =========  =======================  ==========
+Level                                    At 1.25 x  At virus power           At 0.70 V
+=======================================  =========  =======================  ==========
+top (bumps to cell or slice pins)        2.5%       2.5 / 1.25 = 2.0%        14.0 mV
+slice (pins to cells)                    0.5%       0.5 / 1.25 = 0.4%        2.8 mV
+sum                                      3.0%       2.4%                     16.8 mV
+=======================================  =========  =======================  ==========
+
+The slice gets the small share because its pins cover its whole area, and the
+top's M7 straps feed them at a pitch of 9.6 um (section
+11.4). Most of the drop lies in the
+top's path from the bumps through M9 and M8.
+
+11.2 Macro Power
+----------------
+
+Each macro must draw its stated power in the analysis, 3.5 mW for
+``fakeram_256x128`` and 2.0 mW for ``fakeregfile_128x64``, in all 72 mW
+(56 mW in the slices and 16 mW at the top). The kit's Liberty already gives
+them about 3.1 mW and 6.0 mW at the virus activity (estimates from the
+abstract, typical-only views), and sign-off adds the stated figure to it,
+which would count about 170 mW. Sign-off is therefore given macro views made
+at build time from the kit's, identical but for zero energy and leakage, so
+that the added figure is the macro's whole power. A check of the project fails
+when an instance in the power report is more than 2% off its figure
+(Jubbah-MIU Design Review, finding R12).
+
+11.3 Slice Power in the Top Analysis
+------------------------------------
+
+The top's share covers the drop from the bumps to the slice pins, so it must
+carry all the slices' current. The slices hold 56 mW of macro power and about
+88,000 of the 106,000 cells. In the top analysis each slice instance draws its
+measured virus power, from the slice's run on the top's power workload,
+spread over its supply pins in proportion to the currents of the slice's
+analysis. A check of the project compares the total current of the top
+analysis with the sum of the four slices' power and the top's cells and
+macros, and it fails when they differ by more than 2% (Jubbah-MIU Design
+Review, finding S3).
+
+11.4 Strap Pitch
+----------------
+
+The strap pitches are derived from the drop shares with the kit's resistances
+(M1 and M2 rails of 0.018 um in parallel, 27.9 ohm/um, M5 0.46 ohm/sq, M6
+0.38 ohm/sq, 17.2 ohm for each V2 and V3 cut and 11.8 ohm for each V4 and V5
+cut). The current density is an estimate until the first power run. The
+sub-bank macro draws 5.0 mA over 1,404 um2, 3.6 uA/um2, and 1.5 times that,
+5.4 uA/um2, is taken for the densest logic. Pitches below are for one net,
+with VDD and VSS straps side by side.
+
+1. Each VDD rail feeds a strip 0.54 um high, 2.9 uA per um of rail. Between M5
+   straps at pitch ``p`` (in um) the rail drops
+   2.9 uA/um x 27.9 ohm/um x p\ :sup:`2` / 8, which is 0.05 mV at 2.16 um.
+   The via stack from M2 to M5 (one cut on each of V2, V3 and V4, 46 ohm)
+   carries 2.9 uA x ``p``, 0.29 mV at 2.16 um. The
+   stack grows linearly with the pitch and the rail with its square, so at
+   10.8 um the two would take 2.65 mV, nearly the slice's whole share. The
+   M5 straps therefore stay at 2.16 um, 0.12 um wide.
+2. An M5 strap collects 11.7 uA per um and is fed by M6 straps at a pitch of
+   4.32 um (0.288 um wide). It drops 0.1 mV, and the V5 cuts at each crossing
+   (50 uA on at least two cuts) about 0.3 mV.
+3. An M6 strap collects 23 uA per um and is fed where the top's M7 straps
+   cross it. At an M7 pitch ``r`` it drops 3.85 uV x r\ :sup:`2`, which is
+   0.45 mV at 10.8 um and 1.8 mV at 21.6 um. The M7 straps are set at 9.6 um,
+   which brings the slice's sum to about 1.1 mV of its 2.8 mV.
+4. In the band, the vertical buses run on M5 and M7 from pins 0.96 um apart on
+   each layer. The band's M5 straps are set at 1.92 um and its M7 straps at
+   9.6 um, both multiples of 0.96 um, and each strap pair sits midway between
+   two pins of its layer, so no strap takes a bus track. The band's rails and
+   M5 to M7 straps drop about as much as the slice's, about 1.2 mV of the top's
+   14.0 mV.
+5. M7 over the slices, and M8 and M9 over the whole die, carry most of the
+   current and take the rest of the top's share, about 12.8 mV. The widths of
+   M7 to M9 and the pitches of M8 and M9 are set from the first IR run,
+   because the kit's RC table gives no figure for M8 and M9.
+
+The measured drops of both levels and both rails are given in the run
+records.
+
+12 Targets
+==========
+
+The targets of the requirements and the locked limits are listed in the
+following table, with the run or check that gives each figure.
+
+==============================  =========================================  ==============================================
+Figure                          Limit                                      Source
+==============================  =========================================  ==============================================
+``bench_unit_stride_pct``       at least 85                                run ``test=unit_stride``
+``bench_tile_2d_pct``           at least 85                                run ``test=tile_2d``
+``bench_read_latency_cycles``   at most 13                                 run ``test=unit_stride``, first read without
+                                                                           contention
+``ir_drop_pct``                 2.0 top, 0.4 slice                         run ``test=power_workload``
+``cells``                       36,000 top, 44,000 slice                   synthesis
+setup                           met at SS, 0.63 V, 100 C, 5% OCV,          sign-off timing
+                                27 ps uncertainty
+hold                            met at SS and FF, 8 ps uncertainty         sign-off timing
+clock skew                      at most 100 ps across the hierarchy        project's flat skew check
+SLVT share                      at most 35% of cells                       project's cell check
+partition utilization           54%, near-square                           project's floorplan check
+top outline                     2:1, channels at most 12 um                project's floorplan check
+routing layers                  slice to M6, top to M7, M8 and M9 power    project's floorplan check
+                                only
+flat timing                     met across the hierarchy at all corners    project's flat timing check
+                                and modes
+==============================  =========================================  ==============================================
+
+The bench figures, which sign-off reports with the prefix ``bench_``, and the
+power workload are defined in Jubbah-MIU Interface, section 2.6. The cell
+ceilings are twice the
+estimates, and the size is held to the estimates by the sizing parameter and
+by the project's own count (Jubbah-MIU Design Review, finding R10).
+Measured figures are given in the run records.
