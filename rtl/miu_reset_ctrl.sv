@@ -1,0 +1,77 @@
+// ----------------------------------------------------------------------
+// miu_reset_ctrl.sv    Reset synchronizers and domain resets
+// ----------------------------------------------------------------------
+
+module miu_reset_ctrl (
+  input  logic clk,
+  input  logic aclk,
+  input  logic rst_core_n,
+  input  logic rst_axil_n,
+  input  logic jtag_trst_n,
+  input  logic block_requests,
+
+  output logic core_rst_n,
+  output logic slice_rst_n,
+  output logic axil_rst_n,
+  output logic tap_rst_n,
+  output logic accept_enable,
+  output logic core_ready_gate
+);
+
+  logic core_sync_n;
+  logic gate_sync_n;
+  logic axil_sync_n;
+  logic slice_rst_q;
+  logic accept_q;
+
+  // Core reset, asynchronous assert
+  miu_reset_sync u_core_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_core_n),
+    .rst_out_n (core_sync_n)
+  );
+
+  // Second copy for the ready gates alone. It keeps the port paths off the
+  // reset tree, and a release one cycle apart from the first copy is harmless
+  // because the ready registers are still cleared then.
+  miu_reset_sync u_gate_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_core_n),
+    .rst_out_n (gate_sync_n)
+  );
+
+  // TAP reset on the core clock, aborts MBIST and clears its flags
+  miu_reset_sync u_trst_sync (
+    .clk       (clk),
+    .rst_in_n  (jtag_trst_n),
+    .rst_out_n (tap_rst_n)
+  );
+
+  // AXI reset enters and leaves on aclk edges only
+  miu_sync u_axil_sync (
+    .clk      (aclk),
+    .data_in  (rst_axil_n),
+    .data_out (axil_sync_n)
+  );
+
+  // Slice reset, one cycle behind the core
+  always_ff @(posedge clk) begin
+    slice_rst_q <= core_sync_n;
+  end
+
+  // Requests open once the slices have left reset
+  always_ff @(posedge clk) begin
+    if (!core_sync_n) begin
+      accept_q <= 1'b0;
+    end else begin
+      accept_q <= slice_rst_q && !block_requests;
+    end
+  end
+
+  assign core_rst_n      = core_sync_n;
+  assign slice_rst_n     = slice_rst_q;
+  assign axil_rst_n      = axil_sync_n && core_sync_n;
+  assign accept_enable   = accept_q && !block_requests;
+  assign core_ready_gate = gate_sync_n;
+
+endmodule
