@@ -20,10 +20,13 @@ package miu_pkg;
   localparam int TAG_BITS      = 9;
 
   // Sizing: queue depth is set from the first synthesis, within 2 to 6
-  localparam int SUBBANK_QUEUE_DEPTH = 4;
+  localparam int SUBBANK_QUEUE_DEPTH = 6;
 
   // Return buffer slots for each slice return port
   localparam int RETURN_CREDITS = 5;
+
+  // Read descriptors in flight at the read port
+  localparam int READ_DESCRIPTORS = 16;
 
   // Memory built-in self-test
   localparam int MACRO_COUNT = 24;
