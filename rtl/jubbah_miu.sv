@@ -62,7 +62,10 @@ module jubbah_miu
   input  logic         jtag_tms,
   input  logic         jtag_tdi,
   output logic         jtag_tdo,
+  // The TAP clears on jtag_trst_n asynchronously, and the core samples it
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         jtag_trst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // Scan, the top's own chains are stitched in layout
   input  logic         scan_en,
@@ -184,6 +187,7 @@ module jubbah_miu
   miu_expander u_expander (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .valid_gate    (core_ready_gate),
     .desc_valid    (desc_valid),
     .desc_write    (desc_write),
     .desc_id       (desc_id),
@@ -510,6 +514,7 @@ module jubbah_miu
     .clk          (clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
+    .valid_gate   (core_ready_gate),
     .last_we      (last_we),
     .last_beat    (last_beat),
     .last_value   (last_value),

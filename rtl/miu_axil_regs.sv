@@ -7,12 +7,15 @@ module miu_axil_regs (
   input  logic        rst_n,
 
   // Write address, data and response
+  // Address bits 1:0, reserved register bits and the top byte lane are
+  // never used
   input  logic        axil_awvalid,
   output logic        axil_awready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] axil_awaddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        axil_wvalid,
   output logic        axil_wready,
-  // Reserved register bits and the top byte lane are never stored
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] axil_wdata,
   input  logic [3:0]  axil_wstrb,
@@ -24,7 +27,9 @@ module miu_axil_regs (
   // Read address and data
   input  logic        axil_arvalid,
   output logic        axil_arready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] axil_araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        axil_rvalid,
   input  logic        axil_rready,
   output logic [31:0] axil_rdata,
@@ -75,8 +80,8 @@ module miu_axil_regs (
   logic [1:0]  bresp_q;
   logic        have_addr_q;
   logic        have_data_q;
+  logic        commit_q;
   logic [9:0]  write_word_q;
-  logic        write_aligned_q;
   logic [9:0]  write_data_q;
   logic [2:0]  write_strb_q;
 
@@ -92,22 +97,25 @@ module miu_axil_regs (
 
   assign axil_awready = awready_q && rst_n;
   assign axil_wready  = wready_q && rst_n;
-  assign axil_bvalid  = bvalid_q;
+  assign axil_bvalid  = bvalid_q && rst_n;
   assign axil_bresp   = bresp_q;
 
   assign aw_handshake = axil_awvalid && axil_awready;
   assign w_handshake  = axil_wvalid && axil_wready;
-  assign write_commit = have_addr_q && have_data_q && !bvalid_q;
+  assign write_commit = have_addr_q && have_data_q && !bvalid_q && !commit_q;
 
-  assign write_ctrl   = write_aligned_q && (write_word_q == WORD_CTRL);
-  assign write_region = write_aligned_q && (write_word_q[9:3] == WORD_REGION[9:3]);
+  assign write_ctrl   = write_word_q == WORD_CTRL;
+  assign write_region = write_word_q[9:3] == WORD_REGION[9:3];
   assign write_index  = write_word_q[2:0];
 
   always_comb begin
     have_addr_next = (have_addr_q && !write_commit) || aw_handshake;
     have_data_next = (have_data_q && !write_commit) || w_handshake;
-    bvalid_next    = write_commit || (bvalid_q && !axil_bready);
+    bvalid_next    = commit_q || (bvalid_q && !axil_bready);
   end
+
+  // The response waits one cycle after the register write, for the compiled
+  // block modes, so that every beat formed after bvalid uses the new table.
 
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
@@ -117,22 +125,23 @@ module miu_axil_regs (
       bresp_q     <= RESP_OKAY;
       have_addr_q <= 1'b0;
       have_data_q <= 1'b0;
+      commit_q    <= 1'b0;
     end else begin
       awready_q   <= !have_addr_next && !bvalid_next && !write_commit;
       wready_q    <= !have_data_next && !bvalid_next && !write_commit;
       bvalid_q    <= bvalid_next;
       have_addr_q <= have_addr_next;
       have_data_q <= have_data_next;
+      commit_q    <= write_commit;
       if (write_commit) begin
-        bresp_q <= (write_aligned_q && (write_word_q <= WORD_FAIL)) || write_region ? RESP_OKAY : RESP_SLVERR;
+        bresp_q <= (write_word_q <= WORD_FAIL) || write_region ? RESP_OKAY : RESP_SLVERR;
       end
     end
   end
 
   always_ff @(posedge aclk) begin
     if (aw_handshake) begin
-      write_word_q    <= axil_awaddr[11:2];
-      write_aligned_q <= axil_awaddr[1:0] == 2'b00;
+      write_word_q <= axil_awaddr[11:2];
     end
     if (w_handshake) begin
       write_data_q <= {axil_wdata[19:16], axil_wdata[11:8], axil_wdata[1:0]};
@@ -181,7 +190,7 @@ module miu_axil_regs (
   logic        read_mapped;
 
   assign axil_arready = arready_q && rst_n;
-  assign axil_rvalid  = rvalid_q;
+  assign axil_rvalid  = rvalid_q && rst_n;
   assign axil_rdata   = rdata_q;
   assign axil_rresp   = rresp_q;
 
@@ -191,7 +200,7 @@ module miu_axil_regs (
 
   always_comb begin
     read_value  = 32'd0;
-    read_mapped = axil_araddr[1:0] == 2'b00;
+    read_mapped = 1'b1;
     case (read_word)
       WORD_ID:         read_value = ID_VALUE;
       WORD_CTRL:       read_value = {31'd0, default_mode_q};

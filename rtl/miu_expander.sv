@@ -7,6 +7,7 @@ module miu_expander
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 valid_gate,
 
   // Descriptor queue head
   input  logic                 desc_valid,
@@ -53,6 +54,7 @@ module miu_expander
 );
 
   localparam int CREDIT_BITS = $clog2(SUBBANK_QUEUE_DEPTH + 2);
+  localparam int RDESC_BITS  = $clog2(READ_DESCRIPTORS + 1);
 
   localparam logic [1:0] SHAPE_ONE   = 2'd0;
   localparam logic [1:0] SHAPE_TWO   = 2'd1;
@@ -86,7 +88,7 @@ module miu_expander
   logic [15:0][CREDIT_BITS-1:0] credit_q;
   logic [7:0]            reorder_count_q;
   logic [6:0]            alloc_q;
-  logic [4:0]            rdesc_count_q;
+  logic [RDESC_BITS-1:0] rdesc_count_q;
   logic                  wr_last_error_q;
   logic                  write_done_q;
   logic [7:0]            write_done_id_q;
@@ -221,7 +223,7 @@ module miu_expander
   assign beat_last   = row_left_q[3][8] || ((row_left_q[3] == 9'd0) && (col_left_q[3] == 8'd0));
 
   assign reorder_avail = reorder_count_q != 8'd0;
-  assign rdesc_avail   = rdesc_count_q != 5'd0;
+  assign rdesc_avail   = rdesc_count_q != '0;
   assign first_ok      = desc_valid && (desc_write || (reorder_avail && rdesc_avail));
 
   // A finished beat that cannot load its successor stays with no lane pending
@@ -427,10 +429,10 @@ module miu_expander
     if (!rst_n) begin
       reorder_count_q <= 8'(REORDER_BEATS);
       alloc_q         <= 7'd0;
-      rdesc_count_q   <= 5'd16;
+      rdesc_count_q   <= RDESC_BITS'(READ_DESCRIPTORS);
     end else begin
       reorder_count_q <= reorder_count_q + 8'(reorder_free) - 8'(alloc);
-      rdesc_count_q   <= rdesc_count_q + 5'(rdesc_free) - 5'(take_first && !desc_write);
+      rdesc_count_q   <= rdesc_count_q + RDESC_BITS'(rdesc_free) - RDESC_BITS'(take_first && !desc_write);
       if (alloc) begin
         alloc_q <= alloc_q + 7'd1;
       end
@@ -464,7 +466,7 @@ module miu_expander
     end
   end
 
-  assign write_done    = write_done_q;
+  assign write_done    = write_done_q && valid_gate;
   assign write_done_id = write_done_id_q;
   assign wr_last_error = wr_last_error_q;
 
@@ -484,7 +486,7 @@ module miu_expander
   end
 
   assign idle = !beat_valid_q && credits_home
-             && (reorder_count_q == 8'(REORDER_BEATS)) && (rdesc_count_q == 5'd16);
+             && (reorder_count_q == 8'(REORDER_BEATS)) && (rdesc_count_q == RDESC_BITS'(READ_DESCRIPTORS));
 
   // ----------------------------------------------------------------------
   // Invariants
@@ -502,7 +504,7 @@ module miu_expander
         else $error("reorder beat allocated with none free");
       assert (reorder_count_q <= 8'(REORDER_BEATS))
         else $error("reorder free count overflow");
-      assert (rdesc_count_q <= 5'd16)
+      assert (rdesc_count_q <= RDESC_BITS'(READ_DESCRIPTORS))
         else $error("read descriptor count overflow");
     end
   end

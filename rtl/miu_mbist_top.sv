@@ -77,7 +77,9 @@ module miu_mbist_top (
     end
   end
 
-  assign go = (state_q == STATE_IDLE) && tap_rst_n && start_sync && !start_seen_q;
+  // The seen flag is set only at the first edge of a core reset, so go also
+  // needs rst_n to keep that edge from clearing the flags.
+  assign go = rst_n && (state_q == STATE_IDLE) && tap_rst_n && start_sync && !start_seen_q;
 
   // Test sequence
   // Idle must hold for two cycles of the pending state, so that a request

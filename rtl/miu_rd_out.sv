@@ -8,6 +8,7 @@ module miu_rd_out
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        test_mode,
+  input  logic                        valid_gate,
 
   // Beat info from the expander
   input  logic                        last_we,
@@ -39,7 +40,8 @@ module miu_rd_out
   output logic                        idle
 );
 
-  localparam int RDESC_DEPTH = 16;
+  localparam int RDESC_DEPTH = READ_DESCRIPTORS;
+  localparam int RDESC_BITS  = $clog2(RDESC_DEPTH);
 
   // ----------------------------------------------------------------------
   // Last flag of every reorder beat
@@ -59,8 +61,8 @@ module miu_rd_out
 
   logic [RDESC_DEPTH-1:0][7:0] rdesc_id_q;
   logic [RDESC_DEPTH-1:0][1:0] rdesc_tail_q;
-  logic [3:0]                  rdesc_write_q;
-  logic [3:0]                  rdesc_read_q;
+  logic [RDESC_BITS-1:0]       rdesc_write_q;
+  logic [RDESC_BITS-1:0]       rdesc_read_q;
 
   always_ff @(posedge clk) begin
     if (rdesc_push) begin
@@ -122,18 +124,18 @@ module miu_rd_out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_q        <= '0;
-      rdesc_write_q <= 4'd0;
-      rdesc_read_q  <= 4'd0;
+      rdesc_write_q <= '0;
+      rdesc_read_q  <= '0;
       stage_valid_q <= 1'b0;
     end else begin
       if (rdesc_push) begin
-        rdesc_write_q <= rdesc_write_q + 4'd1;
+        rdesc_write_q <= (rdesc_write_q == RDESC_BITS'(RDESC_DEPTH - 1)) ? '0 : rdesc_write_q + RDESC_BITS'(1);
       end
       if (head_read) begin
         head_q        <= head_q + BEAT_BITS'(1);
         stage_valid_q <= 1'b1;
         if (head_last) begin
-          rdesc_read_q <= rdesc_read_q + 4'd1;
+          rdesc_read_q <= (rdesc_read_q == RDESC_BITS'(RDESC_DEPTH - 1)) ? '0 : rdesc_read_q + RDESC_BITS'(1);
         end
       end else if (out_load) begin
         stage_valid_q <= 1'b0;
@@ -194,7 +196,11 @@ module miu_rd_out
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
+    if (!rst_n) begin
+      out_mask_q <= 4'd0;
+      out_last_q <= 1'b0;
+      out_id_q   <= 8'd0;
+    end else if (out_load) begin
       out_mask_q <= stage_mask_q;
       out_last_q <= stage_last_q;
       out_id_q   <= stage_id_q;
@@ -202,25 +208,27 @@ module miu_rd_out
   end
 
   // Unused lanes read as zero
+  // The reset joins the lane mask, and the gate opens during reset so
+  // that rd_data clears.
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     logic                   data_clk;
     logic [SECTOR_BITS-1:0] data_q;
 
     miu_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (out_load),
+      .enable      (out_load || !rst_n),
       .test_enable (test_mode),
       .gated_clk   (data_clk)
     );
 
     always_ff @(posedge data_clk) begin
-      data_q <= lane_rd_data[j] & {SECTOR_BITS{stage_mask_q[j]}};
+      data_q <= lane_rd_data[j] & {SECTOR_BITS{stage_mask_q[j] && rst_n}};
     end
 
     assign rd_data[SECTOR_BITS*j +: SECTOR_BITS] = data_q;
   end
 
-  assign rd_valid = out_valid_q;
+  assign rd_valid = out_valid_q && valid_gate;
   assign rd_mask  = out_mask_q;
   assign rd_last  = out_last_q;
   assign rd_id    = out_id_q;

@@ -31,20 +31,22 @@ module miu_reset_ctrl (
     .rst_out_n (core_sync_n)
   );
 
-  // Second copy for the ready gates alone. It keeps the port paths off the
-  // reset tree, and a release one cycle apart from the first copy is harmless
-  // because the ready registers are still cleared then.
+  // Second copy for the port handshake gates alone. It keeps the port paths
+  // off the reset tree, and a release one cycle apart from the first copy is
+  // harmless because the handshake registers are still cleared then.
   miu_reset_sync u_gate_sync (
     .clk       (clk),
     .rst_in_n  (rst_core_n),
     .rst_out_n (gate_sync_n)
   );
 
-  // TAP reset on the core clock, aborts MBIST and clears its flags
-  miu_reset_sync u_trst_sync (
-    .clk       (clk),
-    .rst_in_n  (jtag_trst_n),
-    .rst_out_n (tap_rst_n)
+  // TAP reset on the core clock, aborts MBIST and clears its flags. It
+  // enters and leaves on clk edges only, because the MBIST state it clears
+  // gates req_ready and the macro multiplexers while traffic runs.
+  miu_sync u_trst_sync (
+    .clk      (clk),
+    .data_in  (jtag_trst_n),
+    .data_out (tap_rst_n)
   );
 
   // AXI reset enters and leaves on aclk edges only

@@ -56,6 +56,7 @@ module miu_tap (
 
   logic        done_sync;
   logic        done_seen_q;
+  logic        start_old_q;
   logic [24:0] status_q;
 
   // Reset release on TCK
@@ -174,7 +175,8 @@ module miu_tap (
   // Qualified status word
   // The copy loads when the synchronized done rises, while the core holds
   // the fail bits stable. The seen flag leaves reset set, so a stale done
-  // in the synchronizer is never taken as a new result.
+  // in the synchronizer is never taken as a new result. Only a rise of the
+  // start bit clears the copy, because writing 1 over 1 starts no test.
   miu_sync u_done_sync (
     .clk      (tck),
     .data_in  (mbist_done),
@@ -184,10 +186,12 @@ module miu_tap (
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       done_seen_q <= 1'b1;
+      start_old_q <= 1'b0;
       status_q    <= 25'b0;
     end else begin
       done_seen_q <= done_sync;
-      if (start_write && dr_shift_q[0]) begin
+      start_old_q <= start_q;
+      if (start_q && !start_old_q) begin
         status_q <= 25'b0;
       end else if (done_sync && !done_seen_q) begin
         status_q <= {mbist_fail, 1'b1};
@@ -195,7 +199,7 @@ module miu_tap (
     end
   end
 
-  // Test data out on the falling edge
+  // Test data out on the falling edge, held outside the shift states
   always_ff @(negedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       tdo_q <= 1'b0;
@@ -203,8 +207,6 @@ module miu_tap (
       tdo_q <= ir_shift_q[0];
     end else if (state_q == SHIFT_DR) begin
       tdo_q <= dr_shift_q[0];
-    end else begin
-      tdo_q <= 1'b0;
     end
   end
 

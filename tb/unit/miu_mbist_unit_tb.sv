@@ -148,10 +148,10 @@ module miu_mbist_unit_tb;
     .rst_out_n (rst_n)
   );
 
-  miu_reset_sync u_tap_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (jtag_trst_n),
-    .rst_out_n (tap_rst_n)
+  miu_sync u_tap_reset_sync (
+    .clk      (clk),
+    .data_in  (jtag_trst_n),
+    .data_out (tap_rst_n)
   );
 
   always @(posedge clk) begin
@@ -496,6 +496,24 @@ module miu_mbist_unit_tb;
     tap_start = 1'b0;
     cycles(10);
     full_test("fifth test");
+
+    // A core reset asserted just before the edge at which the start rise
+    // reaches the controller starts no test and keeps the flags
+    @(negedge clk);
+    tap_start = 1'b0;
+    cycles(10);
+    @(negedge clk);
+    tap_start = 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+    #100;
+    rst_core_n = 1'b0;
+    cycles(4);
+    @(negedge clk);
+    rst_core_n = 1'b1;
+    cycles(20);
+    check(mbist_done && mbist_fail == expected_fail, "start at the first edge of a core reset changed the flags");
+    check(!mbist_busy, "start at the first edge of a core reset started a test");
 
     if (errors == 0) begin
       $display("PASS miu_mbist_unit_tb fault %0d", fault);

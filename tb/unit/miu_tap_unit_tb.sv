@@ -41,11 +41,14 @@ module miu_tap_unit_tb;
     end
   endtask
 
-  // TDO may change only on a falling edge of TCK
+  // TDO may change only on a falling edge of TCK in Shift-DR or Shift-IR
   always @(tdo) begin
     if (trst_n && tck !== 1'b0) begin
       errors++;
       $display("ERROR at %0t: TDO changed while TCK is high", $time);
+    end else if (trst_n && dut.state_q != 4'h4 && dut.state_q != 4'hB) begin
+      errors++;
+      $display("ERROR at %0t: TDO changed in TAP state %0h", $time, dut.state_q);
     end
   end
 
@@ -186,6 +189,22 @@ module miu_tap_unit_tb;
     repeat (4) @(negedge tck);
     shift_dr('0, 25, captured);
     check(captured == {7'b0, 24'h80_0001, 1'b1}, $sformatf("MBIST_STATUS of the second test read %07h", captured));
+
+    // Writing 1 over a start bit of 1 starts nothing and keeps the status word
+    load_ir(4'b1000);
+    shift_dr(32'h1, 1, captured);
+    check(captured[0] == 1'b1, "MBIST_CTRL did not capture the start bit before a repeated start");
+    check(mbist_start, "MBIST start not held by a repeated start");
+    load_ir(4'b1001);
+    shift_dr('0, 25, captured);
+    check(captured == {7'b0, 24'h80_0001, 1'b1}, $sformatf("MBIST_STATUS after a repeated start read %07h", captured));
+
+    // Test-Logic-Reset through TMS clears the start bit and keeps the status word
+    reset_by_tms();
+    check(!mbist_start, "TMS reset did not clear MBIST start");
+    load_ir(4'b1001);
+    shift_dr('0, 25, captured);
+    check(captured == {7'b0, 24'h80_0001, 1'b1}, $sformatf("MBIST_STATUS after a TMS reset read %07h", captured));
 
     // TRST clears start and status, and a stale done is not taken again
     @(negedge tck);
