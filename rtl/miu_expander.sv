@@ -61,6 +61,11 @@ module miu_expander
   localparam logic [1:0] SHAPE_THREE = 2'd2;
   localparam logic [1:0] SHAPE_WIDE  = 2'd3;
 
+  localparam int ADVANCE_COLUMNS   = 0;
+  localparam int ADVANCE_ONE_ROW   = 1;
+  localparam int ADVANCE_TWO_ROWS  = 2;
+  localparam int ADVANCE_FOUR_ROWS = 3;
+
   // ----------------------------------------------------------------------
   // Beat register (edge 1)
   // ----------------------------------------------------------------------
@@ -72,6 +77,7 @@ module miu_expander
   logic [3:0]            mode_q;
   logic [3:0][7:0]       col_left_q;
   logic [3:0][8:0]       row_left_q;
+  logic [3:0][3:0]       advance_q;
   logic                  write_q;
   logic [7:0]            id_q;
   logic [6:0]            rbeat_q;
@@ -129,13 +135,23 @@ module miu_expander
   logic [3:0]                   eligible;
   logic [3:0][1:0]              rank_slice;
   logic [3:0][1:0]              rank_queue;
-  logic [15:0][CREDIT_BITS-1:0] credit_avail;
+  logic [15:0][3:0]             credit_above;
+  logic [15:0][3:0]             credit_reach;
+  logic [15:0][3:0]             credit_enough;
   logic [3:0]                   credit_ok;
   logic [3:0]                   slice_ok;
 
+  // The returned credit bit arrives late from the slice, so it only picks
+  // between compares made from the counter alone: a queue has more than r
+  // credits when the counter does, or when it holds exactly r and a credit
+  // comes back.
   always_comb begin
     for (int q = 0; q < 16; q++) begin
-      credit_avail[q] = credit_q[q] + CREDIT_BITS'(credit_queue[q]);
+      for (int r = 0; r < 4; r++) begin
+        credit_above[q][r]  = credit_q[q] > CREDIT_BITS'(r);
+        credit_reach[q][r]  = credit_q[q] == CREDIT_BITS'(r);
+        credit_enough[q][r] = credit_above[q][r] || (credit_reach[q][r] && credit_queue[q]);
+      end
     end
 
     for (int j = 0; j < LANES; j++) begin
@@ -154,7 +170,7 @@ module miu_expander
         end
       end
       slice_ok[j]  = rank_slice[j] < 2'd2;
-      credit_ok[j] = credit_avail[queue[j]] > CREDIT_BITS'(rank_queue[j]);
+      credit_ok[j] = credit_enough[queue[j]][rank_queue[j]];
     end
   end
 
@@ -181,15 +197,31 @@ module miu_expander
   // Sub-bank credit loop, 4 cycles: issue at edge n (port register), slice
   // input register n+1, queue n+2, grant and credit_queue flop n+3, and the
   // pulse is counted combinationally here for an issue at edge n+4.
-  logic [15:0][CREDIT_BITS-1:0] credit_used;
+  // At most two lanes issue to one slice in a cycle, so two bits suffice
+  logic [15:0][1:0] credit_used;
 
   always_comb begin
     for (int q = 0; q < 16; q++) begin
-      credit_used[q] = '0;
+      credit_used[q] = 2'd0;
       for (int j = 0; j < LANES; j++) begin
         if (lane_issue[j] && (queue[j] == 4'(q))) begin
-          credit_used[q] = credit_used[q] + CREDIT_BITS'(1);
+          credit_used[q] = credit_used[q] + 2'd1;
         end
+      end
+    end
+  end
+
+  // Next counter values for every number of credits used, with and without
+  // the returned credit, formed from the counter alone. The issue and the
+  // returned credit then only select one of them.
+  logic [15:0][3:0][CREDIT_BITS-1:0] credit_kept;
+  logic [15:0][3:0][CREDIT_BITS-1:0] credit_back;
+
+  always_comb begin
+    for (int q = 0; q < 16; q++) begin
+      for (int k = 0; k < 4; k++) begin
+        credit_kept[q][k] = credit_q[q] - CREDIT_BITS'(k);
+        credit_back[q][k] = credit_q[q] + CREDIT_BITS'(1) - CREDIT_BITS'(k);
       end
     end
   end
@@ -198,8 +230,10 @@ module miu_expander
     for (int q = 0; q < 16; q++) begin
       if (!rst_n) begin
         credit_q[q] <= CREDIT_BITS'(SUBBANK_QUEUE_DEPTH);
+      end else if (credit_queue[q]) begin
+        credit_q[q] <= credit_back[q][credit_used[q]];
       end else begin
-        credit_q[q] <= credit_avail[q] - credit_used[q];
+        credit_q[q] <= credit_kept[q][credit_used[q]];
       end
     end
   end
@@ -249,45 +283,75 @@ module miu_expander
   // Next beat of the current descriptor
   // ----------------------------------------------------------------------
 
+  // Each lane's step to its next sector is chosen when its beat loads, so
+  // the address adder and the mode lookup start from registers.
+  function automatic logic [3:0] advance_of(input logic [1:0] shape, input logic [7:0] col_left);
+    logic [3:0] advance;
+    advance = 4'd0;
+    case (shape)
+      SHAPE_ONE: begin
+        advance[ADVANCE_FOUR_ROWS] = 1'b1;
+      end
+      SHAPE_TWO: begin
+        advance[ADVANCE_TWO_ROWS] = 1'b1;
+      end
+      SHAPE_THREE: begin
+        if (col_left == 8'd0) begin
+          advance[ADVANCE_TWO_ROWS] = 1'b1;
+        end else begin
+          advance[ADVANCE_ONE_ROW] = 1'b1;
+        end
+      end
+      default: begin
+        if (col_left < 8'd4) begin
+          advance[ADVANCE_ONE_ROW] = 1'b1;
+        end else begin
+          advance[ADVANCE_COLUMNS] = 1'b1;
+        end
+      end
+    endcase
+    return advance;
+  endfunction
+
   logic [3:0][11:0] next_addr;
   logic [3:0][7:0]  next_col_left;
   logic [3:0][8:0]  next_row_left;
+  logic [3:0][3:0]  next_advance;
 
+  // Column steps: col_step2 is 0 for two-column tensors, whose lanes keep
+  // their column
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
-      next_addr[j]     = addr_q[j] + 12'd4;
-      next_col_left[j] = col_left_q[j] - 8'd4;
-      next_row_left[j] = row_left_q[j];
-      case (shape_q)
-        SHAPE_ONE: begin
-          next_addr[j]     = addr_q[j] + addr_step4_q;
-          next_col_left[j] = col_left_q[j];
-          next_row_left[j] = row_left_q[j] - 9'd4;
-        end
-        SHAPE_TWO: begin
-          next_addr[j]     = addr_q[j] + addr_step2_q;
-          next_col_left[j] = col_left_q[j];
-          next_row_left[j] = row_left_q[j] - 9'd2;
-        end
-        SHAPE_THREE: begin
-          if (col_left_q[j] == 8'd0) begin
-            next_addr[j]     = addr_q[j] + addr_step2_q;
-            next_col_left[j] = col_left_q[j] + col_step2_q;
-            next_row_left[j] = row_left_q[j] - 9'd2;
-          end else begin
-            next_addr[j]     = addr_q[j] + addr_step1_q;
-            next_col_left[j] = col_left_q[j] + col_step1_q;
-            next_row_left[j] = row_left_q[j] - 9'd1;
-          end
-        end
-        default: begin
-          if (col_left_q[j] < 8'd4) begin
-            next_addr[j]     = addr_q[j] + addr_step1_q;
-            next_col_left[j] = col_left_q[j] + col_step1_q;
-            next_row_left[j] = row_left_q[j] - 9'd1;
-          end
-        end
-      endcase
+      logic [11:0] addr_step;
+      logic [7:0]  col_step;
+      logic [8:0]  row_step;
+
+      addr_step = 12'd0;
+      col_step  = 8'd0;
+      row_step  = 9'd0;
+      if (advance_q[j][ADVANCE_COLUMNS]) begin
+        addr_step = addr_step | 12'd4;
+        col_step  = col_step | 8'hFC;
+      end
+      if (advance_q[j][ADVANCE_ONE_ROW]) begin
+        addr_step = addr_step | addr_step1_q;
+        col_step  = col_step | col_step1_q;
+        row_step  = row_step | 9'd1;
+      end
+      if (advance_q[j][ADVANCE_TWO_ROWS]) begin
+        addr_step = addr_step | addr_step2_q;
+        col_step  = col_step | col_step2_q;
+        row_step  = row_step | 9'd2;
+      end
+      if (advance_q[j][ADVANCE_FOUR_ROWS]) begin
+        addr_step = addr_step | addr_step4_q;
+        row_step  = row_step | 9'd4;
+      end
+
+      next_addr[j]     = addr_q[j] + addr_step;
+      next_col_left[j] = col_left_q[j] + col_step;
+      next_row_left[j] = row_left_q[j] - row_step;
+      next_advance[j]  = advance_of(shape_q, next_col_left[j]);
     end
   end
 
@@ -355,6 +419,7 @@ module miu_expander
   logic [3:0][11:0] load_addr;
   logic [3:0][7:0]  load_col_left;
   logic [3:0][8:0]  load_row_left;
+  logic [3:0][3:0]  load_advance;
   logic [3:0]       load_mode;
   logic [3:0]       load_valid;
   logic             load_write;
@@ -366,12 +431,15 @@ module miu_expander
         load_addr[j]     = first_addr[j];
         load_col_left[j] = first_col_left[j];
         load_row_left[j] = first_row_left[j];
+        load_advance[j]  = advance_of(first_shape, first_col_left[j]);
+        load_mode[j]     = block_mode[first_addr[j][11:8]];
       end else begin
         load_addr[j]     = next_addr[j];
         load_col_left[j] = next_col_left[j];
         load_row_left[j] = next_row_left[j];
+        load_advance[j]  = next_advance[j];
+        load_mode[j]     = block_mode[next_addr[j][11:8]];
       end
-      load_mode[j]  = block_mode[load_addr[j][11:8]];
       load_valid[j] = !load_row_left[j][8];
     end
     load_write = take_first ? desc_write : write_q;
@@ -403,6 +471,7 @@ module miu_expander
       mode_q     <= load_mode;
       col_left_q <= load_col_left;
       row_left_q <= load_row_left;
+      advance_q  <= load_advance;
       write_q    <= load_write;
       rbeat_q    <= alloc_q;
     end
@@ -425,14 +494,25 @@ module miu_expander
   // Reorder beats and read descriptor slots
   // ----------------------------------------------------------------------
 
+  // Both outcomes of the late allocation are formed ahead, from registers
+  logic [7:0]            reorder_count_kept;
+  logic [7:0]            reorder_count_taken;
+  logic [RDESC_BITS-1:0] rdesc_count_kept;
+  logic [RDESC_BITS-1:0] rdesc_count_taken;
+
+  assign reorder_count_kept  = reorder_count_q + 8'(reorder_free);
+  assign reorder_count_taken = reorder_count_q + 8'(reorder_free) - 8'd1;
+  assign rdesc_count_kept    = rdesc_count_q + RDESC_BITS'(rdesc_free);
+  assign rdesc_count_taken   = rdesc_count_q + RDESC_BITS'(rdesc_free) - RDESC_BITS'(1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reorder_count_q <= 8'(REORDER_BEATS);
       alloc_q         <= 7'd0;
       rdesc_count_q   <= RDESC_BITS'(READ_DESCRIPTORS);
     end else begin
-      reorder_count_q <= reorder_count_q + 8'(reorder_free) - 8'(alloc);
-      rdesc_count_q   <= rdesc_count_q + RDESC_BITS'(rdesc_free) - RDESC_BITS'(take_first && !desc_write);
+      reorder_count_q <= alloc ? reorder_count_taken : reorder_count_kept;
+      rdesc_count_q   <= rdesc_push ? rdesc_count_taken : rdesc_count_kept;
       if (alloc) begin
         alloc_q <= alloc_q + 7'd1;
       end
@@ -492,12 +572,29 @@ module miu_expander
   // Invariants
   // ----------------------------------------------------------------------
 
+  logic [3:0] slice_issued [4];
+
+  always_comb begin
+    for (int sl = 0; sl < SLICES; sl++) begin
+      slice_issued[sl] = 4'd0;
+      for (int j = 0; j < LANES; j++) begin
+        if (lane_issue[j] && (slice[j] == 2'(sl))) begin
+          slice_issued[sl] = slice_issued[sl] + 4'd1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      for (int sl = 0; sl < SLICES; sl++) begin
+        assert (slice_issued[sl] <= 4'd2)
+          else $error("more than two sub-requests to one slice");
+      end
       for (int q = 0; q < 16; q++) begin
-        assert (credit_avail[q] >= credit_used[q])
+        assert ((credit_q[q] + CREDIT_BITS'(credit_queue[q])) >= CREDIT_BITS'(credit_used[q]))
           else $error("sub-bank credit below zero");
-        assert (credit_avail[q] <= CREDIT_BITS'(SUBBANK_QUEUE_DEPTH))
+        assert ((credit_q[q] + CREDIT_BITS'(credit_queue[q])) <= CREDIT_BITS'(SUBBANK_QUEUE_DEPTH))
           else $error("sub-bank credit above queue depth");
       end
       assert (!(alloc && !reorder_avail))

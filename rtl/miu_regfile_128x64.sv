@@ -18,18 +18,31 @@ module miu_regfile_128x64 (
   input  logic [6:0]  mbist_raddr
 );
 
+  logic        write_select_q;
+  logic        read_select_q;
   logic        macro_we;
   logic [6:0]  macro_waddr;
   logic [63:0] macro_wdata;
   logic        macro_re;
   logic [6:0]  macro_raddr;
 
+  // MBIST select, one copy for each port
+  // The selects are registered beside the macro, so the functional write
+  // path sees a local, settled select. They follow mbist_active one edge
+  // late. The controller's first access comes one edge after active rises
+  // and its last one ends before active falls, and the datapath is idle
+  // at both ends of a test, so no access is lost.
+  always_ff @(posedge clk) begin
+    write_select_q <= mbist_active;
+    read_select_q  <= mbist_active;
+  end
+
   // MBIST mux
-  assign macro_we    = mbist_active ? mbist_we    : we;
-  assign macro_waddr = mbist_active ? mbist_waddr : waddr;
-  assign macro_wdata = mbist_active ? mbist_wdata : wdata;
-  assign macro_re    = mbist_active ? mbist_re    : re;
-  assign macro_raddr = mbist_active ? mbist_raddr : raddr;
+  assign macro_we    = write_select_q ? mbist_we    : we;
+  assign macro_waddr = write_select_q ? mbist_waddr : waddr;
+  assign macro_wdata = write_select_q ? mbist_wdata : wdata;
+  assign macro_re    = read_select_q ? mbist_re    : re;
+  assign macro_raddr = read_select_q ? mbist_raddr : raddr;
 
   fakeregfile_128x64 u_macro (
     .wclk      (clk),

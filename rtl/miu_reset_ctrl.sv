@@ -20,6 +20,7 @@ module miu_reset_ctrl (
 
   logic core_sync_n;
   logic gate_sync_n;
+  logic axil_core_sync_n;
   logic axil_sync_n;
   logic slice_rst_q;
   logic accept_q;
@@ -49,6 +50,15 @@ module miu_reset_ctrl (
     .data_out (tap_rst_n)
   );
 
+  // Core reset of the AXI domain on aclk. The AXI reset and the AXI4-Lite
+  // handshake gates then come from aclk flops alone, so the ports keep
+  // aclk's timing and a core edge between two aclk edges never reaches them.
+  miu_reset_sync u_axil_core_sync (
+    .clk       (aclk),
+    .rst_in_n  (rst_core_n),
+    .rst_out_n (axil_core_sync_n)
+  );
+
   // AXI reset enters and leaves on aclk edges only
   miu_sync u_axil_sync (
     .clk      (aclk),
@@ -72,7 +82,7 @@ module miu_reset_ctrl (
 
   assign core_rst_n      = core_sync_n;
   assign slice_rst_n     = slice_rst_q;
-  assign axil_rst_n      = axil_sync_n && core_sync_n;
+  assign axil_rst_n      = axil_sync_n && axil_core_sync_n;
   assign accept_enable   = accept_q && !block_requests;
   assign core_ready_gate = gate_sync_n;
 
