@@ -39,7 +39,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 set data_inputs [all_inputs -no_clocks]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+# The clock pin has a driver too, like every other input
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 set outside [at_mean_arrival scan_clk]

@@ -27,7 +27,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LEV
        WORK_HOME=$(WORK_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
        DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 
-.PHONY: all synth plan floorplan place check image check-floorplan check-floorplan-fail check-fail equiv clean FORCE
+.PHONY: all synth plan floorplan place cts global_route route finish views check image check-floorplan check-floorplan-fail check-fail check-fail-endpoint check-fail-macro \
+        check-fail-supply check-fail-all early signoff macro-power-views check-macro-power \
+        check-macro-power-fail equiv equiv-placed clean FORCE
 all: place check image
 
 # ----------------------------------------------------------------------
@@ -79,7 +81,7 @@ plan: $(STAMPS)/plan.done
 # ----------------------------------------------------------------------
 
 FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb $(FLOORPLAN_OUT)/floorplan.mk $(MACRO_PLACEMENT_TCL) $(FOOTPRINT_TCL) \
-                   $(POST_FLOORPLAN_TCL) $(TAPCELL_TCL) $(PDN_TCL) $(LEVEL_CONFIG)
+                   $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(TAPCELL_TCL) $(PDN_TCL) $(LEVEL_CONFIG)
 $(eval $(call stage-key,floorplan,$(FLOORPLAN_INPUTS),$(LAYOUT_DONT_USE),plan))
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key
@@ -107,7 +109,7 @@ $(STAMPS)/global_place.done: $(STAMPS)/global_place.key
 	@touch $@
 
 # Sizing, repair and legal placement
-PLACE_INPUTS = $(RESULTS)/3_3_place_gp.odb
+PLACE_INPUTS = $(RESULTS)/3_3_place_gp.odb $(POST_RESIZE_TCL)
 $(eval $(call stage-key,place,$(PLACE_INPUTS),$(LAYOUT_DONT_USE),global_place))
 
 $(STAMPS)/place.done: $(STAMPS)/place.key
@@ -119,6 +121,133 @@ $(STAMPS)/place.done: $(STAMPS)/place.key
 	@touch $@
 
 place: $(STAMPS)/place.done
+
+# ----------------------------------------------------------------------
+# Stage report after the tree
+# ----------------------------------------------------------------------
+
+# $(call stage-report,STAGE,DATABASE,SDC,PARASITICS)
+define stage-report
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/stage_report.tcl RUN_LOG_NAME_STEM=$(1)_report \
+	    STAGE_DB=$(2) STAGE_SDC=$(3) STAGE_NAME=$(1) STAGE_TREE=1 STAGE_PARASITICS=$(4) \
+	    STAGE_SPEF=6_final.spef > /dev/null
+	@cat $(REPORTS)/$(1)_summary.rpt $(REPORTS)/$(1)_clock.rpt | grep -v '^$$' | head -12
+endef
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+CTS_INPUTS = $(RESULTS)/3_place.odb $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CONSTRAINTS_SDC)
+$(eval $(call stage-key,cts,$(CTS_INPUTS),$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN) $(CLOCK_WIRE_LAYER),place))
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.key
+	$(ORFS) do-cts
+	$(call stage-report,4_cts,4_cts.odb,4_cts.sdc,placement)
+	@touch $@
+
+cts: $(STAMPS)/cts.done
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Global routing stops on overflow; its congestion report stays in the
+# reports folder for a look at the map.
+GLOBAL_ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
+$(eval $(call stage-key,global_route,$(GLOBAL_ROUTE_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(MAX_REPAIR_ANTENNAS_ITER_GRT),cts))
+
+$(STAMPS)/global_route.done: $(STAMPS)/global_route.key
+	$(ORFS) do-5_1_grt
+	$(call stage-report,5_1_grt,5_1_grt.odb,5_1_grt.sdc,global_route)
+	@touch $@
+
+global_route: $(STAMPS)/global_route.done
+
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb
+$(eval $(call stage-key,route,$(ROUTE_INPUTS),$(MAX_REPAIR_ANTENNAS_ITER_DRT) $(FILL_CELLS),global_route))
+
+$(STAMPS)/route.done: $(STAMPS)/route.key
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+route: $(STAMPS)/route.done
+
+# ----------------------------------------------------------------------
+# Final database, parasitics and stream
+# ----------------------------------------------------------------------
+
+FINISH_INPUTS = $(RESULTS)/5_route.odb $(PRE_FINAL_REPORT_TCL)
+$(eval $(call stage-key,finish,$(FINISH_INPUTS),$(GDS_ALLOW_EMPTY),route))
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.key
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	$(call stage-report,6_final,6_final.odb,6_final.sdc,extracted)
+	@touch $@
+
+finish: $(STAMPS)/finish.done
+
+# ----------------------------------------------------------------------
+# Views for the level above
+# ----------------------------------------------------------------------
+
+# One Liberty view a corner, each written in a session with only that
+# corner loaded, from constraints without port drivers, and the
+# abstract LEF.
+VIEW_SDC = $(VIEWS_DIR)/$(DESIGN_NAME)_views.sdc
+
+$(eval $(call stage-key,views,$(RESULTS)/6_final.odb $(CONSTRAINTS_SDC) $(FLOW_DIR)/common/views.tcl,$(VIEW_CORNERS),finish))
+
+$(STAMPS)/views.done: $(STAMPS)/views.key
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^ *set_driving_cell' $(CONSTRAINTS_SDC) > $(VIEW_SDC)
+	for corner in $(VIEW_CORNERS); do \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	        CORNERS=$$corner VIEW_CORNER=$$corner VIEW_LEF_CORNER=$(firstword $(VIEW_CORNERS)) \
+	        VIEW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) > /dev/null || exit 1; \
+	done
+	@ls -l $(VIEWS_DIR)
+	@touch $@
+
+views: $(STAMPS)/views.done
+
+# ----------------------------------------------------------------------
+# Macro views for sign-off power
+# ----------------------------------------------------------------------
+
+# Copies of the macros' Liberty with zero energy and leakage, so that
+# the power that sign-off adds for each macro is its whole power.
+MACRO_POWER_DIR   = $(WORK_HOME)/macros
+MACRO_POWER_LIBS  = $(foreach lib,$(ADDITIONAL_LIBS),$(MACRO_POWER_DIR)/$(basename $(notdir $(lib)))_no_power.lib)
+
+$(MACRO_POWER_DIR)/%_no_power.lib: $(REPO)/scripts/macro_power_lib.py
+	$(PYTHON) $(REPO)/scripts/macro_power_lib.py --lib $(filter %/$*.lib,$(ADDITIONAL_LIBS)) --out $@
+
+macro-power-views: $(MACRO_POWER_LIBS)
+
+# ----------------------------------------------------------------------
+# Whole sign-off and the macro power check
+# ----------------------------------------------------------------------
+
+SIGNOFF_OUT ?= build/$(LEVEL)/signoff
+
+signoff: finish views macro-power-views
+	cd $(REPO) && $(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) --out $(SIGNOFF_OUT) \
+	    > $(WORK_HOME)/signoff.log 2>&1; status=$$?; cat $(WORK_HOME)/signoff.log; exit $$status
+
+check-macro-power:
+	cd $(REPO) && $(PYTHON) scripts/check_macro_power.py --instances $(SIGNOFF_OUT)/power/instances.tsv \
+	    --config $(SIGNOFF_CONFIG)
+
+# The check must fail on a report in which one macro still draws the
+# kit's own Liberty power on top of the added figure.
+BAD_POWER = $(REPO)/build/flow_scratch/$(LEVEL)_instances_kit_power.tsv
+
+check-macro-power-fail:
+	awk -F '\t' -v OFS='\t' '!done && $$2 ~ /^fake/ { $$3 = 0.0031; $$6 = $$6 + 0.0031; done = 1 } 1' \
+	    $(REPO)/$(SIGNOFF_OUT)/power/instances.tsv > $(BAD_POWER)
+	! $(PYTHON) $(REPO)/scripts/check_macro_power.py --instances $(BAD_POWER) --config $(REPO)/$(SIGNOFF_CONFIG)
 
 # ----------------------------------------------------------------------
 # Checks on the placed design
@@ -161,20 +290,99 @@ check-fail:
 	grep -m2 'no_such_port' $(FAIL_HOME)/run.log
 
 # ----------------------------------------------------------------------
+# Early sign-off on the placed design
+# ----------------------------------------------------------------------
+
+# Constraints and taps of the placed DEF, in every mode and corner. The
+# sign-off command empties its output folder, so each run has its own.
+SIGNOFF_EXE    ?= signoff
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+EARLY_OUT      ?= build/$(LEVEL)/signoff_early
+
+early: $(STAMPS)/place.done
+	cd $(REPO) && $(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) --early $(RESULTS)/3_place.def \
+	    --out $(EARLY_OUT) > $(WORK_HOME)/early.log 2>&1; status=$$?; cat $(WORK_HOME)/early.log; exit $$status
+
+# ----------------------------------------------------------------------
+# Planted faults at global placement
+# ----------------------------------------------------------------------
+
+# Each target copies the global placement into a scratch home with one
+# known fault, reruns the stage checks there, and expects them to stop
+# with the fault's message.
+FAULT_HOME    = $(REPO)/build/flow_scratch/$(LEVEL)_$(1)
+FAULT_RESULTS = $(call FAULT_HOME,$(1))/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+FAULT_ORFS    = $(ORFS) WORK_HOME=$(call FAULT_HOME,$(1)) FLOORPLAN_OUT=$(FLOORPLAN_OUT)
+
+# $(call fault-copy,NAME)
+define fault-copy
+	rm -rf $(call FAULT_HOME,$(1))
+	mkdir -p $(call FAULT_RESULTS,$(1))
+	cp $(RESULTS)/2_floorplan.sdc $(RESULTS)/3_3_place_gp.odb $(call FAULT_RESULTS,$(1))/
+endef
+
+# $(call fault-plant,NAME,FAULT)
+define fault-plant
+	$(call FAULT_ORFS,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/plant_fault.tcl RUN_LOG_NAME_STEM=plant_fault \
+	    PLANT_FAULT=$(2) PLANT_SOURCE=$(RESULTS)/3_3_place_gp.odb PLANT_STAGE=3_3_place_gp > /dev/null
+endef
+
+# $(call fault-check,NAME,MESSAGE)
+define fault-check
+	$(call FAULT_ORFS,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/stage_report.tcl RUN_LOG_NAME_STEM=3_3_report \
+	    STAGE_DB=3_3_place_gp.odb STAGE_SDC=2_floorplan.sdc STAGE_NAME=3_3_place_gp STAGE_CHECK=1 > /dev/null
+	! $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk LEVEL=$(LEVEL) WORK_HOME=$(call FAULT_HOME,$(1)) \
+	    FLOORPLAN_OUT=$(FLOORPLAN_OUT) check > $(call FAULT_HOME,$(1))/check.log 2>&1
+	grep -m3 '$(2)' $(call FAULT_HOME,$(1))/check.log | cut -c1-200
+endef
+
+# An output left without its delay
+check-fail-endpoint: $(STAMPS)/global_place.done
+	$(call fault-copy,endpoint)
+	grep -v 'set_output_delay.*credit_queue' $(RESULTS)/2_floorplan.sdc > $(call FAULT_RESULTS,endpoint)/2_floorplan.sdc
+	$(call fault-check,endpoint,unconstrained endpoints)
+
+# Two macros overlapping
+check-fail-macro: $(STAMPS)/global_place.done
+	$(call fault-copy,macro)
+	$(call fault-plant,macro,macro)
+	$(call fault-check,macro,overlap)
+
+# A logic cell with its power pin off the grid
+check-fail-supply: $(STAMPS)/global_place.done
+	$(call fault-copy,supply)
+	$(call fault-plant,supply,supply)
+	$(call fault-check,supply,is not on a POWER net)
+
+check-fail-all: check-fail check-fail-endpoint check-fail-macro check-fail-supply
+
+# ----------------------------------------------------------------------
 # Picture and equivalence
 # ----------------------------------------------------------------------
 
-IMAGE = $(WORK_HOME)/$(LEVEL)_placed.png
+IMAGE        = $(WORK_HOME)/$(LEVEL)_placed.png
+IMAGE_SCRIPT ?= $(FLOW_DIR)/common/image.tcl
 
 image: $(IMAGE)
 
-$(IMAGE): $(STAMPS)/place.done $(FLOW_DIR)/common/image.tcl
+$(IMAGE): $(STAMPS)/place.done $(IMAGE_SCRIPT)
 	cd $(WORK_HOME) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_PNG=$@ \
-	    IMAGE_LEFS='$(TECH_LEF_FILE) $(SYNTH_LEFS)' openroad -no_init -no_splash -exit $(FLOW_DIR)/common/image.tcl \
+	    IMAGE_CONGESTION_PNG=$(WORK_HOME)/$(LEVEL)_congestion.png \
+	    IMAGE_LEFS='$(TECH_LEF_FILE) $(SYNTH_LEFS)' openroad -no_init -no_splash -exit $(IMAGE_SCRIPT) \
 	    > $(WORK_HOME)/image.log 2>&1 || { tail -20 $(WORK_HOME)/image.log; exit 1; }
 
 equiv: $(STAMPS)/synth.done
 	$(call equiv-recipe,$(DESIGN_NAME),$(VERILOG_FILES),$(SYNTH_LIBS),,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(WORK_HOME)/equiv,,)
+
+# The stitched, placed netlist against the RTL, in mission mode. The
+# scan outputs are driven 0 in the RTL, so both sides lose them.
+SCAN_OUT_PORTS ?= scan_out
+PLACED_NETLIST  = $(RESULTS)/3_place_equiv.v
+
+equiv-placed: $(STAMPS)/place.done
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/equiv_netlist.tcl RUN_LOG_NAME_STEM=3_equiv_netlist \
+	    EQUIV_STAGE=3_place EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_REMOVED_PORTS='$(addsuffix *,$(SCAN_OUT_PORTS))' > /dev/null
+	$(call equiv-recipe,$(DESIGN_NAME),$(VERILOG_FILES),$(SYNTH_LIBS),,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(WORK_HOME)/equiv_placed,$(SCAN_OUT_PORTS),scan_en: 0)
 
 clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects \

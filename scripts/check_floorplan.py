@@ -23,6 +23,8 @@ TARGETS = {
         "chains": 4,
         "south": ["scan_*", "test_mode"],
         "macro_groups": 4,
+        "macros_flush": True,
+        "channel_masters": None,
     },
     "jubbah_miu": {
         "utilization": None,
@@ -33,11 +35,14 @@ TARGETS = {
         "chains": 4,
         "north": ["req_*", "wr_*", "rd_*", "wrc_*"],
         "macro_groups": None,
+        "macros_flush": False,
+        "channel_masters": ["miu_slice"],
     },
 }
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 MIN_ROW_UM = 14.0
+MAX_CHANNEL_UM = 12.0
 
 
 # ----------------------------------------------------------------------
@@ -234,10 +239,21 @@ def check_macros(report, design, masters, target, settings, core_box):
 
     # Flush with the core edge: every macro on the south edge, the
     # outermost ones on the west and east edges
-    report.check(all(box[1] == core_box[1] for box in boxes.values()), "macros flush with the south core edge")
     ordered = sorted(boxes.items(), key=lambda item: item[1][0])
-    report.check(ordered[0][1][0] == core_box[0] and ordered[-1][1][2] == core_box[2],
-                 "outer macros flush with the west and east core edges")
+    if target["macros_flush"]:
+        report.check(all(box[1] == core_box[1] for box in boxes.values()), "macros flush with the south core edge")
+        report.check(ordered[0][1][0] == core_box[0] and ordered[-1][1][2] == core_box[2],
+                     "outer macros flush with the west and east core edges")
+
+    # Channels beside and between the hardened blocks of a row
+    if target["channel_masters"]:
+        blocks = sorted(box for name, box in boxes.items() if macros[name]["master"] in target["channel_masters"])
+        if blocks:
+            gaps = [blocks[0][0] - core_box[0], core_box[2] - blocks[-1][2], min(box[1] for box in blocks) - core_box[1]]
+            gaps += [right[0] - left[2] for left, right in zip(blocks, blocks[1:])]
+            widest = max(gaps) / units
+            report.check(widest <= MAX_CHANNEL_UM, f"channels beside and between {len(blocks)} blocks at most "
+                         f"{MAX_CHANNEL_UM} um (widest {widest:.2f})")
 
     # Mirrored pairs: pins face a logic column, and the middle two
     # stand back to back
@@ -366,7 +382,9 @@ def check_scan(report, design, masters, target, settings):
     report.check(not missing, f"every scan flop on a chain" + (f", {len(missing)} not" if missing else ""))
     bad_ends = [c for c in complete if c[3] and any(fnmatch.fnmatch(c[3], p) for p in sync_patterns)]
     report.check(not bad_ends, "no chain ends on a synchronizer's first stage")
-    plain = [name for name, c in design["components"].items() if c["master"].startswith("DFF")]
+    excluded = settings.get("SCAN_EXCLUDE", "").split()
+    plain = [name for name, c in design["components"].items()
+             if c["master"].startswith("DFF") and not any(fnmatch.fnmatch(name, p) for p in excluded)]
     report.check(not plain, "no flop without scan" + (f", {len(plain)} found, such as {plain[0]}" if plain else ""))
 
 

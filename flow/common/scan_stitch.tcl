@@ -119,6 +119,11 @@ proc ::scan_free_output {block name} {
     if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
 }
 
+# The port buffering of the flow came before the chains, so each scan
+# output gets its own buffer beside its pin, like every other output,
+# kept by dont_touch so that repair leaves it in place.
+set buffer_master [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
+set core [$block getCoreArea]
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set order [lindex $orders $chain]
@@ -128,7 +133,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous [::scan_output_net $block $inst]
     }
     ::scan_free_output $block "scan_out\[$chain\]"
-    [$block findBTerm "scan_out\[$chain\]"] connect $previous
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set pin_box [$port getBBox]
+    set x [expr {max([$core xMin], min([$core xMax], [$pin_box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax], [$pin_box yMin]))}]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $port connect $port_net
+    $buffer setDoNotTouch 1
     lappend lengths [llength $order]
 }
 utl::info FLW 22 "scan chains: [llength $lengths], lengths $lengths"
@@ -140,7 +156,6 @@ utl::info FLW 22 "scan chains: [llength $lengths], lengths $lengths"
 # Sinks are split by location until each group fits one buffer, and the
 # buffers are grouped again the same way up to the port.
 set fanout 24
-set buffer_master [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
 set scan_enable [::scan_port_net $block scan_en]
 set sinks {}
 foreach iterm [$scan_enable getITerms] {

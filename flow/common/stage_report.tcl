@@ -15,8 +15,20 @@ write_def $::env(RESULTS_DIR)/$stage.def
 # Timing at the slow corner
 # ----------------------------------------------------------------------
 
-if {[llength [$block getRows]] && [[lindex [$block getInsts] 0] isPlaced]} {
-    estimate_parasitics -placement
+set tree_built [expr {[info exists ::env(STAGE_TREE)] && $::env(STAGE_TREE)}]
+set parasitics [expr {[info exists ::env(STAGE_PARASITICS)] ? $::env(STAGE_PARASITICS) : "placement"}]
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+}
+switch $parasitics {
+    global_route { estimate_parasitics -global_routing }
+    extracted    { read_spef $::env(RESULTS_DIR)/$::env(STAGE_SPEF) }
+    default {
+        if {[llength [$block getRows]] && [[lindex [$block getInsts] 0] isPlaced]} {
+            estimate_parasitics -placement
+        }
+    }
 }
 set timing $reports/${stage}_timing.rpt
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
@@ -25,6 +37,25 @@ report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $tim
 report_worst_slack -max -digits 1 > $reports/${stage}_summary.rpt
 report_tns -max -digits 1 >> $reports/${stage}_summary.rpt
 report_worst_slack -min -digits 1 >> $reports/${stage}_summary.rpt
+
+# Clock skew, latency and the slowest edge at a register clock pin
+if {$tree_built} {
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [get_pins -hierarchical -filter "is_register_clock"] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    set clock_report [open $reports/${stage}_clock.rpt w]
+    puts $clock_report [format "clock_pin_slew %.1f at %s" $worst $worst_pin]
+    close $clock_report
+    report_clock_skew -setup -corner slow -digits 1 >> $reports/${stage}_clock.rpt
+    report_clock_skew -hold -corner fast -digits 1 >> $reports/${stage}_clock.rpt
+    report_clock_latency -corner slow -digits 1 >> $reports/${stage}_clock.rpt
+}
 
 # Threshold mix, for the SLVT limit
 set total 0

@@ -87,6 +87,7 @@ export TAP_DISTANCE        = 25
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 export PDN_M5_STRAP        = 0.12 0.072 5.4 0.3
 export PDN_M6_STRAP        = 0.288 0.096 5.4 0.513
+export PRE_FLOORPLAN_TCL   = $(REPO_DIR)/flow/common/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(REPO_DIR)/flow/common/scan_swap.tcl
 
 # ----------------------------------------------------------------------
@@ -110,3 +111,38 @@ export MAX_ROUTING_LAYER  = M6
 export PLACE_DENSITY      = 0.62
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The tree aims at 60 ps on register clock pins at the slow corner, so
+# the typical corner stays inside 60 ps, and holds skew to 25 ps, since
+# port registers must lie within 30 ps of the mean arrival.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 25
+export PRE_CTS_TCL            = $(REPO_DIR)/flow/common/pre_cts.tcl
+export POST_CTS_TCL           = $(REPO_DIR)/flow/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC        = $(SDC_FILE)
+export CLOCK_WIRE_LAYER       = M5
+
+# The macros' inputs need about 50 ps of hold at every corner. The extra
+# 10 ps covers hold that reads worse in the top's flat timing.
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------
+# Routing, fill and stream
+# ----------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export GDS_ALLOW_EMPTY              = fakeram.*
+export SKIP_REPORT_METRICS          = 1
+
+# ----------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------
+
+VIEW_CORNERS              = slow typical fast
+export TYPICAL_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+VIEWS_DIR                 = $(WORK_HOME)/views
