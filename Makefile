@@ -1,0 +1,138 @@
+# ----------------------------------------------------------------------
+# Makefile    Build, test and sign-off of Jubbah-MIU
+# ----------------------------------------------------------------------
+
+SHELL   := /bin/bash
+REPO    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD   := $(REPO)/build
+PYTHON  ?= python3
+THREADS ?= 4
+
+export TMPDIR ?= /tmp
+
+SIGNOFF      = signoff
+SLICE_CONFIG = signoff/miu_slice.toml
+TOP_CONFIG   = signoff/jubbah_miu.toml
+
+LEVEL_FLOW   = $(MAKE) --no-print-directory -f flow/flow.mk
+
+.PHONY: all ci lock bench unit unit-slice unit-tap unit-mbist model-test model \
+        slice-place slice-equiv slice-early slice-checks slice-views top-synth top-early top-place \
+        signoff clean
+
+all: ci
+
+# ----------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------
+
+# The test command of the README
+ci: lock model-test unit bench slice-place slice-checks slice-equiv slice-early slice-views top-place top-early
+
+lock:
+	$(SIGNOFF) lock
+
+bench:
+	$(SIGNOFF) run $(SLICE_CONFIG) --only lock,design --out $(BUILD)/signoff/ci_slice_design
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_bench
+
+# ----------------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------------
+
+VERILATOR_FLAGS = --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps
+
+SLICE_UNIT_FILES = rtl/miu_pkg.sv rtl/miu_clock_gate.sv rtl/miu_sram_256x128.sv rtl/miu_mbist_compare.sv \
+                   rtl/miu_mbist_march.sv rtl/miu_mbist_slice.sv rtl/miu_slice_in.sv rtl/miu_subbank.sv \
+                   rtl/miu_slice_ret.sv rtl/miu_slice.sv tb/models/ICGx2_ASAP7_75t_L.sv \
+                   tb/models/fakeram_256x128.sv tb/unit/miu_slice_unit_tb.sv
+SLICE_UNIT_RUNS  = "+test=order +seed=1" "+test=reads +seed=1" "+test=random +seed=1" "+test=random +seed=2" \
+                   "+test=random +seed=3" "+test=mbist +seed=1" "+test=mbist +seed=1 +mbist_fault=10"
+
+TAP_UNIT_FILES   = rtl/miu_sync.sv rtl/miu_reset_sync.sv rtl/miu_tap.sv tb/unit/miu_tap_unit_tb.sv
+TAP_UNIT_RUNS    = "+seed=1"
+
+MBIST_UNIT_FILES = rtl/miu_pkg.sv rtl/miu_sync.sv rtl/miu_reset_sync.sv rtl/miu_sram_256x128.sv \
+                   rtl/miu_regfile_128x64.sv rtl/miu_mbist_march.sv rtl/miu_mbist_compare.sv \
+                   rtl/miu_mbist_slice.sv rtl/miu_mbist_top.sv tb/models/fakeram_256x128.sv \
+                   tb/models/fakeregfile_128x64.sv tb/unit/miu_mbist_unit_tb.sv
+MBIST_UNIT_RUNS  = "+seed=1" "+mbist_fault=0" "+mbist_fault=5" "+mbist_fault=8" "+mbist_fault=19" "+mbist_fault=23"
+
+# $(call unit-bench,NAME,TOP,FILES,RUNS)
+define unit-bench
+	rm -rf $(BUILD)/unit/$(1) && mkdir -p $(BUILD)/unit/$(1)
+	verilator $(VERILATOR_FLAGS) --top-module $(2) --Mdir $(BUILD)/unit/$(1)/obj -o bench $(3) \
+	    > $(BUILD)/unit/$(1)/build.log 2>&1 || { tail -30 $(BUILD)/unit/$(1)/build.log; exit 1; }
+	status=0; index=0; \
+	for run in $(4); do \
+	    index=$$((index + 1)); log=$(BUILD)/unit/$(1)/run$$index.log; \
+	    $(BUILD)/unit/$(1)/obj/bench $$run > $$log 2>&1 || status=1; \
+	    verdict=$$(grep -E "^(BENCH )?(PASS|FAIL)" $$log | tail -1); \
+	    [ -n "$$verdict" ] || { verdict="no verdict"; status=1; }; \
+	    case "$$verdict" in PASS*|"BENCH PASS"*) ;; *) status=1 ;; esac; \
+	    echo "$(1) [$$run] $$verdict"; \
+	done; exit $$status
+endef
+
+unit: unit-slice unit-tap unit-mbist
+
+unit-slice:
+	$(call unit-bench,slice,miu_slice_unit_tb,$(SLICE_UNIT_FILES),$(SLICE_UNIT_RUNS))
+
+unit-tap:
+	$(call unit-bench,tap,miu_tap_unit_tb,$(TAP_UNIT_FILES),$(TAP_UNIT_RUNS))
+
+unit-mbist:
+	$(call unit-bench,mbist,miu_mbist_unit_tb,$(MBIST_UNIT_FILES),$(MBIST_UNIT_RUNS))
+
+# ----------------------------------------------------------------------
+# Reference model and protocol models
+# ----------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) tests/test_model.py
+
+-include murphi/model.mk
+
+# ----------------------------------------------------------------------
+# Slice partition
+# ----------------------------------------------------------------------
+
+slice-place:
+	$(LEVEL_FLOW) LEVEL=miu_slice place
+
+slice-checks:
+	$(LEVEL_FLOW) LEVEL=miu_slice check-floorplan check-floorplan-fail check-fail-all
+
+slice-views:
+	$(LEVEL_FLOW) LEVEL=miu_slice views
+
+slice-equiv:
+	$(LEVEL_FLOW) LEVEL=miu_slice equiv-placed
+
+slice-early:
+	$(LEVEL_FLOW) LEVEL=miu_slice early
+
+# ----------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------
+
+top-synth:
+	$(LEVEL_FLOW) LEVEL=jubbah_miu synth
+
+top-early:
+	$(LEVEL_FLOW) LEVEL=jubbah_miu early
+
+top-place:
+	$(LEVEL_FLOW) LEVEL=jubbah_miu place
+
+# ----------------------------------------------------------------------
+# Sign-off of both levels, slice first
+# ----------------------------------------------------------------------
+
+signoff:
+	$(SIGNOFF) run $(SLICE_CONFIG)
+	$(SIGNOFF) run $(TOP_CONFIG)
+
+clean:
+	rm -rf $(BUILD)/unit $(BUILD)/signoff $(BUILD)/miu_slice $(BUILD)/jubbah_miu
