@@ -11,10 +11,14 @@ TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SYNTH_EXE    ?= gatesyn
 PNR_EXE      ?= /usr/local/bin/laypnr
 EQUIV_EXE    ?= eqcheck
+SIM_EXE      ?= poppy
 TOOL_THREADS ?= 4
 
 # A Tcl script in the layout tool, with OpenROAD's command line
 PNR_SCRIPT    = $(PNR_EXE) -no_init -threads $(TOOL_THREADS) -exit
+
+# Four-state run of a file list; the caller fills in the fields
+SIM_FOUR_STATE = $(SIM_EXE) sim -f {files} --top {top} --seed {seed}
 
 # ----------------------------------------------------------------------
 # Synthesis
