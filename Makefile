@@ -22,12 +22,14 @@ LEVEL_FLOW   = $(MAKE) --no-print-directory -f flow/flow.mk
 
 all: ci
 
+include scripts/checks.mk
+
 # ----------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------
 
 # The test command of the README
-ci: lock model-test unit bench slice-place slice-checks slice-equiv slice-early slice-views top-place top-early
+ci: lock model-test unit check-xprop check-xprop-fail bench slice-place slice-checks slice-equiv slice-early slice-views top-place top-early
 
 lock:
 	$(SIGNOFF) lock
@@ -131,8 +133,11 @@ top-place:
 # ----------------------------------------------------------------------
 
 signoff:
-	$(SIGNOFF) run $(SLICE_CONFIG)
-	$(SIGNOFF) run $(TOP_CONFIG)
+	$(LEVEL_FLOW) LEVEL=miu_slice views macro-power-views
+	$(SIGNOFF) run $(SLICE_CONFIG) --out $(BUILD)/signoff/miu_slice
+	$(LEVEL_FLOW) LEVEL=jubbah_miu finish
+	$(SIGNOFF) run $(TOP_CONFIG) --out $(BUILD)/signoff/jubbah_miu
+	$(MAKE) checks checks-fail
 
 clean:
 	rm -rf $(BUILD)/unit $(BUILD)/signoff $(BUILD)/miu_slice $(BUILD)/jubbah_miu

@@ -1,0 +1,215 @@
+# ----------------------------------------------------------------------
+# checks.mk    Project checks beside the sign-off command
+# ----------------------------------------------------------------------
+
+CHECKS_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHECKS_REPO  := $(abspath $(CHECKS_DIR)/..)
+CHECKS_BUILD ?= $(CHECKS_REPO)/build/checks
+CHECKS_FAULT  = $(CHECKS_BUILD)/faults
+PYTHON       ?= python3
+FLOW_HOME    ?= /opt/orfs/flow
+
+ifndef PNR_SCRIPT
+include $(CHECKS_REPO)/tools/tools.mk
+endif
+
+.PHONY: checks checks-slice checks-top checks-fail \
+        check-scan-slice check-scan-top check-scan-fail check-xprop check-xprop-fail \
+        check-vt-slice check-vt check-vt-fail check-flat-timing check-flat-timing-fail \
+        check-ir-slice check-ir-top check-ir-fail
+
+checks: checks-slice checks-top
+
+checks-slice: check-scan-slice check-vt-slice check-ir-slice
+
+checks-top: check-scan-top check-xprop check-vt check-flat-timing check-ir-top
+
+checks-fail: check-scan-fail check-xprop-fail check-vt-fail check-flat-timing-fail check-ir-fail
+
+# ----------------------------------------------------------------------
+# Inputs: sign-off outputs of each level, and the kit
+# ----------------------------------------------------------------------
+
+SLICE_SIGNOFF ?= $(CHECKS_REPO)/build/signoff/miu_slice
+TOP_SIGNOFF   ?= $(CHECKS_REPO)/build/signoff/jubbah_miu
+
+ASAP7_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VT_FLAVORS  = LVT SLVT
+MACRO_LIBS  = $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
+
+# $(call kit-libs,CORNER,SEQUENTIAL_DIR)
+kit-libs = $(foreach vt,$(VT_FLAVORS),$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+               $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(2)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+# ======================================================================
+# Scan shift through every chain of the final netlists
+# ======================================================================
+
+# Cell models from the kit's Liberty functions. The clock gate has no
+# function there, so its model comes from tb/models with the macros'.
+CELL_MODELS  = $(CHECKS_BUILD)/models/asap7_cells.v
+SCAN_MODELS  = $(CELL_MODELS) $(CHECKS_REPO)/tb/models/ICGx2_ASAP7_75t_L.sv \
+               $(CHECKS_REPO)/tb/models/fakeram_256x128.sv $(CHECKS_REPO)/tb/models/fakeregfile_128x64.sv
+SCAN_DRIVER  = $(CHECKS_REPO)/tb/scan/miu_scan_driver.sv
+SCAN_SIM     = $(PYTHON) $(CHECKS_DIR)/scan_shift_sim.py --models $(SCAN_MODELS) --threads $(TOOL_THREADS)
+
+$(CELL_MODELS):
+	mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -ignore_miss_func $(call kit-libs,TT,$(ASAP7_LIB)); write_verilog -noattr $@.new"
+	mv $@.new $@
+
+check-scan-slice: $(CELL_MODELS)
+	$(SCAN_SIM) --top miu_slice --bench miu_slice_scan_tb --netlist $(SLICE_SIGNOFF)/layout/final.v --chains 4 \
+	    --sources $(SCAN_DRIVER) $(CHECKS_REPO)/tb/scan/miu_slice_scan_tb.sv --out $(CHECKS_BUILD)/scan/miu_slice
+
+check-scan-top: $(CELL_MODELS)
+	$(SCAN_SIM) --top jubbah_miu --bench jubbah_miu_scan_tb --netlist $(TOP_SIGNOFF)/layout/final.v --chains 20 \
+	    --block miu_slice=$(SLICE_SIGNOFF)/layout/final.v:4 \
+	    --sources $(SCAN_DRIVER) $(CHECKS_REPO)/tb/scan/jubbah_miu_scan_tb.sv --out $(CHECKS_BUILD)/scan/jubbah_miu
+
+# The check must fail on a slice netlist in which one scan flop has its
+# scan enable tied low, which the trace alone does not see.
+SCAN_FAULT = $(CHECKS_FAULT)/miu_slice_scan_enable_low.v
+
+check-scan-fail: $(CELL_MODELS)
+	mkdir -p $(CHECKS_FAULT)
+	awk '!done && /^ *SDFH/ { flop = 1 } flop && !done && sub(/\.SE\([^)]*\)/, ".SE(1'\''b0)") { done = 1 } { print }' \
+	    $(SLICE_SIGNOFF)/layout/final.v > $(SCAN_FAULT)
+	! cmp -s $(SLICE_SIGNOFF)/layout/final.v $(SCAN_FAULT)
+	! $(SCAN_SIM) --top miu_slice --bench miu_slice_scan_tb --netlist $(SCAN_FAULT) --chains 4 \
+	    --sources $(SCAN_DRIVER) $(CHECKS_REPO)/tb/scan/miu_slice_scan_tb.sv --out $(CHECKS_FAULT)/scan \
+	    > $(CHECKS_FAULT)/scan.log 2>&1
+	grep -E "mismatches [1-9]|SCAN FAIL" $(CHECKS_FAULT)/scan.log
+
+# ======================================================================
+# Known control outputs after reset, four states, RTL
+# ======================================================================
+
+XPROP_RTL     = $(CHECKS_REPO)/rtl/miu_pkg.sv $(filter-out %/miu_pkg.sv,$(sort $(wildcard $(CHECKS_REPO)/rtl/*.sv)))
+XPROP_SOURCES = $(XPROP_RTL) $(sort $(wildcard $(CHECKS_REPO)/tb/models/*.sv)) $(CHECKS_REPO)/tb/xprop/miu_xprop_tb.sv
+
+XPROP_SIM = $(PYTHON) $(CHECKS_DIR)/xprop_sim.py --simulator '$(SIM_FOUR_STATE)' --top miu_xprop_tb
+
+check-xprop:
+	$(XPROP_SIM) --files $(XPROP_SOURCES) --out $(CHECKS_BUILD)/xprop
+
+# The check must fail on an expander whose completion id register has
+# lost its reset.
+XPROP_FAULT = $(CHECKS_FAULT)/miu_expander.sv
+
+check-xprop-fail:
+	mkdir -p $(CHECKS_FAULT)
+	sed "/write_done_id_q <= 8'd0;/d" $(CHECKS_REPO)/rtl/miu_expander.sv > $(XPROP_FAULT)
+	! cmp -s $(CHECKS_REPO)/rtl/miu_expander.sv $(XPROP_FAULT)
+	! $(XPROP_SIM) --files $(subst $(CHECKS_REPO)/rtl/miu_expander.sv,$(XPROP_FAULT),$(XPROP_SOURCES)) \
+	    --out $(CHECKS_FAULT)/xprop > $(CHECKS_FAULT)/xprop.log 2>&1
+	grep -m3 "unknown: wrc_id" $(CHECKS_FAULT)/xprop.log
+
+# ======================================================================
+# SLVT share of the cells
+# ======================================================================
+
+VT_SHARE = $(PYTHON) $(CHECKS_DIR)/check_vt_share.py --limit 35
+
+check-vt-slice:
+	$(VT_SHARE) --def $(SLICE_SIGNOFF)/layout/final.def
+
+check-vt:
+	$(VT_SHARE) --def $(TOP_SIGNOFF)/layout/final.def --block miu_slice=$(SLICE_SIGNOFF)/layout/final.def
+
+# The check must fail on a slice whose logic is all SLVT.
+VT_FAULT = $(CHECKS_FAULT)/miu_slice_all_slvt.def
+
+check-vt-fail:
+	mkdir -p $(CHECKS_FAULT)
+	sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(SLICE_SIGNOFF)/layout/final.def > $(VT_FAULT)
+	! $(VT_SHARE) --def $(VT_FAULT) > $(CHECKS_FAULT)/vt.log
+	grep "VT FAIL" $(CHECKS_FAULT)/vt.log
+
+# ======================================================================
+# Flat timing and clock skew across the hierarchy
+# ======================================================================
+
+# The clock gates' arcs carry a condition on ENA and SE, which case
+# analysis can make false, leaving the gated registers untimed. Run-time
+# copies of the sequential libraries drop it, as sign-off does.
+TIMING_LIB_DIR = $(CHECKS_BUILD)/liberty
+TIMING_LIBS    = $(foreach corner,SS FF,$(foreach vt,$(VT_FLAVORS),$(TIMING_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(TIMING_LIB_DIR)/%.lib: $(ASAP7_LIB)/%.lib
+	mkdir -p $(dir $@)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
+
+FLAT_TIMING = $(PYTHON) $(CHECKS_DIR)/flat_timing.py --tool '$(PNR_SCRIPT)' --script $(CHECKS_DIR)/flat_timing.tcl \
+              --max-skew 100 --libs SS $(call kit-libs,SS,$(TIMING_LIB_DIR)) $(MACRO_LIBS) \
+              --libs FF $(call kit-libs,FF,$(TIMING_LIB_DIR)) $(MACRO_LIBS)
+
+check-flat-timing: $(TIMING_LIBS)
+	$(FLAT_TIMING) --top jubbah_miu --signoff $(TOP_SIGNOFF) --block miu_slice=$(SLICE_SIGNOFF) \
+	    --mode func=$(CHECKS_REPO)/constraints/jubbah_miu_func.sdc \
+	    --mode shift=$(CHECKS_REPO)/constraints/jubbah_miu_shift.sdc \
+	    --skew-clocks func=clk+aclk,jtag_tck --skew-clocks shift=scan_clk,jtag_tck --out $(CHECKS_BUILD)/flat_timing
+
+# The check must fail on the slice timed at a 600 ps clock, and on the
+# slice with one leaf net of its clock tree a thousand times as resistive.
+FAST_CLOCK_SDC  = $(CHECKS_FAULT)/miu_slice_600ps.sdc
+SKEW_FAULT      = $(CHECKS_FAULT)/miu_slice_resistive_leaf
+SKEW_FAULT_NET ?= clknet_leaf_36_clk
+SLICE_FLAT      = $(FLAT_TIMING) --top miu_slice --skew-clocks func=clk
+
+check-flat-timing-fail: $(TIMING_LIBS)
+	mkdir -p $(CHECKS_FAULT) $(SKEW_FAULT)/layout $(SKEW_FAULT)/parasitics
+	sed 's/^set period 909$$/set period 600/' $(CHECKS_REPO)/constraints/miu_slice_func.sdc > $(FAST_CLOCK_SDC)
+	grep -q '^set period 600$$' $(FAST_CLOCK_SDC)
+	! $(SLICE_FLAT) --signoff $(SLICE_SIGNOFF) --mode func=$(FAST_CLOCK_SDC) --out $(CHECKS_FAULT)/flat_period \
+	    > $(CHECKS_FAULT)/flat_period.log 2>&1
+	grep "setup slack -" $(CHECKS_FAULT)/flat_period.log
+	ln -sf $(SLICE_SIGNOFF)/layout/final.v $(SKEW_FAULT)/layout/final.v
+	for corner in SS FF; do \
+	    awk -v net=$(SKEW_FAULT_NET) '$$1 ~ /^\*[0-9]+$$/ && $$2 == net { id = $$1 } \
+	        /^\*D_NET/ { inside = ($$2 == id) } /^\*(CONN|CAP|RES|END)/ { section = $$1 } \
+	        inside && section == "*RES" && NF == 4 && $$1 ~ /^[0-9]+$$/ { $$4 = $$4 * 1000; changed++ } { print } \
+	        END { if (!changed) exit 1 }' \
+	        $(SLICE_SIGNOFF)/parasitics/$$corner.spef > $(SKEW_FAULT)/parasitics/$$corner.spef || exit 1; \
+	done
+	! $(SLICE_FLAT) --signoff $(SKEW_FAULT) --mode func=$(CHECKS_REPO)/constraints/miu_slice_func.sdc \
+	    --out $(CHECKS_FAULT)/flat_skew > $(CHECKS_FAULT)/flat_skew.log 2>&1
+	grep "skew of clk" $(CHECKS_FAULT)/flat_skew.log
+
+# ======================================================================
+# IR drop maps at 1.25 times the virus power
+# ======================================================================
+
+# Sign-off analyses the typical corner, whose supply is 0.7 V.
+SUPPLY_V  = 0.7
+IR_SCALE  = 1.25
+IR_MAPS   = $(CHECKS_BUILD)/ir
+
+# $(call ir-maps,LEVEL,SIGNOFF)
+define ir-maps
+	$(PYTHON) $(CHECKS_DIR)/ir_map.py --voltages $(2)/ir/VDD.voltage.csv --net VDD --nominal $(SUPPLY_V) \
+	    --supply $(SUPPLY_V) --scale $(IR_SCALE) --png $(IR_MAPS)/$(1)_VDD.png
+	$(PYTHON) $(CHECKS_DIR)/ir_map.py --voltages $(2)/ir/VSS.voltage.csv --net VSS --nominal 0 \
+	    --supply $(SUPPLY_V) --scale $(IR_SCALE) --png $(IR_MAPS)/$(1)_VSS.png
+endef
+
+check-ir-slice:
+	$(call ir-maps,miu_slice,$(SLICE_SIGNOFF))
+
+check-ir-top:
+	$(call ir-maps,jubbah_miu,$(TOP_SIGNOFF))
+
+# The maps must fail on a voltage file with a line cut short.
+IR_FAULT = $(CHECKS_FAULT)/VDD_cut.voltage.csv
+
+check-ir-fail:
+	mkdir -p $(CHECKS_FAULT)
+	awk -F, -v OFS=, 'NR == 100 { NF = 4 } { print }' $(SLICE_SIGNOFF)/ir/VDD.voltage.csv > $(IR_FAULT)
+	! $(PYTHON) $(CHECKS_DIR)/ir_map.py --voltages $(IR_FAULT) --net VDD --nominal $(SUPPLY_V) --supply $(SUPPLY_V) \
+	    --png $(CHECKS_FAULT)/VDD_cut.png > $(CHECKS_FAULT)/ir.log
+	grep "unparsed line" $(CHECKS_FAULT)/ir.log
