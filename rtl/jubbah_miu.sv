@@ -87,6 +87,7 @@ module jubbah_miu
   logic axil_rst_n;
   logic tap_rst_n;
   logic accept_enable;
+  logic beat_enable;
   logic core_ready_gate;
   logic block_requests;
 
@@ -109,6 +110,7 @@ module jubbah_miu
     .axil_rst_n      (axil_rst_n),
     .tap_rst_n       (tap_rst_n),
     .accept_enable   (accept_enable),
+    .beat_enable     (beat_enable),
     .core_ready_gate (core_ready_gate)
   );
 
@@ -136,6 +138,7 @@ module jubbah_miu
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
     .accept_enable (accept_enable),
+    .beat_enable   (beat_enable),
     .ready_gate    (core_ready_gate),
     .req_valid     (req_valid),
     .req_ready     (req_ready),

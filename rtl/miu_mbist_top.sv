@@ -43,6 +43,7 @@ module miu_mbist_top (
   logic [1:0]  state_next;
   logic        busy_q;
   logic        idle_seen_q;
+  logic        idle_held_q;
   logic        drained;
   logic        rf_start;
   logic        all_finished;
@@ -82,9 +83,10 @@ module miu_mbist_top (
   assign go = rst_n && (state_q == STATE_IDLE) && tap_rst_n && start_sync && !start_seen_q;
 
   // Test sequence
-  // Idle must hold for two cycles of the pending state, so that a request
-  // taken at the edge of the start is seen even where idle is registered.
-  assign drained      = idle && idle_seen_q;
+  // Idle must hold for three cycles of the pending state. req_ready is
+  // registered, so the port still takes a request at the edge after
+  // block_requests rises, and the registered idle shows it one edge later.
+  assign drained      = idle && idle_held_q;
   assign all_finished = rf_finished && (&slice_mbist_done);
 
   always_comb begin
@@ -119,11 +121,13 @@ module miu_mbist_top (
       state_q     <= STATE_IDLE;
       busy_q      <= 1'b0;
       idle_seen_q <= 1'b0;
+      idle_held_q <= 1'b0;
       slice_run_q <= 4'b0000;
     end else begin
       state_q     <= state_next;
       busy_q      <= state_next != STATE_IDLE;
       idle_seen_q <= (state_q == STATE_PENDING) && idle;
+      idle_held_q <= idle_seen_q && idle;
       slice_run_q <= {4{state_next == STATE_RUN}};
     end
   end

@@ -15,6 +15,7 @@ module miu_reset_ctrl (
   output logic axil_rst_n,
   output logic tap_rst_n,
   output logic accept_enable,
+  output logic beat_enable,
   output logic core_ready_gate
 );
 
@@ -24,6 +25,7 @@ module miu_reset_ctrl (
   logic axil_sync_n;
   logic slice_rst_q;
   logic accept_q;
+  logic beat_open_q;
 
   // Core reset, asynchronous assert
   miu_reset_sync u_core_sync (
@@ -80,10 +82,21 @@ module miu_reset_ctrl (
     end
   end
 
+  // Write beats open with the requests but stay open through MBIST, since a
+  // write descriptor taken before req_ready fell still needs its beats
+  always_ff @(posedge clk) begin
+    if (!core_sync_n) begin
+      beat_open_q <= 1'b0;
+    end else begin
+      beat_open_q <= slice_rst_q;
+    end
+  end
+
   assign core_rst_n      = core_sync_n;
   assign slice_rst_n     = slice_rst_q;
   assign axil_rst_n      = axil_sync_n && axil_core_sync_n;
   assign accept_enable   = accept_q && !block_requests;
+  assign beat_enable     = beat_open_q;
   assign core_ready_gate = gate_sync_n;
 
 endmodule

@@ -7,6 +7,7 @@ module miu_wr_in (
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         accept_enable,
+  input  logic         beat_enable,
   input  logic         ready_gate,
 
   // Request channel
@@ -120,7 +121,7 @@ module miu_wr_in (
       wr_ready_q   <= 1'b0;
     end else begin
       beat_count_q <= beat_count_next;
-      wr_ready_q   <= accept_enable && (beat_count_next != 2'd2);
+      wr_ready_q   <= beat_enable && (beat_count_next != 2'd2);
       if (beat_push) begin
         beat_write_q <= !beat_write_q;
       end

@@ -497,6 +497,26 @@ module miu_mbist_unit_tb;
     cycles(10);
     full_test("fifth test");
 
+    // req_ready is registered, so a request can still be taken at the edge
+    // after block_requests rises, and the registered idle falls one edge later
+    @(negedge clk);
+    tap_start = 1'b0;
+    idle      = 1'b1;
+    cycles(10);
+    @(negedge clk);
+    tap_start = 1'b1;
+    @(posedge block_requests);
+    @(posedge clk);
+    @(posedge clk);
+    @(negedge clk);
+    idle = 1'b0;
+    cycles(6);
+    check(!rf_mbist_active && slice_mbist_run == 4'b0000, "test started before a request taken after block_requests drained");
+    @(negedge clk);
+    idle = 1'b1;
+    wait_done(length);
+    check(mbist_done && mbist_fail == expected_fail, "late request test did not finish");
+
     // A core reset asserted just before the edge at which the start rise
     // reaches the controller starts no test and keeps the flags
     @(negedge clk);
