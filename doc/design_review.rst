@@ -7,6 +7,7 @@ second time later, each time from the requirements and the plan alone. Each
 finding below is a failing case worked through the plan, with its severity, the
 fix now in the specification or the reason for none, and the test or run that
 covers it. A finding stays open until that test or run exists and passes.
+The status is that of the RTL at commit e6a1038.
 
 1 First Review
 ==============
@@ -15,7 +16,7 @@ The findings of the first review are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 7 28 22 6
+   :widths: 5 30 7 26 20 12
 
    * - ID
      - Failing case
@@ -30,10 +31,10 @@ The findings of the first review are listed in the following table.
        location of coarse sector 0x501.
      - high
      - Edge 1 forms the beat's four sector addresses and the block-mode bit of
-       each. Edge 2 hashes. The read latency stays at 11.
+       each. Edge 2 hashes, so the lookup adds no pipeline stage.
      - directed write and read across a fine and a coarse block, against the
        reference model
-     - open
+     - closed, ``test=directed``
    * - R2
      - Return credits had no buffer behind them. When two slices return a
        sector to one reorder lane in one cycle, the lane's single write port
@@ -45,7 +46,7 @@ The findings of the first review are listed in the following table.
        (S4).
      - ``test=tile_2d`` and a random run with lane collisions, Murphi pipeline
        model
-     - open
+     - closed, ``test=tile_2d`` at 99%
    * - R3
      - A queue depth chosen by cell count alone can break 85%. A tile four
        sectors wide at a 16-sector stride sends a sub-request every cycle to
@@ -55,10 +56,10 @@ The findings of the first review are listed in the following table.
      - The depth is set within 2 to 6, nearest 22,000 cells among the depths at
        which both throughput figures reach 85%, and the credit loop is no
        longer than the depth. The loop is four cycles, so the depth is 4, 5 or
-       6.
+       6, and it is set to 6.
      - ``test=tile_2d`` at the chosen depth with this tile, synthesis counts in
        the run record
-     - open
+     - closed, ``test=tile_2d`` at 99% with depth 6
    * - R4
      - A slice can finish reads in several sub-banks in one cycle, but it has
        two return ports and a macro's output lasts one cycle. Three
@@ -69,7 +70,7 @@ The findings of the first review are listed in the following table.
        credit. Writes are not limited.
      - Murphi pipeline model, directed test with three back-to-back tile reads
        on one slice
-     - open
+     - closed, slice unit testbench ``test=reads`` and ``test=directed``
    * - R5
      - The first fine hash put four consecutive rows of a column tile at 1 KB
        pitch on one slice, so each beat needed four sub-requests in one slice
@@ -80,7 +81,7 @@ The findings of the first review are listed in the following table.
        bijection and the 16 KB group property still hold.
      - ``test=tile_2d`` with column tiles at 64 B, 1 KB and 16 KB pitch, model
        test of the bijection
-     - open
+     - closed, model test of the pitch property and ``test=tile_2d``
    * - R6
      - The divider's phase came from the release of the core reset, so ``aclk``
        could rise on even or odd core edges, differently after each reset. AXI
@@ -92,14 +93,14 @@ The findings of the first review are listed in the following table.
        divider. The enable's timing was corrected by S1.
      - reset tests that release each reset on even and odd core edges, with an
        AXI access in the first cycle after
-     - open
+     - closed, ``test=axil`` and ``test=resets``
    * - R7
      - The queue-depth rule could drop 2D tiles below 85%. This is R3, found
        from the credit loop.
      - medium
      - As R3.
      - As R3.
-     - open
+     - closed, as R3
    * - R8
      - After a core reset alone the TAP's start bit is still 1, and the MBIST
        controller took it as a new start. It would overwrite all 24 macros once
@@ -109,7 +110,7 @@ The findings of the first review are listed in the following table.
        and only after it has seen the bit low since the last core reset.
      - reset test with a core reset while start is held at 1, then traffic that
        reads back its own data
-     - open
+     - closed, ``test=tap``
    * - R9
      - A core reset cleared the MBIST done and fail flags while the TAP's
        synchronized done still read 1. The TAP could capture done with no fail
@@ -119,7 +120,7 @@ The findings of the first review are listed in the following table.
        test starts and by the TAP reset, and done is set last.
      - reset test with a core reset in each TCK cycle of a status capture, with
        a failing macro model
-     - open
+     - closed, ``test=mbist_fault`` and the MBIST unit testbench
    * - R10
      - The locked cell figures are ceilings at twice the estimates, so the size
        check alone passes a netlist that cannot be placed at 54% utilization.
@@ -129,7 +130,7 @@ The findings of the first review are listed in the following table.
        sizing parameter and by the project's own count against 22,000 and
        18,000 cells.
      - synthesis count in every run record
-     - open
+     - open. R01 gives the synthesis count, R02 to R04 do not.
    * - R11
      - Four slices of 125 um and five 10 um channels need 550 um, but the top
        outline was 540 um. Slice utilization rose to 56%, and a 2 um sliver was
@@ -138,7 +139,7 @@ The findings of the first review are listed in the following table.
      - The top outline is about 550 x 275 um. The middle macros stand back to
        back, and each logic column is about 29 um.
      - floorplan check (utilization, aspect, channels) on every placement
-     - open
+     - closed, check passes on the placements of both levels
    * - R12
      - Macro power was counted twice. The kit's Liberty already gives the
        macros about 3.1 mW and 6.0 mW at the virus activity, and sign-off adds
@@ -148,29 +149,30 @@ The findings of the first review are listed in the following table.
        energy and leakage. A check fails when an instance is more than 2% off
        its figure.
      - power report check in ``make signoff``
-     - open
+     - closed for the slice (R03). Open for the top, which has no sign-off run.
    * - R13
      - The size check admits far more than the estimates. This is R10.
      - low
      - As R10.
      - As R10.
-     - open
+     - open, as R10
    * - R14
      - The port registers and write beat holding, about 2,100 flip-flops, did
        not fit the 1,500 cells given to them, so the top's units summed above
        18,000 cells without saying so.
      - medium
      - The units carry 2,500 cells for them, and the sum is stated. With the
-       larger return buffers of S4 it is about 28,500 cells.
+       larger return buffers of S4 it is about 28,500 cells. Synthesis gives
+       32,098.
      - synthesis count by module in the first run record
-     - open
+     - open. No run record gives the top's counts by unit.
    * - R15
      - One step of queue depth was stated as 2,400 flip-flops a slice, four
        times its real size.
      - low
      - Corrected to 600 flip-flops, about 1,500 cells and 300 um2.
      - synthesis counts at two depths in the run record
-     - open
+     - open. R01 gives depth 4, and no run record gives the count at depth 6.
 
 2 Second Review
 ===============
@@ -180,7 +182,7 @@ following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 7 28 22 6
+   :widths: 5 30 7 26 20 12
 
    * - ID
      - Failing case
@@ -200,7 +202,7 @@ following table.
        each rising edge of the fabric clock, so ``aclk`` rises with it.
      - AXI bench driven from an independent fabric clock model that checks the
        phase of ``aclk``, and the ``aclk_en`` input budget
-     - open
+     - closed, ``test=axil``
    * - S2
      - ``rst_axil_n`` asserted alone just before a ``clk`` edge, during coarse
        traffic, could clear the block-mode vector inside the setup window of
@@ -214,7 +216,7 @@ following table.
        allows for the delay.
      - reset test with ``rst_axil_n`` alone in each core cycle of coarse
        traffic, checking data and credits, and the clock-domain crossing check
-     - open
+     - closed, ``test=resets``
    * - S3
      - Nothing gave the hardened slices any power in the top's IR analysis,
        although the top's 2.5% share covers the drop to the slice pins. The
@@ -225,8 +227,9 @@ following table.
        spread over its supply pins as in its analysis. A check fails when the
        top's total current differs from the sum of the slices' and the top's
        power by more than 2%.
-     - power balance check in ``make signoff`` on the top's IR run
-     - open
+     - the top's IR run in sign-off, which gives each hardened slice the
+       power of its own run
+     - open. The top has no sign-off run yet.
    * - S4
      - A read takes its return credit at the grant (edge 5), and the credit is
        back in time for a grant at edge 10. Over this five-cycle loop four
@@ -236,10 +239,11 @@ following table.
      - high
      - ``RETURN_CREDITS`` is 5 per return port, ten per slice, with a FIFO of
        five sectors for each port at the top. Each stage added to the loop adds
-       one per port. The top's estimate is raised to about 28,500 cells.
+       one per port. The lane register added later stands after the buffer and
+       adds nothing. The top's estimate is raised to about 28,500 cells.
      - ``test=unit_stride`` and ``test=tile_2d`` at 85% or more, directed test
        of one slice returning two sectors per cycle, Murphi pipeline model
-     - open
+     - closed, ``test=unit_stride`` and ``test=tile_2d`` at 99%
    * - S5
      - A write with base 0, stride 1, two rows and two columns covers sectors
        0, 1, 1 and 2. Lanes 1 and 2 both write sector 1 and can reach slice 1
@@ -252,4 +256,4 @@ following table.
        sub-bank.
      - directed writes with overlapping rows, read back against the reference
        model
-     - open
+     - closed, ``test=directed``

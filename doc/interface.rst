@@ -196,7 +196,7 @@ completions and read beats is free.
 The read latency is the number of ``clk`` edges from the request transfer
 (edge 0) to the edge at which the cluster samples ``rd_valid`` = 1 with the
 first beat, with the block idle and ``rd_ready`` held at 1. The design gives
-11, and the limit is 13.
+12, and the limit is 13.
 
 A throughput figure is the percentage of 64 B per cycle that a stream of
 back-to-back descriptors sustains, with the cluster always ready, from the
@@ -216,7 +216,8 @@ Line                                 Run                    Limit
 The power workload (run ``test=power_workload``) is a stream of full-rate,
 back-to-back writes and reads with the data complemented every cycle, striding
 over all sixteen sub-banks. Its activity gives the power for the IR-drop
-analysis. The measured figures are given in the run records.
+analysis. The measured figures are given in Jubbah-MIU Specification, section
+12.1.
 
 3 Storage and Order
 ===================
@@ -290,7 +291,8 @@ rules below.
    bits read 0 and ignore writes.
 7. A write to CTRL or to a REGION register is in effect in BLOCK_MODE, in
    ``STATUS.alias`` and in the mode of each sector whose beat is formed
-   after ``axil_bvalid`` rises for it.
+   after ``axil_bvalid`` rises for it. The response follows the register
+   write by one ``aclk`` cycle, in which the block-mode vector is compiled.
 8. The order between a read and a write that are outstanding at the same
    time is free. A read of a register that such a write changes returns the
    old or the new value.
@@ -399,11 +401,13 @@ The IDCODE holds version 1 in bits 31 to 28, part number 0x4D49 in bits 27 to
 12, manufacturer 0 (not assigned) in bits 11 to 1, and 1 in bit 0. In
 MBIST_STATUS, bit 0 is done, so it leaves first on ``jtag_tdo``. ``jtag_tdo``
 is 0 after a reset and changes only on a falling edge of ``jtag_tck`` in
-Shift-IR or Shift-DR.
+Shift-IR or Shift-DR. In every other state it holds its last value. It is
+never high-impedance.
 
 The status word is a copy in the TCK domain. It is loaded with the done and
-fail flags when done rises, and it is cleared when an Update-DR changes the
-start bit from 0 to 1 and by ``jtag_trst_n``. It therefore never shows done
+fail flags when done rises, and it is cleared only when an Update-DR changes
+the start bit from 0 to 1 and by ``jtag_trst_n``. An Update-DR that writes 1
+over 1 leaves it as it is. It therefore never shows done
 beside the fail bits of another test. Test-Logic-Reset reached through TMS
 selects IDCODE and sets the start bit to 0, but it keeps the status word and
 does not stop a test.
@@ -417,15 +421,20 @@ follows.
 1. An Update-DR of MBIST_CTRL changes the start bit from 0 to 1. A test
    starts only if the start bit has been seen at 0 since the last core reset.
    After a core reset with start still at 1, the host writes 0 and then 1.
-2. The core acts on the rise within four ``clk`` edges. It clears done and
-   the fail bits, sets ``STATUS.mbist_busy`` and holds ``req_ready`` low. From
-   the sixth ``clk`` edge after the Update-DR no request is accepted.
+2. The core acts on the rise within four ``clk`` edges, counted from the
+   falling ``jtag_tck`` edge of the Update-DR. It clears done and the fail
+   bits, sets ``STATUS.mbist_busy`` and holds ``req_ready`` low. A request
+   can still be accepted at the fifth ``clk`` edge, and from the sixth none
+   is accepted.
 3. Requests accepted before then are served in full. Reads return their data,
-   writes reach memory and completions are sent. Write beats held ahead of
-   their descriptor stay held and are used after the test.
-4. When the block is idle apart from those beats, the test runs. It lasts at
-   least 2,560 ``clk`` cycles. The measured length is given in the run
-   records.
+   writes reach memory and completions are sent. ``wr_ready`` does not close
+   for the test, so the beats of a write accepted before then are taken and
+   the write completes before the test. Write beats sent ahead of a later
+   descriptor are accepted while the FIFO has room, and they are held and
+   used after the test.
+4. When the block, apart from those beats, has been idle for three
+   consecutive cycles, the test runs. It lasts at least 2,560 ``clk`` cycles.
+   The measured length is given in Jubbah-MIU Specification, section 12.1.
 5. The fail bits become final, and then done is set. ``STATUS.mbist_busy``
    falls and ``req_ready`` returns.
 6. The status word shows done from the fourth rising ``jtag_tck`` edge after
@@ -478,8 +487,8 @@ Port                  Dir   Width  Reset  Budget        Function
 ``reqN_tag``          in    9             by 50%        ``{lane[1:0], beat[6:0]}``
 ``reqN_data``         in    128           by 50%        write data
 ``retN_valid``        out   1      0      within 25%    returned read valid
-``retN_tag``          out   9      0      within 25%    tag of the returned read
-``retN_data``         out   128    0      within 25%    read data
+``retN_tag``          out   9      held   within 25%    tag of the returned read
+``retN_data``         out   128    held   within 25%    read data
 ``credit_queue``      out   4      0      within 25%    one pulse per freed queue entry, bit ``b`` for
                                                         sub-bank ``b``
 ``credit_return``     in    2             by 50%        one pulse per freed top return slot, bit ``N``
@@ -496,7 +505,7 @@ The slice follows the rules below.
 1. A sub-request is present in each cycle in which ``reqN_valid`` is 1. There
    is no ready, and the slice takes each one.
 2. The top sends a sub-request to a sub-bank only with a credit for its queue.
-   Each sub-bank starts with ``SUBBANK_QUEUE_DEPTH`` credits (4), and
+   Each sub-bank starts with ``SUBBANK_QUEUE_DEPTH`` credits (6), and
    ``credit_queue[b]`` returns one for each entry that leaves its queue.
 3. When both ports carry a sub-request in one cycle, ``req0_`` is the older.
    It enters its queue first, also when both go to one sub-bank.
@@ -516,8 +525,15 @@ The slice follows the rules below.
 8. While ``mbist_run`` is high, the top sends no sub-request. ``mbist_done``
    falls with ``mbist_run``. After a test, or a test stopped by a fall of
    ``mbist_run``, the sub-banks hold undefined data.
-9. While ``rst_n`` is low, all outputs are 0 and the credit counts return
-   to their start values.
+9. While ``rst_n`` is low, ``retN_valid``, ``credit_queue``, ``mbist_done``
+   and ``mbist_fail`` are 0, and the credit counts return to their start
+   values.
+10. ``retN_tag`` and ``retN_data`` have no reset. They are loaded only with
+    a returned sector and hold their value while ``retN_valid`` is 0, in
+    reset as well, so the top must use them only where ``retN_valid`` is 1.
+    They are 274 gated flip-flops, and ``retN_valid`` already qualifies
+    them, so a reset would add area and power without changing what the top
+    sees.
 
 7 Resets
 ========
@@ -543,10 +559,12 @@ TAP          ``jtag_trst_n`` is low, and    ``jtag_tdo``. TMS and TDI are ignore
              edges after it rises
 ===========  =============================  ====================================================
 
-The core reset takes effect asynchronously. Its outputs fall as it is
-asserted, so a transfer at the first ``clk`` edge after ``rst_core_n`` falls
-may or may not complete, and none completes after that. ``rst_axil_n`` is
-sampled on ``aclk``, and the AXI domain holds its outputs low from the second
+The core reset takes effect asynchronously in the core and AXI domains, and
+the outputs of both fall as it is asserted. A transfer at the first ``clk``
+or ``aclk`` edge after ``rst_core_n`` falls may or may not complete, and none
+completes after that. The AXI domain leaves the core reset at the second or
+third ``aclk`` edge after ``rst_core_n`` rises. ``rst_axil_n`` is sampled on
+``aclk``, and the AXI domain holds its outputs low from the second
 or third ``aclk`` edge after the port falls. AXI transfers complete normally
 until then.
 
@@ -685,7 +703,8 @@ correct ``wr_last``. The bit stays set until a core reset.
 ---------------------
 
 While ``rd_ready`` is low, ``rd_valid`` and the read payload hold. The block
-keeps issuing reads until all 128 reorder beats are in use. It then stops,
+keeps issuing reads until all 128 reorder beats or all 16 read descriptor
+entries are in use. It then stops,
 later requests wait in order behind the first waiting read, and ``req_ready``
 falls once the descriptor queue is full. No data is lost, and writes issued
 before the stall still complete.
@@ -726,7 +745,7 @@ KB groups never share a location.
 A start bit that rises while traffic runs or waits does not disturb it.
 Requests accepted before ``req_ready`` falls are served in full, and a request
 presented after that waits and is accepted when the test has finished
-(section 5.3). The data that such a request reads is undefined unless it was
+(section 5.3). Write beats are accepted throughout, as section 5.3 gives. The data that such a request reads is undefined unless it was
 written after the test. The test starts only when all read beats owed have
 been taken, so it waits while ``rd_ready`` is low.
 

@@ -48,14 +48,26 @@ slice   ``miu_slice_ret``         return arbitration onto two ports, credits    
 slice   ``miu_mbist_slice``       March C- of the four sub-banks                       1,300
 ======  ========================  ==================================================  ===============
 
-The slice's units add up to about 22,000 cells. The top's add up to about
-28,500 cells, against the planned 18,000 and a ceiling of 36,000. The return
-crossbar carries most of the difference. It holds five sectors for each of the
-eight slice return ports (section 4.4), 40 slots of 137 bits (128 data bits
-and a 9-bit tag), where the first estimate of 5,000 cells counted 16 slots.
-Scaling the storage part of that estimate to 40 slots gives about 12,000
-cells. All cell counts in this table are estimates. Measured counts by module
-are given in the run records.
+The estimates in this table add up to about 22,000 cells for the slice and
+about 28,500 for the top. The return crossbar carries most of the top's
+excess over the planned 18,000. It holds five sectors for each of the eight
+slice return ports (section 4.4), 40 slots of 137 bits (128 data bits and a
+9-bit tag), where the first estimate of 5,000 cells counted 16 slots.
+
+The synthesized counts are given in the following table. Counts by unit are
+given in the run records.
+
+=============================  ========  ===========  =======
+Netlist                        Estimate  Synthesized  Ceiling
+=============================  ========  ===========  =======
+slice, queue depth 4           22,000    10,796       44,000
+slice, queue depth 6 (chosen)  22,000    13,278       44,000
+top's own logic                18,000    32,098       36,000
+=============================  ========  ===========  =======
+
+The slice stays about 40% under its estimate, and nothing was added to reach
+it. The top's own logic is 1.8 times its plan figure and 11% under its
+ceiling.
 
 1.2 Memories
 ------------
@@ -85,12 +97,15 @@ of one address in one cycle, so that a design fault shows in simulation.
 
 The sizing parameter is ``SUBBANK_QUEUE_DEPTH``, planned at 4 and allowed from
 2 to 6. A queue entry holds about 150 bits (row, data, write flag and tag), so
-one step of depth moves a slice by 600 flip-flops, about 1,500 cells and
-300 um2. The depth is set after the first synthesis, to bring the slice nearest
-22,000 cells among the depths at which both throughput figures reach 85%. The
-sub-bank credit loop must not be longer than the depth, and section 4.3 shows
-that this loop is four cycles, so only the depths 4, 5 and 6 meet the rule.
-The chosen depth and the counts at two depths are given in the run records.
+one step of depth moves a slice by 600 flip-flops. The depth is chosen to
+bring the slice nearest 22,000 cells among the depths at which both
+throughput figures reach 85%, and the sub-bank credit loop must not be longer
+than the depth.
+
+``SUBBANK_QUEUE_DEPTH`` is 6. Section 4.3 shows that the credit loop is four
+cycles, so depths 2 and 3 are too short for it. A deeper queue only adds
+credits, so both throughput figures hold at 4, 5 and 6. Of these, depth 6
+brings the slice nearest 22,000 cells (section 1.1).
 
 2 Address Map
 =============
@@ -168,9 +183,9 @@ following rules.
 4. The block-mode bits of a beat's four sectors are captured with the beat at
    edge 1 and held while the beat waits, so a table change takes effect at
    one beat boundary in issue order.
-5. Each read beat is given the next of 128 reorder beats when it is issued,
-   and the reorder banks release beats in allocation order. Reads therefore
-   return in acceptance order across descriptors.
+5. Each read beat is given the next of 128 reorder beats when the expander
+   forms it, and the reorder banks release beats in allocation order. Reads
+   therefore return in acceptance order across descriptors.
 6. A reorder entry is never read in the cycle in which it is written, because
    the head only sees scoreboard bits that were set at an earlier edge.
 
@@ -183,8 +198,8 @@ smallest size at which requests collide. One model holds the messages
 treats a message that a state does not expect as an error. The other follows
 the pipeline cycle by cycle, with the scoreboard, the credit counters and only
 the stalls and bypasses of this section and section 4. Both check ownership,
-data, order and deadlock. The model results and the choices made while writing
-them are given in the run records.
+data, order and deadlock. The results of the models are given in the
+protocol models' README.
 
 4 Pipeline
 ==========
@@ -205,9 +220,11 @@ Edge  Stage
 5     grant, macro input register
 6     macro access (read data valid about 218 ps later, an estimate)
 7     slice return register
-8     return crossbar, reorder register file written, scoreboard bit set
-9     head check, reorder read address taken
-10    ``rd_data`` and ``rd_valid`` output register
+8     return buffer or bypass, round robin onto the lane, lane register,
+      ``credit_return`` registered
+9     reorder register file written, scoreboard bit set
+10    head check, reorder read address taken
+11    ``rd_data`` and ``rd_valid`` output register
 ====  ===================================================================
 
 The sub-bank grant loop (queue state, grant, dequeue, next grant) closes in
@@ -218,13 +235,18 @@ slice inputs end in slice flip-flops.
 4.1 Read Latency
 ----------------
 
-The cluster samples the first read beat at edge 11, so the read latency is 11
-cycles against a limit of 13. The two spare edges are held for one wire stage
-in either crossbar, should placed timing need one. A stage in the request
-crossbar lengthens the sub-bank credit loop by one cycle, and a stage in the
-return crossbar lengthens the return credit loop by one cycle, so each stage
-also raises the matching credit count by one (sections 4.3 and 4.4). The
-measured latency is given in the run records.
+The cluster samples the first read beat at edge 12, so the read latency is 12
+cycles against a limit of 13. The lane register at edge 8 took one of the two
+edges that the plan held in reserve. Without it the return path crossed the
+band in one cycle, through the buffer bypass, the lane arbiter, an 8:1 data
+multiplexer and the register file's MBIST multiplexer, and missed timing by
+61 ps (run record R02). The register stands after the return buffer, and a
+buffer slot is freed when its sector leaves the buffer, so the return credit
+loop keeps its length (section 4.4).
+
+One spare edge remains against the limit. It can hold a wire stage in the
+request crossbar, which lengthens the sub-bank credit loop to five cycles.
+The depth of 6 covers that loop without a change (section 4.3).
 
 4.2 Queues at the Cluster Ports
 -------------------------------
@@ -233,9 +255,13 @@ The request port register feeds a descriptor queue of two entries, and write
 beats enter a FIFO of two beats, which may fill before their descriptor
 arrives. The expander walks one beat per cycle, and a write beat is issued
 only with its data. Each read beat takes one of 128 reorder beats, which is
-many times the eight edges between allocation (edge 2) and release (edge 10),
-so the reorder banks limit throughput only while the cluster holds
-``rd_ready`` low.
+many times the ten edges between allocation, when the expander forms the
+beat (edge 1), and release, when it enters the read port register (edge 11).
+The read port also keeps the id and the lanes of the last beat for
+``READ_DESCRIPTORS`` = 16 read descriptors in flight, and the expander starts
+a read descriptor only when one of these entries is free. The reorder beats
+and the descriptor entries therefore limit throughput only while the cluster
+holds ``rd_ready`` low.
 
 4.3 Sub-bank Credit Loop
 ------------------------
@@ -259,9 +285,9 @@ Edge  Step
 The loop is four cycles, so one sub-bank accepts a sub-request every cycle
 only with a depth of at least four. The ``credit_queue`` flip-flop must be
 loaded at the edge of the dequeue, because a pulse registered one edge later
-makes the loop five cycles. A wire stage in the request crossbar makes it five
-cycles, and the depth must then be at least 5. The loop length of the RTL is
-given in the run records.
+makes the loop five cycles. The RTL uses the sub-bank's macro enable flip-flop
+as the pulse. A wire stage in the request crossbar would make the loop five
+cycles, which the depth of 6 still covers.
 
 4.4 Return Credit Loop
 ----------------------
@@ -281,8 +307,8 @@ Edge  Step
 5     grant of a read, return credit taken
 6     macro access
 7     slice return register
-8     reorder lane written through the bypass, ``credit_return`` pulse
-      registered at the top
+8     sector leaves through the bypass into the lane register, its slot
+      is freed and the ``credit_return`` pulse is registered at the top
 9     the slice's credit counter counts the pulse
 10    next grant that can use the credit
 ====  ==================================================================
@@ -292,8 +318,10 @@ therefore needs five credits, and a slice needs ten to sustain two sectors
 per cycle. With the four credits per slice of the first plan, a slice carries
 four sectors in five cycles, so unit-stride reads, which need one sector per
 slice per cycle, would reach only 80% (Jubbah-MIU Design Review, finding
-S4). Each stage added to the loop needs one more credit and one more FIFO slot
-per port.
+S4). A stage added between the slice return register and the lane arbiter
+would lengthen the loop and need one more credit and one more FIFO slot per
+port. A stage after the arbiter, such as the lane register, does not, because
+the slot is freed when the sector leaves the buffer.
 
 5 Clocks and Modes
 ==================
@@ -365,24 +393,33 @@ functional flip-flops take a synchronous reset from a synchronizer output. Only
 the synchronizers, the TAP and the divider flip-flop use asynchronous inputs.
 The structure is given in the following table.
 
-===============  ==============================  =================================================
-Reset            Synchronizer                    Domain reset
-===============  ==============================  =================================================
-``rst_core_n``   ``miu_reset_sync`` on ``clk``,  core domain from the synchronizer output, the
-                 asserted asynchronously,        slices one edge later from a registered copy,
-                 released at the second edge     and the AXI domain
-``rst_axil_n``   ``miu_sync`` on ``aclk``,       AXI domain, from the AND of this output and the
-                 synchronous in both directions  core synchronizer output
-``jtag_trst_n``  ``miu_reset_sync`` on           TAP, cleared asynchronously and released at the
-                 ``jtag_tck``, and ``miu_sync``  second TCK edge. The ``clk`` copy aborts MBIST
-                 on ``clk``                      and clears the MBIST flags.
-===============  ==============================  =================================================
+===============  ===============================  ================================================
+Reset            Synchronizer                     Domain reset
+===============  ===============================  ================================================
+``rst_core_n``   ``miu_reset_sync`` on ``clk``,   core domain from the ``clk`` synchronizer, the
+                 and a second ``miu_reset_sync``  slices one edge later from a registered copy,
+                 on ``aclk``, both asserted       and the AXI domain from the ``aclk``
+                 asynchronously and released at   synchronizer
+                 the second edge of their clock
+``rst_axil_n``   ``miu_sync`` on ``aclk``,        AXI domain, from the AND of this output and the
+                 synchronous in both directions   ``aclk`` synchronizer of ``rst_core_n``
+``jtag_trst_n``  ``miu_reset_sync`` on            TAP, cleared asynchronously and released at the
+                 ``jtag_tck``, and ``miu_sync``   second TCK edge. The ``clk`` copy aborts MBIST
+                 on ``clk``                       and clears the MBIST flags.
+===============  ===============================  ================================================
 
-The ``clk`` copy of ``jtag_trst_n`` is synchronous in both directions for the
-same reason as the AXI reset (Jubbah-MIU Design Review, finding S2). An
-asynchronous assertion would change the MBIST state, which gates
-``req_ready`` and the macro multiplexers, at an arbitrary time while the rest
-of the core domain runs.
+The AXI domain takes the core reset through its own synchronizer on ``aclk``.
+Its reset and the gates of its handshake outputs then come from ``aclk``
+flip-flops alone, so the AXI4-Lite outputs keep the timing of ``aclk``. A
+``clk`` flip-flop that can change on a core edge between two ``aclk`` edges
+left those outputs one core period against a budget on ``aclk``, which could
+never close (run record R02).
+
+The ``clk`` copy of ``jtag_trst_n`` is a plain two-flop synchronizer,
+synchronous in both directions, for the same reason as the AXI reset
+(Jubbah-MIU Design Review, finding S2). An asynchronous assertion would change
+the MBIST state, which gates ``req_ready`` and the macro multiplexers, at an
+arbitrary time while the rest of the core domain runs.
 
 6.1 Rules at Assertion
 ----------------------
@@ -392,9 +429,12 @@ may fall in the setup window of flip-flops that take it. The following rules
 keep that edge harmless.
 
 1. The handshake outputs of the cluster channels (``req_ready``,
-   ``wr_ready``, ``rd_valid`` and ``wrc_valid``) and of the AXI4-Lite channels
-   are ANDed with the synchronized reset of their domain, so they fall as
-   the reset is asserted.
+   ``wr_ready``, ``rd_valid`` and ``wrc_valid``) are ANDed with a second copy
+   of the ``clk`` synchronizer, and those of the AXI4-Lite channels
+   (``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and
+   ``axil_rvalid``) with the AXI domain reset. The valids are gated like the
+   readies, so every one of these outputs falls as the core reset is
+   asserted.
 2. The MBIST done and fail flags, which the core reset does not clear, are
    written only while the core synchronizer output is high. A core reset
    during a test therefore cannot set a flag from a state register that is
@@ -454,15 +494,17 @@ when the port or synchronizer level meets setup and hold at it. An edge at
 either end of a pulse may be unclean, because the resets are asynchronous to
 the clocks.
 
-**Core reset.** The synchronizer output falls with the port, and the first
+**Core reset.** Both synchronizer outputs fall with the port, and the first
 ``clk`` edge after that may be unclean. The core flip-flops need one clean
 edge. The slices take the registered copy, which adds one edge. The AXI domain
 needs one clean ``aclk`` edge, and two consecutive ``clk`` edges always hold
 one. The port must therefore stay low over 1 + max(1 + 1, 2) = 3 ``clk``
-edges, which a pulse of 3 x 0.909 = 2.73 ns guarantees. The synchronizer holds
-the reset for two more edges after the release, which adds margin but is not
-counted. The specified minimum is 4 ``clk`` cycles (3.64 ns), which leaves one
-cycle of margin.
+edges, which a pulse of 3 x 0.909 = 2.73 ns guarantees. The synchronizers hold
+the reset for two or three more edges of their clock after the release, which
+adds margin but is not counted. The core domain leaves reset at the second or
+third ``clk`` edge after the port rises, and the AXI domain at the second or
+third ``aclk`` edge. The specified minimum is 4 ``clk`` cycles (3.64 ns),
+which leaves one cycle of margin.
 
 **AXI reset.** The first synchronizer stage must sample the port low at one
 clean ``aclk`` edge. A pulse that holds two ``aclk`` edges has at most one
@@ -497,18 +539,27 @@ which no other reset clears.
 ``miu_mbist_slice`` tests its four sub-banks, all with March C- in parallel,
 through the MBIST multiplexers in the macro wrappers. The test runs at the
 core clock in func mode and overwrites the memories. March C- makes ten
-accesses to each row, so a test lasts at least 2,560 ``clk`` cycles, and the
-measured length is given in the run records.
+accesses to each row, so a test lasts at least 2,560 ``clk`` cycles. The
+measured length is 5,130 ``clk`` cycles from idle to done (section 12.1).
 
 The controller starts on a rising edge of the synchronized start bit, and
 only once it has seen that bit low since the last core reset (Jubbah-MIU
-Design Review, finding R8). It then clears the flags, holds ``req_ready``
-low and waits until the datapath has drained. The drain ends when the block
-is idle apart from write beats held ahead of their descriptor. Those beats are
-kept in their FIFO and used by the next write descriptor after the test. The
-drain cannot wait for them, because their descriptor cannot be accepted while
-``req_ready`` is low. The controller then raises ``mbist_run`` to the four
-slices and runs its own part. Done is set last, after all fail bits are final.
+Design Review, finding R8). It then clears the flags, sets ``mbist_busy``,
+which closes ``req_ready``, and waits until the datapath has drained. The
+drain ends when the block is idle apart from write beats held ahead of their
+descriptor. Those beats are kept in their FIFO and used by the next write
+descriptor after the test. The drain cannot wait for them, because their
+descriptor cannot be accepted while ``req_ready`` is low.
+
+Because ``req_ready`` comes from a register, the port still takes a request
+at the edge after ``mbist_busy`` rises, and the registered idle signal shows
+that request one edge later again. The controller therefore starts only after idle has held
+for three consecutive cycles in the pending state, so that every request
+accepted up to that edge is served in full. ``wr_ready`` does not close for
+MBIST. The beats of a write accepted before the block are taken, and the
+write completes before the test. The controller then raises ``mbist_run`` to
+the four slices and runs its own part. Done is set last, after all fail bits
+are final.
 
 The done and fail flags are not cleared by the core reset, because the TAP
 could otherwise capture a stale done beside cleared fail bits (Jubbah-MIU
@@ -524,8 +575,9 @@ SAMPLE/PRELOAD select the bypass register. The instructions and data
 registers are given in Jubbah-MIU Interface, section 5.
 
 The status word seen at Capture-DR comes from a TCK-domain copy. The copy is
-loaded when the synchronized done rises, and it is cleared when an Update-DR
-changes the start bit from 0 to 1 and by ``jtag_trst_n``. The fail bits are
+loaded when the synchronized done rises, and it is cleared only when an
+Update-DR changes the start bit from 0 to 1 and by ``jtag_trst_n``. Writing 1
+over 1 starts no test, so it leaves the word as it is. The fail bits are
 stable while done is 1, so the copy never shows done beside fail bits of
 another test. The edge detector of the synchronized done is reset to 1, as if
 done had been seen high. After a TAP reset with TCK stopped, the synchronizer
@@ -559,37 +611,39 @@ records.
 9.1 Slice
 ---------
 
-The slice outline is set by its area at 54% utilization, counting cells, taps
-and macros over the core, as shown in the following table. The figures are
-estimates until RTL freeze, when the measured area fixes the outline.
+The slice outline is set by its synthesized area at 54% utilization,
+counting cells, taps and macros over the core, and the core is square. The
+plan's estimate and the measured outline are compared in the following table.
 
-==============================================  ==================
-Item                                            Figure
-==============================================  ==================
-standard-cell area (22,000 cells)               about 2,800 um2
-macro area (4 x 16.72 x 84.0 um)                5,618 um2
-tap cells (one per 25 um on 463 rows)           about 90 um2
-core area at 54% ((2,800 + 5,618 + 90) / 0.54)  about 15,750 um2
-outline, square                                 about 125 x 125 um
-==============================================  ==================
+==================================  ==================  ==================
+Item                                Plan                Measured
+==================================  ==================  ==================
+cells after synthesis               22,000              13,278
+macro area (4 x 16.72 x 84.0 um)    5,618 um2           5,618 um2
+core                                about 125 x 125 um  124.4 x 124.5 um
+outline (core and 2.16 um margin)   about 125 x 125 um  128.7 x 128.8 um
+==================================  ==================  ==================
+
+The outline follows the netlist until RTL freeze, when it becomes fixed.
+RTL freeze has not been declared.
 
 The four macros stand along the south edge in two mirrored pairs, with their
 pin edges facing two logic columns that hold the queues and grants. The two
 middle macros stand back to back with no gap. Each column is
-(125.0 - 4 x 16.72) / 2 = 29.06 um wide. The macros are placed as the
+(124.42 - 4 x 16.72) / 2 = 28.77 um wide. The macros are placed as the
 following table shows, with ``x`` measured from the west core edge.
 
 =====  ================  ==============  ================
 Macro  x (um)            Pin edge faces  Orientation
 =====  ================  ==============  ================
 0      0.00 to 16.72     east            mirrored about y
-1      45.78 to 62.50    west            as drawn
-2      62.50 to 79.22    east            mirrored about y
-3      108.28 to 125.00  west            as drawn
+1      45.49 to 62.21    west            as drawn
+2      62.21 to 78.93    east            mirrored about y
+3      107.70 to 124.42  west            as drawn
 =====  ================  ==============  ================
 
-The macros reach 84.0 um up from the south edge. The band above them is
-41 um high and holds the request and return port registers and the local
+The macros reach 84.0 um up from the south core edge. The band above them is
+40.5 um high and holds the request and return port registers and the local
 crossbar, with the slice's pins on its north edge facing the top's band. The
 slice's scan ports are on its south edge. Macros are placed on the
 manufacturing grid and flush with the core edge. No row beside a macro is
@@ -602,20 +656,22 @@ The four slices stand in a row along the south edge, with channels of 10 um
 between them, at the west, east and south edges, and between the slices and
 the top's band. The main figures are derived in the following table.
 
-==========================================  ===============================
-Item                                        Figure
-==========================================  ===============================
-width (4 x 125 + 5 x 10)                    550 um
-height at 2:1                               275 um
-north band (275 - 10 - 125 - 10)            550 x 130 um
-channel width (limit 12 um)                 10 um
-north-edge pins                             1,102
-north-edge pin pitch                        0.48 um, on M5 and M7
-==========================================  ===============================
+==============================================  ===============================
+Item                                            Figure
+==============================================  ===============================
+width (4 x 128.7 + 5 x 10, to 0.1 um above)     565.0 um
+height at 2:1                                   282.5 um
+north band (282.5 - 10 - 128.8 - 10)            565.0 x 133.7 um
+channel width (limit 12 um)                     10 um
+north-edge pins                                 1,102
+north-edge pin pitch                            0.51 um, on M5 and M7
+==============================================  ===============================
 
-The band is far larger than the top's cells and macros need (about
-3,600 um2 of cells and 2,247 um2 of register files in 71,500 um2). Its height
-comes from the 2:1 outline, and the spare area lets the cells near the north
+These figures follow the measured slice (section 9.1) and replace the plan's
+550 x 275 um. The top's outline also becomes fixed at RTL freeze.
+
+The band is far larger than the top's cells and register files need. Its
+height comes from the 2:1 outline, and the spare area lets the cells near the north
 edge spread out, where the pins pull them and where cell density, clock
 buffers and current peak.
 
@@ -628,12 +684,11 @@ than half full.
 -------------------
 
 The north edge carries the cluster channels in the cluster's pin order, 1,102
-pins (51 request, 515 write, 527 read and 9 completion). The edge is 550 um,
-so the even pitch is 0.499 um. The pins alternate between M5 and M7. Each
-layer then has pins 0.96 um apart, which is 20 M5 tracks (0.048 um) and 15 M7
-tracks (0.064 um), so both stay on their tracks at a combined pitch of
-0.48 um. The 1,102 pins span 1,101 x 0.48 = 528.5 um, which leaves 10.8 um at
-each end, in line with the side channels.
+pins (51 request, 515 write, 527 read and 9 completion). They are spread from
+2.0 um inside each corner, at an even pitch of (565.0 - 4.0) / 1,101 =
+0.51 um, and alternate between M5 and M7, so each layer has a pin about
+1.02 um from the next. Each pin is placed on the free track of its layer
+nearest its place, clear of the power straps, and the order is kept.
 
 The edge is split into four lane groups from west to east, each holding the
 ``wr_data`` and ``rd_data`` bits of one lane, with the other 78 pins
@@ -643,11 +698,11 @@ placed as the following table shows.
 ============  ======  ====================
 Group         Pins    x (um)
 ============  ======  ====================
-lane 0        256     10.8 to 133.2
-lane 1        256     133.6 to 256.0
-centre        78      256.5 to 293.5
-lane 2        256     294.0 to 416.4
-lane 3        256     416.8 to 539.2
+lane 0        256     2.0 to 131.9
+lane 1        256     132.4 to 263.8
+centre        78      263.9 to 302.1
+lane 2        256     302.6 to 432.5
+lane 3        256     433.1 to 563.0
 ============  ======  ====================
 
 Reorder lane ``j`` sits under its pin group, the expander and request crossbar
@@ -816,4 +871,31 @@ power workload are defined in Jubbah-MIU Interface, section 2.6. The cell
 ceilings are twice the
 estimates, and the size is held to the estimates by the sizing parameter and
 by the project's own count (Jubbah-MIU Design Review, finding R10).
-Measured figures are given in the run records.
+
+12.1 Measured Figures
+---------------------
+
+The figures measured so far are listed in the following table with the run
+that gave each. The testbench runs are named by their ``test=`` argument and
+ran on the RTL of commit e6a1038.
+
+====================================  ==========================  ======================================
+Figure                                Measured                    Run
+====================================  ==========================  ======================================
+``bench_read_latency_cycles``         12                          ``test=unit_stride``
+``bench_unit_stride_pct``             99                          ``test=unit_stride``
+``bench_tile_2d_pct``                 99                          ``test=tile_2d``
+MBIST length, idle to done            5,130 ``clk`` cycles        MBIST unit testbench
+``req_ready`` held low by one test    5,136 ``clk`` cycles        ``test=tap``
+``cells``, slice                      10,796 at depth 4,          synthesis, run record R01 (depth 4)
+                                      13,278 at depth 6
+``cells``, top's own logic            32,098                      synthesis of the top
+slice outline                         128.7 x 128.8 um            run record R03
+top outline                           565.0 x 282.5 um            run record R04
+slice setup and hold slack            +42.8 ps and +3.1 ps        run record R03, sign-off
+slice ``ir_drop_pct``                 0.205                       run record R03, sign-off
+====================================  ==========================  ======================================
+
+The top has no sign-off run yet, so its timing, IR drop and skew are not
+measured. R03's sign-off named the power workload as its only testbench run,
+so it gives no coverage or mutant figure for the slice.
