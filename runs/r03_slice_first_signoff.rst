@@ -11,6 +11,11 @@ description did not exist yet.
 1 Layout by stage
 =================
 
+Synthesis gave 13,282 cells, 4,812 of them registers (sign-off's count of
+the same netlist, without buffers and ties, is 13,278). Against R01 at depth 4,
+two more entries in each of the sixteen queues added 1,192 registers and
+2,486 cells, close to the plan's 1,500 cells a step of depth.
+
 The flow's own figures by stage are given in the following table (setup at the
 slow corner, hold at the fast corner).
 

@@ -21,7 +21,14 @@ f999be4             +62.7 ps    +240 ps     37,414        1,446 (M4 564, M6 580,
 fixed (R02)         +64.7 ps    met         38,705        3,958 (M2 1,041, M4 1,536, M6 1,375)
 ==================  ==========  ==========  ============  ====================================
 
-The second placement's tightest gcell was at 113%.
+The second placement's tightest gcell was at 113%. Synthesis of the top's own
+logic gave 30,450 cells (9,874 registers) on f999be4 and 32,098 cells (10,626
+registers) on the fixed RTL, against the planned 18,000 and the ceiling of
+36,000. By unit, synthesized alone on the first integration, the return
+crossbar took 12,453 cells (5,572 registers: forty buffer slots of 137 bits),
+the request crossbar 5,883, the four reorder lanes 2,956, the read port
+2,677, the expander 2,630, the write port 1,939, the register file 1,083, the
+MBIST controller 691 and the TAP 256.
 
 2 Diagnosis and fix
 ===================

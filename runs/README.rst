@@ -1,0 +1,23 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder, and the main
+figures of the latest sign-off of each level are in signoff.csv, which the
+sign-off command writes with --record. The runs are listed in the following
+table. Setup slack is at the slow corner, hold at the fast corner or the worst
+corner that sign-off gives, and overflow is that of global routing.
+
+=====  ==========  =================  ==========  ========  =========  ========  =====  =========  =======
+Run    Level       Stage reached      Setup WNS   TNS       Hold       Overflow  DRC    Area um2   Cells
+=====  ==========  =================  ==========  ========  =========  ========  =====  =========  =======
+R01    miu_slice   placement          +108.9 ps   0         -14.3 ps   not run   --     15,366     10,796
+R02    jubbah_miu  placement (stub)   -253 ps     not read  not read   not run   --     --         --
+R03    miu_slice   GDS, sign-off      +42.8 ps    0         +3.1 ps    0         0      16,580     22,273
+R04    jubbah_miu  placement          +64.7 ps    0         not run    3,958     --     159,613    38,705
+R05    miu_slice   sign-off PASS      +42.8 ps    0         +3.1 ps    0         0      16,580     22,273
+=====  ==========  =================  ==========  ========  =========  ========  =====  =========  =======
+
+Area is the die area; cells are the placed or final count of the layout
+(synthesis counts are in the records). R02 was judged before setup repair, so
+only its worst path was read.

@@ -1,0 +1,18 @@
+name,figure,value
+miu_slice,bench_power_window_end_ns,5194
+miu_slice,bench_power_window_start_ns,1460
+miu_slice,bench_read_latency_cycles,12
+miu_slice,bench_tile_2d_pct,99
+miu_slice,bench_unit_stride_pct,99
+miu_slice,cell_area_um2,3482.3
+miu_slice,core_area_um2,15486.1
+miu_slice,die_area_um2,16579.9
+miu_slice,excepted_endpoints,0
+miu_slice,exceptions,4
+miu_slice,hold_slack_ns,0.003145
+miu_slice,period_ns,0.909
+miu_slice,power_mw,18.7803
+miu_slice,setup_slack_ns,0.042765
+miu_slice,synth_cells,13278
+miu_slice,timed_endpoints,20994
+miu_slice,wire_length_um,202692
