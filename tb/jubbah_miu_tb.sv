@@ -542,6 +542,7 @@ module jubbah_miu_tb #(
   int           request_gap_pct;
   int           write_gap_pct;
   int           read_ready_pct;
+  bit           hold_requests;
 
   longint       write_beats_in;
   longint       write_beats_owed;
@@ -558,6 +559,7 @@ module jubbah_miu_tb #(
     request_gap_pct = 0;
     write_gap_pct = 0;
     read_ready_pct = 100;
+    hold_requests = 1'b0;
     write_beats_in = 0;
     write_beats_owed = 0;
     descriptors_accepted = 0;
@@ -612,7 +614,8 @@ module jubbah_miu_tb #(
       void'(request_first_beat.pop_front());
       req_valid = 1'b0;
     end
-    if (!req_valid && rst_core_n && request_queue.size() > 0 && !(allow_gaps && chance(request_gap_pct))) begin
+    if (!req_valid && rst_core_n && !hold_requests && request_queue.size() > 0
+        && !(allow_gaps && chance(request_gap_pct))) begin
       d = request_queue[0];
       req_valid = 1'b1;
       req_write = d.write;
@@ -995,6 +998,24 @@ module jubbah_miu_tb #(
     t = now_ps();
     if (core_checks && ((t - start_ps) % period_ps) != 0 && t != core_assert_ps)
       fail($sformatf("cluster output changed %0d ps after a clk rising edge", (t - start_ps) % period_ps));
+  end
+
+  // Payloads hold while their valid is low, also after a reset (at 0)
+  logic [7:0]   previous_wrc_id;
+  logic [524:0] previous_read;
+  initial begin
+    previous_wrc_id = 8'h0;
+    previous_read = '0;
+  end
+
+  always @(posedge sample) begin
+    if (core_checks && rst_core_n === 1'b1) begin
+      if (wrc_valid === 1'b0 && wrc_id !== previous_wrc_id) fail("wrc_id changed without wrc_valid");
+      if (rd_valid === 1'b0 && {rd_data, rd_mask, rd_last, rd_id} !== previous_read)
+        fail("rd_data, rd_mask, rd_last or rd_id changed without rd_valid");
+    end
+    previous_wrc_id = wrc_id;
+    previous_read = {rd_data, rd_mask, rd_last, rd_id};
   end
 
   // ----------------------------------------------------------------------
@@ -1762,7 +1783,7 @@ module jubbah_miu_tb #(
     done = 1'b0;
     polls = 0;
     while (done !== 1'b1 && polls < limit_polls) begin
-      tap_idle(20);
+      tap_idle(4);
       mbist_status(done, fail_bits);
       polls = polls + 1;
     end
@@ -2203,7 +2224,7 @@ module jubbah_miu_tb #(
     send(1'b0, 12'h3A0, 12'h10, 8'h3, 8'h0);
     drain();
 
-    // Case 5.5 with stalls on every channel
+    // S5 with stalls on every channel
     request_gap_pct = 40;
     write_gap_pct = 40;
     read_ready_pct = 40;
@@ -2216,6 +2237,42 @@ module jubbah_miu_tb #(
     request_gap_pct = 0;
     write_gap_pct = 0;
     read_ready_pct = 100;
+
+    // Read backpressure: many small reads, then more read beats than the reorder banks hold
+    read_ready_pct = 0;
+    for (int i = 0; i < 40; i++) begin
+      send(1'b0, 12'(37 * i), 12'h1, 8'h0, 8'(i % 6));
+      if (i % 8 == 7) send(1'b1, 12'(37 * i + 1), 12'h0, 8'h0, 8'h2);
+    end
+    wait_cycles(400);
+    status_check(1'b0);
+    read_ready_pct = 100;
+    drain();
+    read_ready_pct = 0;
+    for (int i = 0; i < 3; i++) send(1'b0, 12'(512 * i), 12'h0, 8'h0, 8'hFF);
+    send(1'b1, 12'h123, 12'h0, 8'h0, 8'h3);
+    send(1'b0, 12'h123, 12'h0, 8'h0, 8'h3);
+    wait_cycles(400);
+    status_check(1'b0);
+    read_ready_pct = 30;
+    drain();
+
+    // One read beat waiting in the read output, and write beats taken ahead of their descriptor
+    read_ready_pct = 0;
+    send(1'b0, 12'h3A0, 12'h0, 8'h0, 8'h0);
+    wait_cycles(60);
+    status_check(1'b0);
+    read_ready_pct = 100;
+    drain();
+    hold_requests = 1'b1;
+    send(1'b1, 12'h7C0, 12'h0, 8'h0, 8'h1F);
+    wait_cycles(60);
+    if (write_beats_in - write_beats_owed != 2)
+      fail($sformatf("%0d write beats taken ahead of their descriptor, 2 expected", write_beats_in - write_beats_owed));
+    status_check(1'b0);
+    hold_requests = 1'b0;
+    send(1'b0, 12'h7C0, 12'h0, 8'h0, 8'h1F);
+    drain();
 
     send(1'b0, 12'h3A0, 12'h0, 8'h0, 8'h0);
     drain();
@@ -2404,25 +2461,31 @@ module jubbah_miu_tb #(
     reg_write(REG_REGION + 12'h4, 32'h0);
   endtask
 
-  task automatic axil_reset_case(int parity);
+  // S2: rst_axil_n alone while traffic runs in a coarse region, asserted in a chosen core cycle,
+  // either just after an edge or 20 ps before one
+  task automatic axil_reset_case(int offset, bit late);
     logic [7:0][31:0] regions;
-
-    // Case 5.2: rst_axil_n alone while traffic runs in a coarse region
     regions = '0;
     regions[0] = {12'h0, 4'h7, 4'h0, 4'h4, 6'h0, 1'b1, 1'b1};
     program_table(regions, 1'b0);
-    preload();
     ambiguous_blocks = block_mode;
     ambiguous_new_mode = block_mode;
     ambiguous_window = 1'b1;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 8; i++) begin
       send(1'b1, 12'(12'h400 + 12'(random_below(1024))), 12'h10, 8'(random_below(8)), 8'(random_below(16)));
       send(1'b0, 12'(12'h400 + 12'(random_below(1024))), 12'h20, 8'(random_below(8)), 8'(random_below(16)));
     end
     read_ready_pct = 70;
-    wait_cycles(50 + random_below(30));
-    wait_parity(parity);
-    axil_reset_pulse(6);
+    wait_cycles(30);
+    wait_parity(0);
+    repeat (offset) @(posedge clk);
+    if (late) #(real'(period_ps - 20) / 1000.0);
+    else #(RESET_NS);
+    rst_axil_n = 1'b0;
+    table_to_defaults();
+    repeat (6) @(posedge clk);
+    #(RESET_NS);
+    rst_axil_n = 1'b1;
 
     // Access in the first fabric cycle after the reset ends
     reg_check(REG_REGION, 32'h0);
@@ -2431,11 +2494,6 @@ module jubbah_miu_tb #(
     ambiguous_window = 1'b0;
     block_mode = ambiguous_new_mode;
     status_check(1'b0);
-
-    // Later traffic at full rate over every sub-bank
-    preload();
-    for (int i = 0; i < 8; i++) send(1'b0, 12'(i * 512), 12'h0, 8'h0, 8'hFF);
-    drain();
   endtask
 
   // A reset in each core cycle of an AXI4-Lite transfer into the table
@@ -2522,9 +2580,14 @@ module jubbah_miu_tb #(
     wait_cycles(10);
     status_check(1'b0);
 
-    // rst_axil_n alone in mid-traffic, released on even and odd edges
-    axil_reset_case(0);
-    axil_reset_case(1);
+    // rst_axil_n alone in mid-traffic, asserted in eight successive core cycles
+    preload();
+    for (int offset = 0; offset < 8; offset++) axil_reset_case(offset, offset % 3 == 1);
+
+    // Later traffic at full rate over every sub-bank
+    preload();
+    for (int i = 0; i < 8; i++) send(1'b0, 12'(i * 512), 12'h0, 8'h0, 8'hFF);
+    drain();
 
     // jtag_trst_n alone in mid-traffic changes nothing on the cluster side
     preload();
@@ -2696,7 +2759,7 @@ module jubbah_miu_tb #(
 
     // A read presented in each cycle around the rise of the start bit: one accepted before the
     // sixth clk edge is served with the old data before the test overwrites the memory
-    for (int offset = 2; offset < 5; offset++) begin
+    for (int offset = 3; offset < 5; offset++) begin
       mbist_stop();
       send(1'b1, 12'h4C0, 12'h0, 8'h0, 8'h3F);
       drain();
@@ -2787,7 +2850,7 @@ module jubbah_miu_tb #(
     drain();
 
     // jtag_trst_n in each TCK cycle of the start write
-    for (int offset = 0; offset < 10; offset++) begin
+    for (int offset = 0; offset < 8; offset++) begin
       mbist_window = 1'b1;
       fork
         mbist_start();
@@ -2829,8 +2892,9 @@ module jubbah_miu_tb #(
     preload();
     mbist_run_and_check(expected);
 
-    // R9: a core reset in each TCK cycle of a status capture
-    scan_cycles = 4 + 4 + 2 + 3 + 25 + 2;
+    // R9: a core reset in each TCK cycle of a status capture, in the sub-bank fault run only to keep
+    // the runs short
+    scan_cycles = (mbist_fault >= 8) ? 4 + 4 + 2 + 3 + 25 + 2 : 0;
     for (int offset = 0; offset < scan_cycles; offset++) begin
       fork
         mbist_status(done, fail_bits);

@@ -95,7 +95,7 @@ class Descriptors(unittest.TestCase):
         self.assertEqual([beat[2] for beat in beats], [0, 1])
 
     def test_later_sector_wins(self):
-        # Second review case 5.5: sectors 0, 1, 1, 2 in one beat
+        # Review S5: sectors 0, 1, 1, 2 in one beat
         pad = m.Scratchpad()
         descriptor = m.Descriptor(1, 0, 0, 1, 1, 1)
         self.assertEqual(descriptor.sectors(), [0, 1, 1, 2])
