@@ -63,6 +63,17 @@ from   = ["jtag_trst_n"]
 modes  = ["func"]
 reason = "asynchronous TAP reset, released through the TCK-domain synchronizer; its core-side copy is a two-flop synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist_top.done_q", "u_tap.start_q"]
+reason = "MBIST start into the core domain and done into the TCK domain, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist_top.fail_q"]
+to     = ["u_tap.status_q"]
+reason = "the fail flags are final before done is set and stay stable while it is 1; the TAP loads its status copy on the rising edge of its synchronized done"
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
@@ -79,3 +90,561 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 
 [power]
 workload = "test=power_workload"
+
+# Feed points of the bumps on the M9 straps, written by
+# scripts/bump_sources.py from the final DEF
+# 55 bumps at 50 um, 16 um pads, fed on M9 straps
+sources.VDD = [
+    ["M9", 35.000, 33.250],
+    ["M9", 35.000, 37.250],
+    ["M9", 35.000, 41.250],
+    ["M9", 35.000, 45.250],
+    ["M9", 35.000, 49.250],
+    ["M9", 25.000, 33.250],
+    ["M9", 25.000, 37.250],
+    ["M9", 25.000, 41.250],
+    ["M9", 25.000, 45.250],
+    ["M9", 25.000, 49.250],
+    ["M9", 135.000, 33.250],
+    ["M9", 135.000, 37.250],
+    ["M9", 135.000, 41.250],
+    ["M9", 135.000, 45.250],
+    ["M9", 135.000, 49.250],
+    ["M9", 125.000, 33.250],
+    ["M9", 125.000, 37.250],
+    ["M9", 125.000, 41.250],
+    ["M9", 125.000, 45.250],
+    ["M9", 125.000, 49.250],
+    ["M9", 235.000, 33.250],
+    ["M9", 235.000, 37.250],
+    ["M9", 235.000, 41.250],
+    ["M9", 235.000, 45.250],
+    ["M9", 235.000, 49.250],
+    ["M9", 225.000, 33.250],
+    ["M9", 225.000, 37.250],
+    ["M9", 225.000, 41.250],
+    ["M9", 225.000, 45.250],
+    ["M9", 225.000, 49.250],
+    ["M9", 335.000, 33.250],
+    ["M9", 335.000, 37.250],
+    ["M9", 335.000, 41.250],
+    ["M9", 335.000, 45.250],
+    ["M9", 335.000, 49.250],
+    ["M9", 325.000, 33.250],
+    ["M9", 325.000, 37.250],
+    ["M9", 325.000, 41.250],
+    ["M9", 325.000, 45.250],
+    ["M9", 325.000, 49.250],
+    ["M9", 435.000, 33.250],
+    ["M9", 435.000, 37.250],
+    ["M9", 435.000, 41.250],
+    ["M9", 435.000, 45.250],
+    ["M9", 435.000, 49.250],
+    ["M9", 425.000, 33.250],
+    ["M9", 425.000, 37.250],
+    ["M9", 425.000, 41.250],
+    ["M9", 425.000, 45.250],
+    ["M9", 425.000, 49.250],
+    ["M9", 535.000, 33.250],
+    ["M9", 535.000, 37.250],
+    ["M9", 535.000, 41.250],
+    ["M9", 535.000, 45.250],
+    ["M9", 535.000, 49.250],
+    ["M9", 525.000, 33.250],
+    ["M9", 525.000, 37.250],
+    ["M9", 525.000, 41.250],
+    ["M9", 525.000, 45.250],
+    ["M9", 525.000, 49.250],
+    ["M9", 85.000, 83.250],
+    ["M9", 85.000, 87.250],
+    ["M9", 85.000, 91.250],
+    ["M9", 85.000, 95.250],
+    ["M9", 85.000, 99.250],
+    ["M9", 75.000, 83.250],
+    ["M9", 75.000, 87.250],
+    ["M9", 75.000, 91.250],
+    ["M9", 75.000, 95.250],
+    ["M9", 75.000, 99.250],
+    ["M9", 185.000, 83.250],
+    ["M9", 185.000, 87.250],
+    ["M9", 185.000, 91.250],
+    ["M9", 185.000, 95.250],
+    ["M9", 185.000, 99.250],
+    ["M9", 175.000, 83.250],
+    ["M9", 175.000, 87.250],
+    ["M9", 175.000, 91.250],
+    ["M9", 175.000, 95.250],
+    ["M9", 175.000, 99.250],
+    ["M9", 285.000, 83.250],
+    ["M9", 285.000, 87.250],
+    ["M9", 285.000, 91.250],
+    ["M9", 285.000, 95.250],
+    ["M9", 285.000, 99.250],
+    ["M9", 275.000, 83.250],
+    ["M9", 275.000, 87.250],
+    ["M9", 275.000, 91.250],
+    ["M9", 275.000, 95.250],
+    ["M9", 275.000, 99.250],
+    ["M9", 385.000, 83.250],
+    ["M9", 385.000, 87.250],
+    ["M9", 385.000, 91.250],
+    ["M9", 385.000, 95.250],
+    ["M9", 385.000, 99.250],
+    ["M9", 375.000, 83.250],
+    ["M9", 375.000, 87.250],
+    ["M9", 375.000, 91.250],
+    ["M9", 375.000, 95.250],
+    ["M9", 375.000, 99.250],
+    ["M9", 485.000, 83.250],
+    ["M9", 485.000, 87.250],
+    ["M9", 485.000, 91.250],
+    ["M9", 485.000, 95.250],
+    ["M9", 485.000, 99.250],
+    ["M9", 475.000, 83.250],
+    ["M9", 475.000, 87.250],
+    ["M9", 475.000, 91.250],
+    ["M9", 475.000, 95.250],
+    ["M9", 475.000, 99.250],
+    ["M9", 35.000, 133.250],
+    ["M9", 35.000, 137.250],
+    ["M9", 35.000, 141.250],
+    ["M9", 35.000, 145.250],
+    ["M9", 35.000, 149.250],
+    ["M9", 25.000, 133.250],
+    ["M9", 25.000, 137.250],
+    ["M9", 25.000, 141.250],
+    ["M9", 25.000, 145.250],
+    ["M9", 25.000, 149.250],
+    ["M9", 135.000, 133.250],
+    ["M9", 135.000, 137.250],
+    ["M9", 135.000, 141.250],
+    ["M9", 135.000, 145.250],
+    ["M9", 135.000, 149.250],
+    ["M9", 125.000, 133.250],
+    ["M9", 125.000, 137.250],
+    ["M9", 125.000, 141.250],
+    ["M9", 125.000, 145.250],
+    ["M9", 125.000, 149.250],
+    ["M9", 235.000, 133.250],
+    ["M9", 235.000, 137.250],
+    ["M9", 235.000, 141.250],
+    ["M9", 235.000, 145.250],
+    ["M9", 235.000, 149.250],
+    ["M9", 225.000, 133.250],
+    ["M9", 225.000, 137.250],
+    ["M9", 225.000, 141.250],
+    ["M9", 225.000, 145.250],
+    ["M9", 225.000, 149.250],
+    ["M9", 335.000, 133.250],
+    ["M9", 335.000, 137.250],
+    ["M9", 335.000, 141.250],
+    ["M9", 335.000, 145.250],
+    ["M9", 335.000, 149.250],
+    ["M9", 325.000, 133.250],
+    ["M9", 325.000, 137.250],
+    ["M9", 325.000, 141.250],
+    ["M9", 325.000, 145.250],
+    ["M9", 325.000, 149.250],
+    ["M9", 435.000, 133.250],
+    ["M9", 435.000, 137.250],
+    ["M9", 435.000, 141.250],
+    ["M9", 435.000, 145.250],
+    ["M9", 435.000, 149.250],
+    ["M9", 425.000, 133.250],
+    ["M9", 425.000, 137.250],
+    ["M9", 425.000, 141.250],
+    ["M9", 425.000, 145.250],
+    ["M9", 425.000, 149.250],
+    ["M9", 535.000, 133.250],
+    ["M9", 535.000, 137.250],
+    ["M9", 535.000, 141.250],
+    ["M9", 535.000, 145.250],
+    ["M9", 535.000, 149.250],
+    ["M9", 525.000, 133.250],
+    ["M9", 525.000, 137.250],
+    ["M9", 525.000, 141.250],
+    ["M9", 525.000, 145.250],
+    ["M9", 525.000, 149.250],
+    ["M9", 85.000, 183.250],
+    ["M9", 85.000, 187.250],
+    ["M9", 85.000, 191.250],
+    ["M9", 85.000, 195.250],
+    ["M9", 85.000, 199.250],
+    ["M9", 75.000, 183.250],
+    ["M9", 75.000, 187.250],
+    ["M9", 75.000, 191.250],
+    ["M9", 75.000, 195.250],
+    ["M9", 75.000, 199.250],
+    ["M9", 185.000, 183.250],
+    ["M9", 185.000, 187.250],
+    ["M9", 185.000, 191.250],
+    ["M9", 185.000, 195.250],
+    ["M9", 185.000, 199.250],
+    ["M9", 175.000, 183.250],
+    ["M9", 175.000, 187.250],
+    ["M9", 175.000, 191.250],
+    ["M9", 175.000, 195.250],
+    ["M9", 175.000, 199.250],
+    ["M9", 285.000, 183.250],
+    ["M9", 285.000, 187.250],
+    ["M9", 285.000, 191.250],
+    ["M9", 285.000, 195.250],
+    ["M9", 285.000, 199.250],
+    ["M9", 275.000, 183.250],
+    ["M9", 275.000, 187.250],
+    ["M9", 275.000, 191.250],
+    ["M9", 275.000, 195.250],
+    ["M9", 275.000, 199.250],
+    ["M9", 385.000, 183.250],
+    ["M9", 385.000, 187.250],
+    ["M9", 385.000, 191.250],
+    ["M9", 385.000, 195.250],
+    ["M9", 385.000, 199.250],
+    ["M9", 375.000, 183.250],
+    ["M9", 375.000, 187.250],
+    ["M9", 375.000, 191.250],
+    ["M9", 375.000, 195.250],
+    ["M9", 375.000, 199.250],
+    ["M9", 485.000, 183.250],
+    ["M9", 485.000, 187.250],
+    ["M9", 485.000, 191.250],
+    ["M9", 485.000, 195.250],
+    ["M9", 485.000, 199.250],
+    ["M9", 475.000, 183.250],
+    ["M9", 475.000, 187.250],
+    ["M9", 475.000, 191.250],
+    ["M9", 475.000, 195.250],
+    ["M9", 475.000, 199.250],
+    ["M9", 35.000, 233.250],
+    ["M9", 35.000, 237.250],
+    ["M9", 35.000, 241.250],
+    ["M9", 35.000, 245.250],
+    ["M9", 35.000, 249.250],
+    ["M9", 25.000, 233.250],
+    ["M9", 25.000, 237.250],
+    ["M9", 25.000, 241.250],
+    ["M9", 25.000, 245.250],
+    ["M9", 25.000, 249.250],
+    ["M9", 135.000, 233.250],
+    ["M9", 135.000, 237.250],
+    ["M9", 135.000, 241.250],
+    ["M9", 135.000, 245.250],
+    ["M9", 135.000, 249.250],
+    ["M9", 125.000, 233.250],
+    ["M9", 125.000, 237.250],
+    ["M9", 125.000, 241.250],
+    ["M9", 125.000, 245.250],
+    ["M9", 125.000, 249.250],
+    ["M9", 235.000, 233.250],
+    ["M9", 235.000, 237.250],
+    ["M9", 235.000, 241.250],
+    ["M9", 235.000, 245.250],
+    ["M9", 235.000, 249.250],
+    ["M9", 225.000, 233.250],
+    ["M9", 225.000, 237.250],
+    ["M9", 225.000, 241.250],
+    ["M9", 225.000, 245.250],
+    ["M9", 225.000, 249.250],
+    ["M9", 335.000, 233.250],
+    ["M9", 335.000, 237.250],
+    ["M9", 335.000, 241.250],
+    ["M9", 335.000, 245.250],
+    ["M9", 335.000, 249.250],
+    ["M9", 325.000, 233.250],
+    ["M9", 325.000, 237.250],
+    ["M9", 325.000, 241.250],
+    ["M9", 325.000, 245.250],
+    ["M9", 325.000, 249.250],
+    ["M9", 435.000, 233.250],
+    ["M9", 435.000, 237.250],
+    ["M9", 435.000, 241.250],
+    ["M9", 435.000, 245.250],
+    ["M9", 435.000, 249.250],
+    ["M9", 425.000, 233.250],
+    ["M9", 425.000, 237.250],
+    ["M9", 425.000, 241.250],
+    ["M9", 425.000, 245.250],
+    ["M9", 425.000, 249.250],
+    ["M9", 535.000, 233.250],
+    ["M9", 535.000, 237.250],
+    ["M9", 535.000, 241.250],
+    ["M9", 535.000, 245.250],
+    ["M9", 535.000, 249.250],
+    ["M9", 525.000, 233.250],
+    ["M9", 525.000, 237.250],
+    ["M9", 525.000, 241.250],
+    ["M9", 525.000, 245.250],
+    ["M9", 525.000, 249.250],
+]
+sources.VSS = [
+    ["M9", 90.000, 33.250],
+    ["M9", 90.000, 37.250],
+    ["M9", 90.000, 41.250],
+    ["M9", 90.000, 45.250],
+    ["M9", 90.000, 49.250],
+    ["M9", 80.000, 33.250],
+    ["M9", 80.000, 37.250],
+    ["M9", 80.000, 41.250],
+    ["M9", 80.000, 45.250],
+    ["M9", 80.000, 49.250],
+    ["M9", 190.000, 33.250],
+    ["M9", 190.000, 37.250],
+    ["M9", 190.000, 41.250],
+    ["M9", 190.000, 45.250],
+    ["M9", 190.000, 49.250],
+    ["M9", 180.000, 33.250],
+    ["M9", 180.000, 37.250],
+    ["M9", 180.000, 41.250],
+    ["M9", 180.000, 45.250],
+    ["M9", 180.000, 49.250],
+    ["M9", 290.000, 33.250],
+    ["M9", 290.000, 37.250],
+    ["M9", 290.000, 41.250],
+    ["M9", 290.000, 45.250],
+    ["M9", 290.000, 49.250],
+    ["M9", 280.000, 33.250],
+    ["M9", 280.000, 37.250],
+    ["M9", 280.000, 41.250],
+    ["M9", 280.000, 45.250],
+    ["M9", 280.000, 49.250],
+    ["M9", 390.000, 33.250],
+    ["M9", 390.000, 37.250],
+    ["M9", 390.000, 41.250],
+    ["M9", 390.000, 45.250],
+    ["M9", 390.000, 49.250],
+    ["M9", 380.000, 33.250],
+    ["M9", 380.000, 37.250],
+    ["M9", 380.000, 41.250],
+    ["M9", 380.000, 45.250],
+    ["M9", 380.000, 49.250],
+    ["M9", 490.000, 33.250],
+    ["M9", 490.000, 37.250],
+    ["M9", 490.000, 41.250],
+    ["M9", 490.000, 45.250],
+    ["M9", 490.000, 49.250],
+    ["M9", 480.000, 33.250],
+    ["M9", 480.000, 37.250],
+    ["M9", 480.000, 41.250],
+    ["M9", 480.000, 45.250],
+    ["M9", 480.000, 49.250],
+    ["M9", 40.000, 83.250],
+    ["M9", 40.000, 87.250],
+    ["M9", 40.000, 91.250],
+    ["M9", 40.000, 95.250],
+    ["M9", 40.000, 99.250],
+    ["M9", 30.000, 83.250],
+    ["M9", 30.000, 87.250],
+    ["M9", 30.000, 91.250],
+    ["M9", 30.000, 95.250],
+    ["M9", 30.000, 99.250],
+    ["M9", 140.000, 83.250],
+    ["M9", 140.000, 87.250],
+    ["M9", 140.000, 91.250],
+    ["M9", 140.000, 95.250],
+    ["M9", 140.000, 99.250],
+    ["M9", 130.000, 83.250],
+    ["M9", 130.000, 87.250],
+    ["M9", 130.000, 91.250],
+    ["M9", 130.000, 95.250],
+    ["M9", 130.000, 99.250],
+    ["M9", 240.000, 83.250],
+    ["M9", 240.000, 87.250],
+    ["M9", 240.000, 91.250],
+    ["M9", 240.000, 95.250],
+    ["M9", 240.000, 99.250],
+    ["M9", 230.000, 83.250],
+    ["M9", 230.000, 87.250],
+    ["M9", 230.000, 91.250],
+    ["M9", 230.000, 95.250],
+    ["M9", 230.000, 99.250],
+    ["M9", 340.000, 83.250],
+    ["M9", 340.000, 87.250],
+    ["M9", 340.000, 91.250],
+    ["M9", 340.000, 95.250],
+    ["M9", 340.000, 99.250],
+    ["M9", 330.000, 83.250],
+    ["M9", 330.000, 87.250],
+    ["M9", 330.000, 91.250],
+    ["M9", 330.000, 95.250],
+    ["M9", 330.000, 99.250],
+    ["M9", 440.000, 83.250],
+    ["M9", 440.000, 87.250],
+    ["M9", 440.000, 91.250],
+    ["M9", 440.000, 95.250],
+    ["M9", 440.000, 99.250],
+    ["M9", 430.000, 83.250],
+    ["M9", 430.000, 87.250],
+    ["M9", 430.000, 91.250],
+    ["M9", 430.000, 95.250],
+    ["M9", 430.000, 99.250],
+    ["M9", 540.000, 83.250],
+    ["M9", 540.000, 87.250],
+    ["M9", 540.000, 91.250],
+    ["M9", 540.000, 95.250],
+    ["M9", 540.000, 99.250],
+    ["M9", 530.000, 83.250],
+    ["M9", 530.000, 87.250],
+    ["M9", 530.000, 91.250],
+    ["M9", 530.000, 95.250],
+    ["M9", 530.000, 99.250],
+    ["M9", 90.000, 133.250],
+    ["M9", 90.000, 137.250],
+    ["M9", 90.000, 141.250],
+    ["M9", 90.000, 145.250],
+    ["M9", 90.000, 149.250],
+    ["M9", 80.000, 133.250],
+    ["M9", 80.000, 137.250],
+    ["M9", 80.000, 141.250],
+    ["M9", 80.000, 145.250],
+    ["M9", 80.000, 149.250],
+    ["M9", 190.000, 133.250],
+    ["M9", 190.000, 137.250],
+    ["M9", 190.000, 141.250],
+    ["M9", 190.000, 145.250],
+    ["M9", 190.000, 149.250],
+    ["M9", 180.000, 133.250],
+    ["M9", 180.000, 137.250],
+    ["M9", 180.000, 141.250],
+    ["M9", 180.000, 145.250],
+    ["M9", 180.000, 149.250],
+    ["M9", 290.000, 133.250],
+    ["M9", 290.000, 137.250],
+    ["M9", 290.000, 141.250],
+    ["M9", 290.000, 145.250],
+    ["M9", 290.000, 149.250],
+    ["M9", 280.000, 133.250],
+    ["M9", 280.000, 137.250],
+    ["M9", 280.000, 141.250],
+    ["M9", 280.000, 145.250],
+    ["M9", 280.000, 149.250],
+    ["M9", 390.000, 133.250],
+    ["M9", 390.000, 137.250],
+    ["M9", 390.000, 141.250],
+    ["M9", 390.000, 145.250],
+    ["M9", 390.000, 149.250],
+    ["M9", 380.000, 133.250],
+    ["M9", 380.000, 137.250],
+    ["M9", 380.000, 141.250],
+    ["M9", 380.000, 145.250],
+    ["M9", 380.000, 149.250],
+    ["M9", 490.000, 133.250],
+    ["M9", 490.000, 137.250],
+    ["M9", 490.000, 141.250],
+    ["M9", 490.000, 145.250],
+    ["M9", 490.000, 149.250],
+    ["M9", 480.000, 133.250],
+    ["M9", 480.000, 137.250],
+    ["M9", 480.000, 141.250],
+    ["M9", 480.000, 145.250],
+    ["M9", 480.000, 149.250],
+    ["M9", 40.000, 183.250],
+    ["M9", 40.000, 187.250],
+    ["M9", 40.000, 191.250],
+    ["M9", 40.000, 195.250],
+    ["M9", 40.000, 199.250],
+    ["M9", 30.000, 183.250],
+    ["M9", 30.000, 187.250],
+    ["M9", 30.000, 191.250],
+    ["M9", 30.000, 195.250],
+    ["M9", 30.000, 199.250],
+    ["M9", 140.000, 183.250],
+    ["M9", 140.000, 187.250],
+    ["M9", 140.000, 191.250],
+    ["M9", 140.000, 195.250],
+    ["M9", 140.000, 199.250],
+    ["M9", 130.000, 183.250],
+    ["M9", 130.000, 187.250],
+    ["M9", 130.000, 191.250],
+    ["M9", 130.000, 195.250],
+    ["M9", 130.000, 199.250],
+    ["M9", 240.000, 183.250],
+    ["M9", 240.000, 187.250],
+    ["M9", 240.000, 191.250],
+    ["M9", 240.000, 195.250],
+    ["M9", 240.000, 199.250],
+    ["M9", 230.000, 183.250],
+    ["M9", 230.000, 187.250],
+    ["M9", 230.000, 191.250],
+    ["M9", 230.000, 195.250],
+    ["M9", 230.000, 199.250],
+    ["M9", 340.000, 183.250],
+    ["M9", 340.000, 187.250],
+    ["M9", 340.000, 191.250],
+    ["M9", 340.000, 195.250],
+    ["M9", 340.000, 199.250],
+    ["M9", 330.000, 183.250],
+    ["M9", 330.000, 187.250],
+    ["M9", 330.000, 191.250],
+    ["M9", 330.000, 195.250],
+    ["M9", 330.000, 199.250],
+    ["M9", 440.000, 183.250],
+    ["M9", 440.000, 187.250],
+    ["M9", 440.000, 191.250],
+    ["M9", 440.000, 195.250],
+    ["M9", 440.000, 199.250],
+    ["M9", 430.000, 183.250],
+    ["M9", 430.000, 187.250],
+    ["M9", 430.000, 191.250],
+    ["M9", 430.000, 195.250],
+    ["M9", 430.000, 199.250],
+    ["M9", 540.000, 183.250],
+    ["M9", 540.000, 187.250],
+    ["M9", 540.000, 191.250],
+    ["M9", 540.000, 195.250],
+    ["M9", 540.000, 199.250],
+    ["M9", 530.000, 183.250],
+    ["M9", 530.000, 187.250],
+    ["M9", 530.000, 191.250],
+    ["M9", 530.000, 195.250],
+    ["M9", 530.000, 199.250],
+    ["M9", 90.000, 233.250],
+    ["M9", 90.000, 237.250],
+    ["M9", 90.000, 241.250],
+    ["M9", 90.000, 245.250],
+    ["M9", 90.000, 249.250],
+    ["M9", 80.000, 233.250],
+    ["M9", 80.000, 237.250],
+    ["M9", 80.000, 241.250],
+    ["M9", 80.000, 245.250],
+    ["M9", 80.000, 249.250],
+    ["M9", 190.000, 233.250],
+    ["M9", 190.000, 237.250],
+    ["M9", 190.000, 241.250],
+    ["M9", 190.000, 245.250],
+    ["M9", 190.000, 249.250],
+    ["M9", 180.000, 233.250],
+    ["M9", 180.000, 237.250],
+    ["M9", 180.000, 241.250],
+    ["M9", 180.000, 245.250],
+    ["M9", 180.000, 249.250],
+    ["M9", 290.000, 233.250],
+    ["M9", 290.000, 237.250],
+    ["M9", 290.000, 241.250],
+    ["M9", 290.000, 245.250],
+    ["M9", 290.000, 249.250],
+    ["M9", 280.000, 233.250],
+    ["M9", 280.000, 237.250],
+    ["M9", 280.000, 241.250],
+    ["M9", 280.000, 245.250],
+    ["M9", 280.000, 249.250],
+    ["M9", 390.000, 233.250],
+    ["M9", 390.000, 237.250],
+    ["M9", 390.000, 241.250],
+    ["M9", 390.000, 245.250],
+    ["M9", 390.000, 249.250],
+    ["M9", 380.000, 233.250],
+    ["M9", 380.000, 237.250],
+    ["M9", 380.000, 241.250],
+    ["M9", 380.000, 245.250],
+    ["M9", 380.000, 249.250],
+    ["M9", 490.000, 233.250],
+    ["M9", 490.000, 237.250],
+    ["M9", 490.000, 241.250],
+    ["M9", 490.000, 245.250],
+    ["M9", 490.000, 249.250],
+    ["M9", 480.000, 233.250],
+    ["M9", 480.000, 237.250],
+    ["M9", 480.000, 241.250],
+    ["M9", 480.000, 245.250],
+    ["M9", 480.000, 249.250],
+]

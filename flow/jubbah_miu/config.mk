@@ -36,8 +36,16 @@ SLICE_LEF       ?= $(SLICE_VIEWS)/miu_slice.lef
 SLICE_SLOW_LIB  ?= $(SLICE_VIEWS)/miu_slice_slow.lib
 SLICE_FAST_LIB  ?= $(SLICE_VIEWS)/miu_slice_fast.lib
 
+# The register file's abstract ends its M4 supply bars 48 nm from the
+# pins on its west edge, and pins at 0.144 um beside the bar ends have no
+# legal access (over 1,100 M4 spacing faults that the router could not
+# clear). The layout reads a copy whose bars and M4 obstruction start
+# 0.24 um from that edge; the file has no layout of its own to differ.
 FILE_NAMES      = fakeregfile_128x64
-FILE_LEFS       = $(foreach macro,$(FILE_NAMES),$(ASAP7_DIR)/lef/$(macro).lef)
+FILE_LEF_DIR    = $(or $(WORK_HOME),$(REPO_DIR)/build/$(DESIGN_NAME))/macros
+FILE_LEFS       = $(foreach macro,$(FILE_NAMES),$(FILE_LEF_DIR)/$(macro).lef)
+FILE_LEF_MAKE  := $(foreach macro,$(FILE_NAMES),$(shell python3 $(LEVEL_DIR)/file_lef.py --start 0.24 \
+                     --lef $(ASAP7_DIR)/lef/$(macro).lef --out $(FILE_LEF_DIR)/$(macro).lef))
 FILE_LIBS       = $(foreach macro,$(FILE_NAMES),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
 
 export ASAP7_USE_VT    = LVT SLVT
@@ -50,9 +58,17 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(FILE_LIBS) $(SLICE_FAST_LIB)
 
 # Registers and clock gates stay LVT, other logic may take SLVT. The
 # reset synchronizers and the TAP keep their asynchronous flops.
-LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQx4* \
+BARRED_CELLS    = *x1p*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQx4* \
                   DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
-SYNTH_DONT_USE  = $(LAYOUT_DONT_USE) SDF*
+SMALL_CELLS     = A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* \
+                  NOR*xp*_ASAP7* O2A1O1*xp*_ASAP7* OAI*xp*_ASAP7* XNOR*xp*_ASAP7* XOR*xp*_ASAP7*
+SYNTH_DONT_USE  = $(BARRED_CELLS) *xp*_ASAP7* SDF*
+
+# The layout may use the hold buffers (HB*xp67), which the platform bars
+# with the other small cells. Each scan shift hop needs about 30 ps of
+# hold at the fast corner, and one of them takes the place of two or
+# three plain buffers.
+LAYOUT_DONT_USE = $(BARRED_CELLS) $(SMALL_CELLS)
 
 export NUM_CORES = 4
 
@@ -103,14 +119,14 @@ FLOORPLAN_MARGIN      = 1.08
 FLOORPLAN_OUT         = $(WORK_HOME)/plan
 PIN_ORDER_FILE        = $(LEVEL_DIR)/north_pin_order.txt
 FLOORPLAN_ARGS        = --channel 10 --south-channel 10 --max-channel 12 --pin-order $(PIN_ORDER_FILE) \
-                        --m7-strap $(PDN_M7_STRAP)
+                        --m7-strap $(PDN_M7_STRAP) --file-lift 60
 -include $(FLOORPLAN_OUT)/floorplan.mk
 
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_OUT)/macro_placement.tcl
 export FOOTPRINT_TCL       = $(FLOORPLAN_OUT)/pin_placement.tcl
 export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 1.08
-export MACRO_ROWS_HALO_Y   = 0.54
+export MACRO_ROWS_HALO_Y   = 3.24
 export TAPCELL_TCL         = $(LEVEL_DIR)/tapcell.tcl
 export TAP_DISTANCE        = 25
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
@@ -133,13 +149,60 @@ export SCAN_ENABLE_BUFFER    = BUFx4_ASAP7_75t_L
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO_DIR)/flow/common/scan_stitch.tcl
 
 # ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The tree aims at 60 ps on register clock pins at the slow corner and
+# holds its own skew to 25 ps, as the slice does, since port registers
+# must lie within 30 ps of the mean arrival. The slices stay sinks of the
+# tree and are balanced by the insertion delay of their views. The
+# register files join the tree after it is built, each on a buffer of
+# its own, aimed 5 ps ahead of the registers' median arrival.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 25
+export TREE_LATE_MASTERS      = $(FILE_NAMES)
+export TREE_LATE_BUFFER       = BUFx6f_ASAP7_75t_L
+export TREE_LATE_EARLY        = 5
+export TREE_LATE_TRIES        = 12
+export TREE_LATE_REACH        = 40
+export TREE_LATE_STAGE        = 30
+export PRE_CTS_TCL            = $(LEVEL_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC        = $(SDC_FILE)
+export CLOCK_WIRE_LAYER       = M5
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------
 # Placement and routing layers
 # ----------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
-export PLACE_DENSITY          = 0.60
+# The crossbars gather at the band's centre over the slices' pins, and
+# every bus between them runs through the strip above the slices. A low
+# density, a site of padding and a stricter routing aim spread them; the
+# 3.24 um keep-out above the slices (MACRO_ROWS_HALO_Y) leaves their pin
+# escapes and the first horizontal tracks to the wires.
+export PLACE_DENSITY          = 0.40
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.85
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL        = $(LEVEL_DIR)/post_resize.tcl
 export PRE_FINAL_REPORT_TCL   = $(LEVEL_DIR)/pre_final_report.tcl
+IMAGE_SCRIPT                  = $(LEVEL_DIR)/image.tcl
+
+# ----------------------------------------------------------------------
+# Routing, fill and stream
+# ----------------------------------------------------------------------
+
+# The slices' layout is merged into the top's stream. The register files
+# and the slices' sub-bank macros have no layout in the kit.
+SLICE_GDS ?= $(REPO_DIR)/build/miu_slice/results/asap7/miu_slice/base/6_final.gds
+
+export ADDITIONAL_GDS               = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY              = fake.*
+export PRE_GLOBAL_ROUTE_TCL         = $(LEVEL_DIR)/pre_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_REPORT_METRICS          = 1

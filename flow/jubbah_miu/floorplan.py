@@ -251,10 +251,12 @@ def plan_register_files(args, masters, instances, pins, band):
         lanes.setdefault(int(found.group(1)), []).append(name)
 
     # Each lane's pair stands back to back under the lane's own data pins,
-    # pin edges facing out to the lane logic on both sides, low in the
-    # band near the return crossbar's buffers; the read side has the slack
-    # to spare. The pairs are drawn toward the band's centre, where the
-    # head control and the crossbar's arbiters sit.
+    # pin edges facing out to the lane logic on both sides. The pairs stand
+    # in the band's upper half, since a file blocks M1 to M4 over its height
+    # and low in the band it squeezed the buses between the slices and the
+    # crossbars into the strip above the slices. The write side has the
+    # lane register's cycle for the climb. The pairs are drawn toward the
+    # band's centre, where the head control and the crossbar's arbiters sit.
     placed = []
     middle = (band[0] + band[2]) / 2
     y = snap(band[1] + args.file_lift, args.file_grid_y)
@@ -348,7 +350,7 @@ def main():
     parser.add_argument("--file-master", default="fakeregfile_128x64")
     parser.add_argument("--lane-pattern", default=r"(?:reorder|lane)\D*?(\d+)")
     parser.add_argument("--low-pattern", default=r"low")
-    parser.add_argument("--file-lift", type=float, default=20.0)
+    parser.add_argument("--file-lift", type=float, default=60.0)
     parser.add_argument("--file-inward", nargs="+", type=float, default=[0.5, 0.5, 0.5, 0.5],
                         help="share of the way from a lane's pin centre to its inner end, lane by lane")
     parser.add_argument("--strap", nargs=4, type=float, dest="m5_strap", default=[0.12, 0.072, 5.4, 0.3],
