@@ -16,8 +16,10 @@ R02    jubbah_miu  placement (stub)   -253 ps     not read  not read   not run  
 R03    miu_slice   GDS, sign-off      +42.8 ps    0         +3.1 ps    0         0      16,580     22,273
 R04    jubbah_miu  placement          +64.7 ps    0         not run    3,958     --     159,613    38,705
 R05    miu_slice   sign-off PASS      +42.8 ps    0         +3.1 ps    0         0      16,580     22,273
+R06    jubbah_miu  GDS, sign-off      +47.7 ps    0         +2.8 ps    33        0      159,613    59,608
 =====  ==========  =================  ==========  ========  =========  ========  =====  =========  =======
 
 Area is the die area; cells are the placed or final count of the layout
 (synthesis counts are in the records). R02 was judged before setup repair, so
-only its worst path was read.
+only its worst path was read. R06 gives the flow's own figures; its sign-off
+run had no verdict when this table was written.
