@@ -130,7 +130,7 @@ The findings of the first review are listed in the following table.
        sizing parameter and by the project's own count against 22,000 and
        18,000 cells.
      - synthesis count in every run record
-     - open. R01 gives the synthesis count, R02 to R04 do not.
+     - closed. R01, R03 and R04 give the synthesis counts.
    * - R11
      - Four slices of 125 um and five 10 um channels need 550 um, but the top
        outline was 540 um. Slice utilization rose to 56%, and a 2 um sliver was
@@ -155,7 +155,7 @@ The findings of the first review are listed in the following table.
      - low
      - As R10.
      - As R10.
-     - open, as R10
+     - closed, as R10
    * - R14
      - The port registers and write beat holding, about 2,100 flip-flops, did
        not fit the 1,500 cells given to them, so the top's units summed above
@@ -165,14 +165,14 @@ The findings of the first review are listed in the following table.
        larger return buffers of S4 it is about 28,500 cells. Synthesis gives
        32,098.
      - synthesis count by module in the first run record
-     - open. No run record gives the top's counts by unit.
+     - closed. R04 gives the top's counts by unit.
    * - R15
      - One step of queue depth was stated as 2,400 flip-flops a slice, four
        times its real size.
      - low
      - Corrected to 600 flip-flops, about 1,500 cells and 300 um2.
      - synthesis counts at two depths in the run record
-     - open. R01 gives depth 4, and no run record gives the count at depth 6.
+     - closed. R01 gives the count at depth 4 and R03 at depth 6.
 
 2 Second Review
 ===============
