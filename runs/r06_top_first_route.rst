@@ -38,16 +38,43 @@ files at 524 to 570 ps against a register median of 527 ps.
 2 Sign-off
 ==========
 
-A whole sign-off run was started on this layout (its configuration then
-lacked the crossing entries for the MBIST start, done and status word, and the
-bench still expected a read latency of 11). At the time of writing it had
-passed lock, size, design, placement, equivalence, grid, parasitics, slack
-(48 of 48 items), corners, LVS, RTL comparison and power (each register file
-at 2.000 mW). The static drop on VDD was 9.45 mV, 1.35% of the supply at the
-virus power, against the top's share of 2.0%, worst at the slices' supply
-pins. It failed structure (27 unread inputs not listed), crossings (the
-entries since added), bench and coverage (the latency expectation since
-corrected) and electrical (jtag_trst_n without a port buffer; the flow now
-keeps port buffers). DRC, routing, clocks, gate simulation, mutants and
-levels were still running, so this run gives no verdict, and the top is not
+A whole sign-off run on this layout (about 80 minutes before it was stopped
+in DRC) used a configuration that then lacked the crossing entries for the
+MBIST start, done and status word, and a bench that still expected a read
+latency of 11; both have since been corrected. The checks that ended are
+given in the following table.
+
+==============================================  ===================================================
+Result                                          Checks
+==============================================  ===================================================
+pass                                            lock, size, design, placement, equiv, grid,
+                                                parasitics, slack (48 of 48), corners, LVS, rtl,
+                                                power, constrained, clocks (19 of 19),
+                                                exceptions, sdc, macros, routing, IR
+fail, since corrected in the bench or config    bench, gatesim, coverage, mutants (latency 11),
+                                                crossings (26 MBIST and TAP crossings unlisted)
+fail, open                                      structure (27 unread inputs not listed),
+                                                electrical (jtag_trst_n without a port buffer)
+stopped                                         DRC, after 59 of 313 windows
+not run                                         levels, record
+==============================================  ===================================================
+
+The static drop at the virus power was 9.45 mV on VDD (1.35%) and 9.76 mV on
+VSS (1.39%), against the top's share of 2.0%, worst at the slices' supply
+pins. Each register file drew exactly 2.000 mW. The DRC windows read so far
+held markers outside the classes that stock blocks break: 2,870 small
+triangles of an unnamed category, GCUT.AUX.1 (136), M4.W.5 (54), V1.M2.EN.2
+(14), M5.W.5 (8), M2.A.1 (8), and one each of M3.A.1, M2.S.2 and M2.S.6. Their
+cause has not been read yet. The run gives no verdict, and the top is not
 signed off.
+
+3 What follows
+==============
+
+The flow now keeps port buffers (set_opt_config -keep_port_buffers 1), which
+has not been run. The next run takes the layout again, lists the unread AXI4-Lite
+inputs under [[allow]] with their reason, reads the DRC markers in the
+register files' and slices' surroundings, and runs the project's flat timing
+and skew across the levels; the tree's own skew is 15.5 ps, but the slices'
+registers sit about 440 ps (209 ps at the pins plus the views' 230 ps) against
+489 ps at the top's registers, so skew across the hierarchy may exceed 100 ps.

@@ -30,7 +30,7 @@ names its commit.
 |---|---|---|---|---|
 | Setup slack, SS 0.63 V 100 C, 5% OCV, 27 ps | >= 0 | +42.8 ps (sign-off) | +47.7 ps (flow, extracted) | R05; R06 |
 | Hold slack, SS and FF, 8 ps | >= 0 | +3.1 ps (sign-off) | +2.8 ps (flow, extracted) | R05; R06 |
-| Static IR drop at 1.25x virus power | 3% per rail (0.5% slice, 2.5% top) | 0.256% VDD, 0.241% VSS | 1.69% VDD (1.35% at virus power) | project IR map on R05; sign-off in R06 |
+| Static IR drop at 1.25x virus power | 3% per rail (0.5% slice, 2.5% top) | 0.256% VDD, 0.241% VSS | 1.69% VDD, 1.74% VSS | project IR map on R05; sign-off in R06, scaled by 1.25 |
 | Clock skew across the hierarchy | 100 ps | 45.0 ps (slice alone) | not measured | project flat timing on R03 |
 | SLVT share of cells | 35% | 0.27% | 5.36% placed | project check on R03; R04 |
 | Partition utilization | 54% | 55.8% placed, 59.2% final | | R03 |
@@ -54,13 +54,13 @@ Closed:
   passing, with coverage and mutants passing in sign-off), the reference model,
   the Murphi models and the unit benches;
 - the slice from RTL to GDS and timing views, signed off (R05);
-- the top placed and routed to GDS at 909 ps with no DRC violation (R06);
+- the top placed and routed to GDS at 909 ps with no router violation (R06);
 - CI: the lock, design, bench and mutant checks, the unit benches, the
   four-state reset check, the slice flow through placement with its checks and
   equivalence, and the early sign-off of both levels.
 
-Open (rows of `signoff/pending`): the top's sign-off verdict, its structure and
-port-buffer misses, flat timing and skew across the levels on the routed top,
+Open (rows of `signoff/pending`): the top's sign-off verdict, its structure,
+port-buffer and DRC-deck misses, flat timing and skew across the levels on the routed top,
 the top's IR maps, and RTL freeze with fixed outlines.
 
 ## Using the repository
