@@ -113,7 +113,7 @@ slice-equiv:
 	$(LEVEL_FLOW) LEVEL=miu_slice equiv-placed
 
 slice-early:
-	$(LEVEL_FLOW) LEVEL=miu_slice early
+	$(LEVEL_FLOW) LEVEL=miu_slice macro-power-views early
 
 # ----------------------------------------------------------------------
 # Top level
@@ -123,7 +123,7 @@ top-synth:
 	$(LEVEL_FLOW) LEVEL=jubbah_miu synth
 
 top-early:
-	$(LEVEL_FLOW) LEVEL=jubbah_miu early
+	$(LEVEL_FLOW) LEVEL=jubbah_miu macro-power-views early
 
 top-place:
 	$(LEVEL_FLOW) LEVEL=jubbah_miu place
