@@ -740,7 +740,7 @@ begin
     end;
   end;
 
-  -- Sub-bank grant: writes always, at most two reads a slice with return credits
+  -- Sub-bank grant, writes always and at most two reads a slice with credits
   for b2 : subbank_t do
     grant[b2] := s.queue[b2].count > 0 & s.queue[b2].entry[0].write;
     undefine read_port[b2];

@@ -543,6 +543,7 @@ module jubbah_miu_tb #(
   int           write_gap_pct;
   int           read_ready_pct;
   bit           hold_requests;
+  bit           hold_writes;
 
   longint       write_beats_in;
   longint       write_beats_owed;
@@ -560,6 +561,7 @@ module jubbah_miu_tb #(
     write_gap_pct = 0;
     read_ready_pct = 100;
     hold_requests = 1'b0;
+    hold_writes = 1'b0;
     write_beats_in = 0;
     write_beats_owed = 0;
     descriptors_accepted = 0;
@@ -635,7 +637,7 @@ module jubbah_miu_tb #(
       void'(beat_mask_queue.pop_front());
       wr_valid = 1'b0;
     end
-    if (!wr_valid && rst_core_n && beat_queue.size() > 0 && !(allow_gaps && chance(write_gap_pct))) begin
+    if (!wr_valid && rst_core_n && !hold_writes && beat_queue.size() > 0 && !(allow_gaps && chance(write_gap_pct))) begin
       wr_valid = 1'b1;
       wr_data = write_store[beat_queue[0]];
       wr_last = beat_last_queue[0];
@@ -1120,10 +1122,6 @@ module jubbah_miu_tb #(
   logic   axil_held_rvalid;
   logic [31:0] axil_held_rdata;
   logic [1:0]  axil_held_rresp;
-  int     axil_b_wait;
-  int     axil_r_wait;
-  bit     axil_aborted_write;
-  bit     axil_aborted_read;
 
   initial begin
     axil_awvalid = 1'b0;
@@ -1146,10 +1144,6 @@ module jubbah_miu_tb #(
     axil_held_rvalid = 1'b0;
     axil_held_rdata = 32'h0;
     axil_held_rresp = 2'b0;
-    axil_b_wait = 0;
-    axil_r_wait = 0;
-    axil_aborted_write = 1'b0;
-    axil_aborted_read = 1'b0;
   end
 
   task automatic fabric_drive_slot();
@@ -1207,7 +1201,7 @@ module jubbah_miu_tb #(
       end
 
       // Latest first transfer after the AXI domain leaves reset
-      if (fabric_count == axil_release_sample + 5 && !axil_settling_blocks()) begin
+      if (fabric_count == axil_release_sample + 5 && !axil_transfer_owed()) begin
         if (axil_awvalid && axil_awready !== 1'b1) fail("write address not accepted at the sixth aclk edge after reset");
         if (axil_arvalid && axil_arready !== 1'b1) fail("read address not accepted at the sixth aclk edge after reset");
       end
@@ -1259,7 +1253,7 @@ module jubbah_miu_tb #(
     axil_reset_event = 1'b0;
   end
 
-  function automatic bit axil_settling_blocks();
+  function automatic bit axil_transfer_owed();
     return axil_aw_count > axil_b_count || axil_ar_count > axil_r_count;
   endfunction
 
@@ -1830,7 +1824,7 @@ module jubbah_miu_tb #(
 
   function automatic void expand_descriptor(descriptor_t d, int source, bit bad_last);
     int beats;
-    if (source != 1) begin
+    if (source != 1 && source != 3) begin
       d.id = next_id;
       next_id = next_id + 8'h1;
     end
@@ -1969,39 +1963,39 @@ module jubbah_miu_tb #(
   // Test: 2D tiles
   // ----------------------------------------------------------------------
 
-  // The measured stream holds 16x16 and 8x8 tiles, the 4-wide tile at a
-  // 16-sector stride, 32x8 tiles at a 256-sector stride, and one-sector
-  // column tiles at 64 B, 1 KB and 16 KB pitch, reads and writes
-  // alternating, all in fine-striped blocks, with rd_ready high.
-  task automatic test_tile_2d();
+  // Five streams are measured, each of one tile shape in reads and writes alternating, all in
+  // fine-striped blocks with rd_ready high: 16x16 tiles at a 64-sector stride, 8x8 tiles at 128,
+  // the 4-wide tile at a 16-sector stride, one-sector column tiles at 64 B, 1 KB and 16 KB pitch,
+  // and 32x8 tiles at 256. The figure is the lowest of the five.
+  task automatic tile_stream(input string name, input logic [11:0] stride, input logic [7:0] rows,
+                             input logic [7:0] cols, inout int lowest);
     int percent;
-    preload();
     start_measure();
-    for (int pass = 0; pass < 2; pass++) begin
-      send(1'b0, 12'h000, 12'h040, 8'd15, 8'd15);
-      send(1'b1, 12'h410, 12'h040, 8'd15, 8'd15);
-      send(1'b0, 12'h820, 12'h040, 8'd15, 8'd15);
-      send(1'b1, 12'hC30, 12'h040, 8'd15, 8'd15);
-      send(1'b0, 12'h008, 12'h080, 8'd7, 8'd7);
-      send(1'b1, 12'h808, 12'h080, 8'd7, 8'd7);
-      send(1'b0, 12'h000, 12'h010, 8'd15, 8'd3);
-      send(1'b1, 12'h204, 12'h010, 8'd15, 8'd3);
-      send(1'b0, 12'h100, 12'h010, 8'd15, 8'd3);
-      send(1'b1, 12'h308, 12'h010, 8'd15, 8'd3);
-      send(1'b0, 12'h001, 12'h004, 8'd63, 8'd0);
-      send(1'b1, 12'h802, 12'h004, 8'd63, 8'd0);
-      send(1'b0, 12'h003, 12'h040, 8'd63, 8'd0);
-      send(1'b1, 12'h005, 12'h040, 8'd63, 8'd0);
-      send(1'b0, 12'h00A, 12'h400, 8'd63, 8'd0);
-      send(1'b1, 12'h10B, 12'h400, 8'd63, 8'd0);
-      send(1'b0, 12'h040, 12'h100, 8'd31, 8'd7);
-      send(1'b1, 12'h0C8, 12'h100, 8'd31, 8'd7);
+    for (int i = 0; i < 8; i++) begin
+      send(1'(i % 2), 12'(i * 517 + (i % 3) * 5), stride, rows, cols);
+      if (name == "column") begin
+        send(1'(i % 2), 12'(i * 311 + 1), 12'h040, rows, cols);
+        send(1'(i % 2), 12'(i * 97 + 2), 12'h400, rows, cols);
+      end
     end
     drain();
     percent = stop_measure();
-    $display("FIGURE tile_2d_pct %0d", percent);
-    if (percent < 85) fail($sformatf("2D tile stream at %0d%% of 64 B per cycle, at least 85%% required", percent));
-    $display("tile_2d: %0d sectors in %0d cycles", measure_sectors, measure_last - measure_first + 1);
+    $display("tile_2d %s: %0d sectors in %0d cycles, %0d%%", name, measure_sectors, measure_last - measure_first + 1,
+             percent);
+    if (percent < lowest) lowest = percent;
+  endtask
+
+  task automatic test_tile_2d();
+    int lowest;
+    preload();
+    lowest = 100;
+    tile_stream("16x16", 12'h040, 8'd15, 8'd15, lowest);
+    tile_stream("8x8", 12'h080, 8'd7, 8'd7, lowest);
+    tile_stream("4-wide", 12'h010, 8'd15, 8'd3, lowest);
+    tile_stream("column", 12'h004, 8'd63, 8'd0, lowest);
+    tile_stream("32x8", 12'h100, 8'd31, 8'd7, lowest);
+    $display("FIGURE tile_2d_pct %0d", lowest);
+    if (lowest < 85) fail($sformatf("2D tile stream at %0d%% of 64 B per cycle, at least 85%% required", lowest));
   endtask
 
   // ----------------------------------------------------------------------
@@ -2201,8 +2195,65 @@ module jubbah_miu_tb #(
     drain();
   endtask
 
+  // Counterexamples of the protocol models, in coarse mode: each request at its cycle ('-' back to
+  // back), rd_ready and the write beats held back until their cycle, all free from the cooperate cycle
+  logic [63:0] replay_ops [0:255];
+
+  task automatic replay_counterexamples();
+    logic [63:0] op;
+    int          index;
+    int          cases;
+    longint      start;
+    longint      release_read;
+    longint      release_write;
+    longint      cooperate;
+    descriptor_t d;
+
+    $readmemh("tests/cases/murphi_replay.hex", replay_ops);
+    program_table('0, 1'b1);
+    preload();
+    index = 0;
+    cases = 0;
+    op = replay_ops[0];
+    while (op[63:60] == 4'hA && index < 255) begin
+      cooperate = (op[35:24] == 12'hFFF) ? 40 : op[35:24];
+      release_read = (op[59:48] == 12'hFFF) ? cooperate : op[59:48];
+      release_write = (op[47:36] == 12'hFFF) ? cooperate : op[47:36];
+      read_ready_pct = 0;
+      hold_writes = 1'b1;
+      @(posedge clk);
+      start = cycle;
+      index = index + 1;
+      op = replay_ops[index];
+      while (op[63:60] == 4'h3 || op[63:60] == 4'h4) begin
+        if (op[11:0] != 12'hFFF) while (cycle < start + longint'(op[11:0])) @(posedge clk);
+        d.write = (op[63:60] == 4'h3);
+        d.id = op[59:52];
+        d.base = op[51:40];
+        d.stride = op[39:28];
+        d.rows = op[27:20];
+        d.cols = op[19:12];
+        queue_descriptor(d, 3);
+        index = index + 1;
+        op = replay_ops[index];
+      end
+      while (cycle < start + release_read || cycle < start + release_write) begin
+        if (cycle >= start + release_read) read_ready_pct = 100;
+        if (cycle >= start + release_write) hold_writes = 1'b0;
+        @(posedge clk);
+      end
+      read_ready_pct = 100;
+      hold_writes = 1'b0;
+      drain();
+      cases = cases + 1;
+    end
+    program_table('0, 1'b0);
+    $display("directed: %0d protocol model counterexamples replayed", cases);
+  endtask
+
   task automatic test_directed();
     play_vectors();
+    replay_counterexamples();
     table_change_in_flight();
 
     // Write beats with a misplaced wr_last set the sticky error, and the data still lands
@@ -2643,7 +2694,6 @@ module jubbah_miu_tb #(
       fail($sformatf("IR %b: 16-bit shift gave %04h for %04h, not a 1-bit bypass", code, captured[15:0], pattern[15:0]));
   endtask
 
-  longint mbist_start_cycle;
   longint mbist_length;
   longint mbist_first_length;
   initial mbist_first_length = -1;
@@ -2652,7 +2702,6 @@ module jubbah_miu_tb #(
   task automatic mbist_run_and_check(logic [23:0] expected_fail);
     mbist_window = 1'b1;
     mbist_start();
-    mbist_start_cycle = cycle;
     while (req_ready !== 1'b1 && cycle - start_rise_cycle < 200000) @(posedge clk);
     mbist_length = cycle - start_rise_cycle;
     $display("MBIST test held requests for %0d cycles", mbist_length);
