@@ -72,7 +72,7 @@ Yosys, Python 3 and, for `make model` only, rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command of this repository) |
+| `make ci` | the landing checks (the test command of this repository; about 16 minutes on a clean checkout of 4f774c7) |
 | `make unit` | unit benches of the slice, TAP and MBIST |
 | `make model` | the Murphi models of the ordering and credit protocol |
 | `make slice-place`, `make top-place` | a level from RTL to placement |
