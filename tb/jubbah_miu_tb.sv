@@ -1605,7 +1605,7 @@ module jubbah_miu_tb #(
 
   // From Run-Test/Idle through a shift of length bits and back to Run-Test/Idle
   task automatic tap_shift_body(input bit instruction, input int length, input logic [63:0] data_in,
-                                output logic [63:0] data_out);
+                                input int pause_at, output logic [63:0] data_out);
     logic tdo;
     data_out = '0;
     tap_cycle(1'b1, 1'b0, tdo);
@@ -1613,9 +1613,17 @@ module jubbah_miu_tb #(
     tap_cycle(1'b0, 1'b0, tdo);
     tap_cycle(1'b0, 1'b0, tdo);
     for (int i = 0; i < length; i++) begin
-      tap_cycle(i == length - 1, data_in[i], tdo);
+      tap_cycle(i == length - 1 || i == pause_at, data_in[i], tdo);
       if (tap_checks && $isunknown(tdo)) fail($sformatf("jtag_tdo unknown in a shift, bit %0d", i));
       data_out[i] = tdo;
+
+      // Through Exit1, Pause and Exit2 back to Shift
+      if (i == pause_at && i != length - 1) begin
+        tap_cycle(1'b0, 1'b0, tdo);
+        tap_cycle(1'b0, 1'b0, tdo);
+        tap_cycle(1'b1, 1'b0, tdo);
+        tap_cycle(1'b0, 1'b0, tdo);
+      end
     end
     tap_cycle(1'b1, 1'b0, tdo);
     tap_cycle(1'b0, 1'b0, tdo);
@@ -1629,6 +1637,7 @@ module jubbah_miu_tb #(
   int          tap_length;
   logic [63:0] tap_data_in;
   logic [63:0] tap_data_out;
+  int          tap_pause_at;
 
   initial begin
     tap_requests = 0;
@@ -1636,7 +1645,7 @@ module jubbah_miu_tb #(
     forever begin
       wait (tap_requests != tap_served);
       case (tap_operation)
-        1: tap_shift_body(tap_shift_instruction, tap_length, tap_data_in, tap_data_out);
+        1: tap_shift_body(tap_shift_instruction, tap_length, tap_data_in, tap_pause_at, tap_data_out);
         2: tap_idle_body(tap_length);
         3: tap_reset_body();
         default: tap_enter_idle_body();
@@ -1653,10 +1662,11 @@ module jubbah_miu_tb #(
   endtask
 
   task automatic tap_shift(input bit instruction, input int length, input logic [63:0] data_in,
-                           output logic [63:0] data_out);
+                           output logic [63:0] data_out, input int pause_at = -1);
     tap_shift_instruction = instruction;
     tap_length = length;
     tap_data_in = data_in;
+    tap_pause_at = pause_at;
     tap_request(1);
     data_out = tap_data_out;
   endtask
@@ -2732,6 +2742,15 @@ module jubbah_miu_tb #(
     tap_data(40, 64'hAA_0000_0000, captured);
     if (captured[31:0] !== IDCODE) fail($sformatf("IDCODE %08h", captured[31:0]));
     if (captured[39:32] !== 8'h00) fail($sformatf("bits after IDCODE %02h, expected the shifted-in zeros", captured[39:32]));
+
+    // Shifts that pause in the middle
+    tap_shift(1'b0, 32, 64'h0, captured, 13);
+    if (captured[31:0] !== IDCODE) fail($sformatf("IDCODE %08h through Pause-DR", captured[31:0]));
+    tap_shift(1'b1, 4, 64'hF, captured, 1);
+    if (captured[3:0] !== IR_CAPTURE) fail($sformatf("IR captured %b through Pause-IR", captured[3:0]));
+    tap_data(8, 64'hA5, captured);
+    if (captured[0] !== 1'b0 || captured[7:1] !== 7'h25) fail($sformatf("bypass after a paused IR shift gave %02h", captured[7:0]));
+    tap_instruction(IR_IDCODE);
 
     // IR length and capture value
     tap_shift(1'b1, 8, 64'h0000_001F, captured);
