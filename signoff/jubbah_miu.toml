@@ -81,6 +81,24 @@ to     = ["u_tap.status_q"]
 reason = "the fail flags are final before done is set and stay stable while it is 1; the TAP loads its status copy on the rising edge of its synchronized done"
 
 # ----------------------------------------------------------------------
+# Inputs that no register reads
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "the register is selected by address bits 11 to 2; bits 1 and 0 are ignored (Jubbah-MIU Interface, section 4.1, rule 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axil_wdata[2]", "axil_wdata[3]", "axil_wdata[4]", "axil_wdata[5]", "axil_wdata[6]", "axil_wdata[7]",
+          "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]",
+          "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]",
+          "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]",
+          "axil_wstrb[3]"]
+reason = "no writable register holds these bits: CTRL holds bit 0 and REGIONn bits 1:0, 11:8 and 19:16, so write-data bits 7:2, 15:12 and 31:20 and the strobe of byte 3 are reserved and ignore writes (Jubbah-MIU Interface, sections 4.1 rule 6 and 4.3)"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
