@@ -178,14 +178,17 @@ and the beats of each descriptor leave in tensor order. Each beat carries its
 sectors in their lanes, with ``rd_mask`` set for those lanes and the other
 lanes of ``rd_data`` at 0. ``rd_last`` is 1 on the last beat of a descriptor,
 and ``rd_id`` carries the descriptor's id on each beat. At most one beat
-leaves per cycle.
+leaves per cycle. While ``rd_valid`` is low, ``rd_data``, ``rd_mask``,
+``rd_last`` and ``rd_id`` hold the last beat, and they are 0 after a core
+reset.
 
 2.5 Write Completion
 --------------------
 
 Each write descriptor gets one completion, a one-cycle pulse of ``wrc_valid``
 with its id on ``wrc_id``. Completions come in the order in which the write
-descriptors were accepted. A completion comes after the transfer of the
+descriptors were accepted. Between pulses ``wrc_id`` holds the last id, and
+it is 0 after a core reset. A completion comes after the transfer of the
 descriptor's last beat, once all its sectors have been issued toward the
 sub-banks, so that all later requests are ordered after it. The order between
 completions and read beats is free.
