@@ -16,15 +16,16 @@ endif
 .PHONY: checks checks-slice checks-top checks-fail \
         check-scan-slice check-scan-top check-scan-fail check-xprop check-xprop-fail \
         check-vt-slice check-vt check-vt-fail check-flat-timing check-flat-timing-fail \
-        check-ir-slice check-ir-top check-ir-fail
+        check-ir-slice check-ir-top check-ir-fail check-current-balance check-current-balance-fail
 
 checks: checks-slice checks-top
 
 checks-slice: check-scan-slice check-vt-slice check-ir-slice
 
-checks-top: check-scan-top check-xprop check-vt check-flat-timing check-ir-top
+checks-top: check-scan-top check-xprop check-vt check-flat-timing check-ir-top check-current-balance
 
-checks-fail: check-scan-fail check-xprop-fail check-vt-fail check-flat-timing-fail check-ir-fail
+checks-fail: check-scan-fail check-xprop-fail check-vt-fail check-flat-timing-fail check-ir-fail \
+             check-current-balance-fail
 
 # ----------------------------------------------------------------------
 # Inputs: sign-off outputs of each level, and the kit
@@ -213,3 +214,34 @@ check-ir-fail:
 	! $(PYTHON) $(CHECKS_DIR)/ir_map.py --voltages $(IR_FAULT) --net VDD --nominal $(SUPPLY_V) --supply $(SUPPLY_V) \
 	    --png $(CHECKS_FAULT)/VDD_cut.png > $(CHECKS_FAULT)/ir.log
 	grep "unparsed line" $(CHECKS_FAULT)/ir.log
+
+# ======================================================================
+# Supply current of the top against its slices and own logic
+# ======================================================================
+
+BALANCE = $(PYTHON) $(CHECKS_DIR)/check_current_balance.py --config $(CHECKS_REPO)/signoff/jubbah_miu.toml \
+          --root $(CHECKS_REPO) --block miu_slice --count 4
+
+check-current-balance:
+	$(BALANCE) --top $(TOP_SIGNOFF) --slice $(SLICE_SIGNOFF)
+
+# The check must fail on a top whose VDD power list gives one slice half
+# of its power. The fault links every other file of the top's run, and
+# its VDD.tcl is written to a new file and moved in, so that nothing is
+# written through a link into the run.
+BALANCE_FAULT       = $(CHECKS_FAULT)/balance_half_slice
+BALANCE_FAULT_SLICE ?= u_slice2
+
+check-current-balance-fail:
+	rm -rf $(BALANCE_FAULT)
+	mkdir -p $(BALANCE_FAULT)/ir
+	ln -s $(TOP_SIGNOFF)/power $(TOP_SIGNOFF)/layout $(BALANCE_FAULT)/
+	ln -s $(filter-out %/VDD.tcl,$(wildcard $(TOP_SIGNOFF)/ir/*)) $(BALANCE_FAULT)/ir/
+	awk -v key='"$(BALANCE_FAULT_SLICE)" "' '/^set ::so::watts / && (start = index($$0, key)) { start += length(key); \
+	    stop = start + index(substr($$0, start), "\"") - 1; \
+	    $$0 = substr($$0, 1, start - 1) sprintf("%.17g", substr($$0, start, stop - start) / 2) substr($$0, stop); done = 1 } \
+	    { print } END { if (!done) exit 1 }' $(TOP_SIGNOFF)/ir/VDD.tcl > $(BALANCE_FAULT)/ir/VDD.tcl.new
+	mv $(BALANCE_FAULT)/ir/VDD.tcl.new $(BALANCE_FAULT)/ir/VDD.tcl
+	! cmp -s $(TOP_SIGNOFF)/ir/VDD.tcl $(BALANCE_FAULT)/ir/VDD.tcl
+	! $(BALANCE) --top $(BALANCE_FAULT) --slice $(SLICE_SIGNOFF) > $(BALANCE_FAULT).log
+	grep "BALANCE FAIL VDD $(BALANCE_FAULT_SLICE) " $(BALANCE_FAULT).log
