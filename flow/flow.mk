@@ -138,7 +138,7 @@ endef
 # Clock tree
 # ----------------------------------------------------------------------
 
-CTS_INPUTS = $(RESULTS)/3_place.odb $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CONSTRAINTS_SDC)
+CTS_INPUTS = $(RESULTS)/3_place.odb $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CONSTRAINTS_SDC) $(CTS_EXTRA_INPUTS)
 $(eval $(call stage-key,cts,$(CTS_INPUTS),$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN) $(CLOCK_WIRE_LAYER),place))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.key

@@ -138,8 +138,9 @@ foreach group [setting FLAT_SKEW_CLOCKS] {
     puts $skew_report [format "  earliest %8.2f ps  %s" $early $early_pin]
     puts $skew_report [format "  latest   %8.2f ps  %s" $late $late_pin]
     dict for {level latencies} $levels {
-        puts $skew_report [format "  %-12s %6d sinks  %8.2f to %8.2f ps" $level [llength $latencies] \
-            [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+        set sorted [lsort -real $latencies]
+        puts $skew_report [format "  %-12s %6d sinks  %8.2f to %8.2f ps, median %8.2f ps" $level [llength $latencies] \
+            [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {[llength $sorted] / 2}]]]
     }
     if {$skew($group) > $limit} { lappend failures "skew of $group [format %.2f $skew($group)] ps" }
 }

@@ -21,6 +21,22 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner $::env(VIEWS_DIR)/${design}_$corner.lib
 
+# Median register clock latency
+# The model gives only the earliest and latest sink, and most registers
+# sit near the earliest, so the level above balances against this figure.
+set latencies {}
+foreach pin [get_pins -hierarchical -filter "is_register_clock"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} { lappend latencies $arrival }
+}
+if {![llength $latencies]} { utl::error FLW 60 "no register clock latency in $design" }
+set latencies [lsort -real $latencies]
+set median [lindex $latencies [expr {[llength $latencies] / 2}]]
+set handle [open $::env(VIEWS_DIR)/${design}_${corner}_clock.txt w]
+puts $handle [format "%s %s median_register_clock_ps %.2f registers %d" $design $corner $median [llength $latencies]]
+close $handle
+utl::info FLW 61 [format "median register clock latency %.2f ps over %d registers" $median [llength $latencies]]
+
 if {$corner eq $::env(VIEW_LEF_CORNER)} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$design.lef
 }

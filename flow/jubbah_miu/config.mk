@@ -157,7 +157,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO_DIR)/flow/common/scan_stitch.tcl
 # must lie within 30 ps of the mean arrival. The slices stay sinks of the
 # tree and are balanced by the insertion delay of their views. The
 # register files join the tree after it is built, each on a buffer of
-# its own, aimed 5 ps ahead of the registers' median arrival.
+# its own, aimed 5 ps ahead of the registers' median arrival. Each
+# slice's clock pin then gets buffers of about 15 ps each until the
+# slice's median register latency meets the top's median.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 25
 export TREE_LATE_MASTERS      = $(FILE_NAMES)
 export TREE_LATE_BUFFER       = BUFx6f_ASAP7_75t_L
@@ -165,6 +167,11 @@ export TREE_LATE_EARLY        = 5
 export TREE_LATE_TRIES        = 12
 export TREE_LATE_REACH        = 40
 export TREE_LATE_STAGE        = 30
+export SLICE_CLOCK_MEDIAN     = $(SLICE_VIEWS)/miu_slice_slow_clock.txt
+export SLICE_CLOCK_EARLY      = 20
+export SLICE_CLOCK_STAGE      = 15
+export SLICE_CLOCK_MAX_BUFFERS = 6
+CTS_EXTRA_INPUTS              = $(SLICE_CLOCK_MEDIAN)
 export PRE_CTS_TCL            = $(LEVEL_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

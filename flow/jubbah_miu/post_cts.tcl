@@ -200,6 +200,49 @@ foreach entry $::macro_clock_pins {
 }
 
 # ----------------------------------------------------------------------
+# Slice clock pins
+# ----------------------------------------------------------------------
+
+# The tree builder balances each slice by its view's latest sink, while
+# most of the slice's registers are clocked about 30 ps sooner. Buffers
+# at each slice's clock pin bring the slice's median register latency to
+# the median of the top's registers, so that the skew across both
+# levels stays within its limit. The placement estimate reads the top's
+# tree about 9% slower than extraction, which the slice's own figure
+# does not share, so the pins aim SLICE_CLOCK_EARLY ahead.
+set handle [open $::env(SLICE_CLOCK_MEDIAN)]
+set line [gets $handle]
+close $handle
+if {![regexp {median_register_clock_ps ([0-9.]+)} $line -> inside]} {
+    utl::error FLW 56 "unreadable slice clock median in $::env(SLICE_CLOCK_MEDIAN)"
+}
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "miu_slice"} continue
+    set iterm [$inst findITerm clk]
+    set pin [get_pins [$inst getName]/clk]
+    lassign [$iterm getAvgXY] found x y
+    set wanted [expr {$median - $inside - $::env(SLICE_CLOCK_EARLY)}]
+    set step 0
+    while {$step < $::env(SLICE_CLOCK_MAX_BUFFERS)} {
+        set arrival [::clock_arrival $pin]
+        if {$arrival eq "" || $arrival >= $wanted - $::env(SLICE_CLOCK_STAGE) / 2.0} break
+        set net [$iterm getNet]
+        set buffer [::new_buffer $block "clkbuf_[$inst getName]_$step"]
+        $buffer setLocation [expr {int($x)}] [expr {int($y) + 270 * $step}]
+        ::feed_buffer $buffer $net
+        $iterm disconnect
+        $iterm connect [::buffer_output $buffer]
+        estimate_parasitics -placement
+        incr step
+    }
+    utl::info FLW 57 [format "%s/clk at %.1f ps after %d buffers, aimed at %.1f ps (top median %.1f, slice median %.1f)" \
+        [$inst getName] [::clock_arrival $pin] $step $wanted $median $inside]
+}
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
 # Timing repair and legal placement
 # ----------------------------------------------------------------------
 
