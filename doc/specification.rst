@@ -719,9 +719,12 @@ The clock enters at the centre of the south edge and runs up the central
 channel as a buffered trunk of about 210 um to the band's centre. There it
 splits to the band's sinks and to the four slices' clock pins on their north
 edges, 142 um away for the inner slices and 278 um for the outer ones. The
-slice's tree is built in the slice, and the top balances its sinks to the
-insertion delay that the slice's timing views give. The skew limit is 100 ps
-across the hierarchy, measured flat. The macros' clock pins are moved onto the
+slice's tree is built in the slice. The top's tree builder balances each slice
+by the latest sink of the slice's timing view, but most of the slice's
+registers are clocked about 30 ps sooner. After the tree is built, buffers at
+each slice's clock pin therefore bring the slice's median register latency,
+which the slice's view step writes for each corner, to the median of the top's
+registers. The skew limit is 100 ps across the hierarchy, measured flat. The macros' clock pins are moved onto the
 register tree after the tree is built. ``aclk`` branches from the divider's
 gate at the band's south centre, and ``jtag_tck`` has a small separate tree
 for the TAP there. The measured skew and insertion delays are given in the run

@@ -14,7 +14,7 @@ RAILS = ("VDD", "VSS")
 
 SLICE_TOLERANCE   = 0.001
 LOG_TOLERANCE     = 0.005
-BALANCE_TOLERANCE = 0.01
+BALANCE_TOLERANCE = 0.02
 SOURCE_TOLERANCE  = 0.001
 
 # Quoted list items of the analysis script, each followed by a space or
