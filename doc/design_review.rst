@@ -257,3 +257,49 @@ following table.
      - directed writes with overlapping rows, read back against the reference
        model
      - closed, ``test=directed``
+
+3 Changes after the Reviews
+===========================
+
+The following changes to the plan were made after the second review, each for
+the run or failing test named in the table. Neither review saw them, and they
+have had no review of their own. Their own tests are listed with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 26 27 12
+
+   * - ID
+     - Change
+     - Called for by
+     - Covered by
+     - Status
+   * - C1
+     - A lane register stands between the return arbiter and the reorder
+       register file's write, in the plan's reserve edge. The read latency
+       rises from 11 to 12 cycles, against the limit of 13. Buffer slots are
+       still freed at the grant, so the return credit loop stays at five
+       cycles.
+     - the top's placed timing: the path from the return arbiter into the
+       register files' write pins missed setup at the slow corner
+     - ``test=unit_stride`` (latency 12, 99%), ``test=tile_2d`` (99%), Murphi
+       pipeline model
+     - not reviewed
+   * - C2
+     - The AXI4-Lite domain takes the core reset through its own two-flop
+       synchronizer on ``aclk``, and ``rst_axil_n`` passes through a plain
+       two-flop synchronizer on ``aclk``, so assertion and release are both
+       synchronous in that domain.
+     - the top's placed timing: the AXI ready and valid gates were launched
+       from the core reset synchronizer on ``clk`` (-343 ps in the synthesis
+       estimate), and the interface's reset rules for ``rst_axil_n``
+     - ``test=resets``, ``test=axil``, sign-off's crossing check
+     - not reviewed
+   * - C3
+     - A test starts only after the block has been idle for three cycles, and
+       ``wr_ready`` no longer falls for a test, so that the beats of a write
+       accepted while requests are being blocked are taken.
+     - a bench failure: a read accepted at the fourth ``clk`` edge after the
+       start bit's update returned the test's pattern
+     - ``test=tap`` (reads presented in each cycle around the start)
+     - not reviewed
