@@ -64,7 +64,8 @@
       "+test=resets",
       "+test=tap",
       "+test=mbist_fault +mbist_fault=13",
-      "+test=mbist_fault +mbist_fault=5"
+      "+test=mbist_fault +mbist_fault=5",
+      "+test=mbist_fault +mbist_fault=0-23"
     ],
     "instance": "dut.u_slice0"
   },

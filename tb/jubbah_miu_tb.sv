@@ -146,17 +146,46 @@ module jubbah_miu_tb #(
   string       test_name;
   logic [31:0] random_state;
   int          seed;
-  int          mbist_fault;
+  string       mbist_fault_list;
+  logic [23:0] mbist_faults;
   int          phases;
   real         period_ns;
   longint      period_ps;
   longint      start_ps;
   longint      tck_start_ps;
 
+  // Macro numbers of a list such as 13, 12,21 or 8-23
+  function automatic logic [23:0] macro_list(string list);
+    logic [23:0] macros;
+    int          low;
+    int          value;
+    byte         character;
+    macros = 24'h0;
+    low = -1;
+    value = -1;
+    for (int position = 0; position <= list.len(); position++) begin
+      character = (position < list.len()) ? list.getc(position) : ",";
+      if (character >= "0" && character <= "9") begin
+        value = (value < 0) ? (int'(character) - 48) : (value * 10 + int'(character) - 48);
+      end else if (character == "-") begin
+        low = value;
+        value = -1;
+      end else begin
+        for (int number = (low < 0) ? value : low; number <= value && value >= 0; number++) begin
+          if (number < 24) macros[number] = 1'b1;
+        end
+        low = -1;
+        value = -1;
+      end
+    end
+    return macros;
+  endfunction
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "directed";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("mbist_fault=%d", mbist_fault)) mbist_fault = -1;
+    if (!$value$plusargs("mbist_fault=%s", mbist_fault_list)) mbist_fault_list = "";
+    mbist_faults = macro_list(mbist_fault_list);
     if (!$value$plusargs("phases=%d", phases)) phases = 20;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
     random_state = 32'h9E37_79B9 ^ 32'(seed);
@@ -426,16 +455,16 @@ module jubbah_miu_tb #(
   endfunction
 
   // A macro with an injected fault corrupts its own row, which the bench then leaves unchecked
-  int faulty_place;
-  int unchecked_lane;
+  bit         faulty_place [0:SECTORS-1];
+  logic [3:0] unchecked_lanes;
   initial begin
-    faulty_place = -1;
-    unchecked_lane = -1;
+    for (int i = 0; i < SECTORS; i++) faulty_place[i] = 1'b0;
+    unchecked_lanes = 4'h0;
   end
 
   function automatic void memory_set(logic [11:0] place, logic [127:0] value, int writer);
     memory_value[place][0] = value;
-    memory_count[place] = (int'(place) == faulty_place) ? 0 : 1;
+    memory_count[place] = faulty_place[place] ? 0 : 1;
     memory_writer[place] = writer;
   endfunction
 
@@ -835,7 +864,7 @@ module jubbah_miu_tb #(
       lane_data = rd_data[128*lane +: 128];
       if (!beat.mask[lane]) begin
         if (lane_data !== 128'h0) fail($sformatf("unused rd_data lane %0d not zero: %h", lane, lane_data));
-      end else if (beat.count[lane] != 0 && lane != unchecked_lane) begin
+      end else if (beat.count[lane] != 0 && !unchecked_lanes[lane]) begin
         match = 1'b0;
         for (int i = 0; i < int'(beat.count[lane]); i++) begin
           if (lane_data === beat.candidate[lane][i]) match = 1'b1;
@@ -2950,19 +2979,24 @@ module jubbah_miu_tb #(
     logic [63:0] captured;
     int          scan_cycles;
 
-    if (mbist_fault < 0 || mbist_fault > 23) begin
-      fail("test=mbist_fault needs +mbist_fault=N with N in 0..23");
+    if (mbist_faults == 24'h0) begin
+      fail("test=mbist_fault needs +mbist_fault=N, or a list of N, with N in 0..23");
       return;
     end
-    expected = 24'h1 << mbist_fault;
-    if (mbist_fault >= 8) faulty_place = ((mbist_fault - 8) << 8) | ((mbist_fault * 37 + 11) % 256);
-    else unchecked_lane = mbist_fault / 2;
+    // The model puts the fault of an odd macro number on an even bit column, stuck at 1, and that of
+    // an even number on an odd column, stuck at 0 where the last read of March C- expects 0, so that
+    // only the reads of the paired elements find it. A list of all 24 checks both halves in every slice.
+    expected = mbist_faults;
+    for (int macro = 0; macro < 24; macro++) begin
+      if (expected[macro] && macro >= 8) faulty_place[((macro - 8) << 8) | ((macro * 37 + 11) % 256)] = 1'b1;
+      if (expected[macro] && macro < 8) unchecked_lanes[macro / 2] = 1'b1;
+    end
     preload();
     mbist_run_and_check(expected);
 
-    // R9: a core reset in each TCK cycle of a status capture, in the sub-bank fault run only to keep
-    // the runs short
-    scan_cycles = (mbist_fault >= 8) ? 4 + 4 + 2 + 3 + 25 + 2 : 0;
+    // R9: a core reset in each TCK cycle of a status capture, in the run with one sub-bank fault only
+    // to keep the runs short
+    scan_cycles = ($countones(expected) == 1 && expected[23:8] != 16'h0) ? 4 + 4 + 2 + 3 + 25 + 2 : 0;
     for (int offset = 0; offset < scan_cycles; offset++) begin
       fork
         mbist_status(done, fail_bits);

@@ -47,6 +47,34 @@ module fakeram_256x128 (
     return -1;
   endfunction
 
+  // Whether number is in a list such as "13", "12,21" or "8-23"
+  function automatic bit listed(string list, int number);
+    int  low;
+    int  value;
+    bit  range;
+    byte character;
+    low = -1;
+    value = -1;
+    range = 1'b0;
+    for (int position = 0; position <= list.len(); position++) begin
+      character = (position < list.len()) ? list.getc(position) : ",";
+      if (character >= "0" && character <= "9") begin
+        value = (value < 0) ? (int'(character) - 48) : (value * 10 + int'(character) - 48);
+      end else if (character == "-") begin
+        low = value;
+        value = -1;
+        range = 1'b1;
+      end else begin
+        if (range && number >= low && number <= value) return 1'b1;
+        if (!range && value >= 0 && number == value) return 1'b1;
+        low = -1;
+        value = -1;
+        range = 1'b0;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Fault injection
   // The MBIST macro number of a sub-bank is 8 + 4 * slice + sub-bank, found
   // from the instance path, so the bench never has to reach into the design.
@@ -55,6 +83,7 @@ module fakeram_256x128 (
     int    slice;
     int    subbank;
     int    requested;
+    string list;
     int    value;
     path        = $sformatf("%m");
     slice       = number_after(path, "slice");
@@ -72,7 +101,8 @@ module fakeram_256x128 (
     fault_addr   = 0;
     fault_bit    = 0;
     fault_value  = 1'b0;
-    if ($value$plusargs("mbist_fault=%d", requested) && requested == 8 + 4 * slice + subbank) begin
+    if ($value$plusargs("mbist_fault=%s", list) && listed(list, 8 + 4 * slice + subbank)) begin
+      requested    = 8 + 4 * slice + subbank;
       fault_enable = 1'b1;
       fault_addr   = (requested * 37 + 11) % DEPTH;
       fault_bit    = (requested * 53 + 3) % WIDTH;

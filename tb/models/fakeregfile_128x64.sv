@@ -59,6 +59,34 @@ module fakeregfile_128x64 (
     return 1'b0;
   endfunction
 
+  // Whether number is in a list such as "13", "12,21" or "8-23"
+  function automatic bit listed(string list, int number);
+    int  low;
+    int  value;
+    bit  range;
+    byte character;
+    low = -1;
+    value = -1;
+    range = 1'b0;
+    for (int position = 0; position <= list.len(); position++) begin
+      character = (position < list.len()) ? list.getc(position) : ",";
+      if (character >= "0" && character <= "9") begin
+        value = (value < 0) ? (int'(character) - 48) : (value * 10 + int'(character) - 48);
+      end else if (character == "-") begin
+        low = value;
+        value = -1;
+        range = 1'b1;
+      end else begin
+        if (range && number >= low && number <= value) return 1'b1;
+        if (!range && value >= 0 && number == value) return 1'b1;
+        low = -1;
+        value = -1;
+        range = 1'b0;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Fault injection
   // The MBIST macro number of reorder lane j is 2j for the low half and
   // 2j + 1 for the high half, found from the instance path.
@@ -67,6 +95,7 @@ module fakeregfile_128x64 (
     int    lane;
     int    half;
     int    requested;
+    string list;
     int    value;
     path = $sformatf("%m");
     lane = number_after(path, "reorder");
@@ -90,7 +119,8 @@ module fakeregfile_128x64 (
     fault_addr   = 0;
     fault_bit    = 0;
     fault_value  = 1'b0;
-    if ($value$plusargs("mbist_fault=%d", requested) && requested == 2 * lane + half) begin
+    if ($value$plusargs("mbist_fault=%s", list) && listed(list, 2 * lane + half)) begin
+      requested    = 2 * lane + half;
       fault_enable = 1'b1;
       fault_addr   = (requested * 37 + 11) % DEPTH;
       fault_bit    = (requested * 53 + 3) % WIDTH;
