@@ -2741,6 +2741,10 @@ module jubbah_miu_tb #(
   task automatic mbist_run_and_check(logic [23:0] expected_fail);
     mbist_window = 1'b1;
     mbist_start();
+
+    // The start clears done and the fail bits of the last test
+    reg_check(REG_MBIST_FAIL, 32'h0);
+    status_check(1'b1);
     while (req_ready !== 1'b1 && cycle - start_rise_cycle < 200000) @(posedge clk);
     mbist_length = cycle - start_rise_cycle;
     $display("MBIST test held requests for %0d cycles", mbist_length);
@@ -2972,6 +2976,63 @@ module jubbah_miu_tb #(
   // Test: MBIST with a faulty macro
   // ----------------------------------------------------------------------
 
+  // Update-DR of the start bit while the core is in reset, margin clk cycles before rst_core_n rises.
+  // A refused start leaves the flags of the last test and the memory as they were, and the status
+  // word cleared by the rise of the start bit. A start that is taken runs a whole test.
+  task automatic start_in_core_reset(input logic [23:0] expected, input int margin, input bit refused);
+    logic        done;
+    logic [23:0] fail_bits;
+    longint      reset_cycle;
+    bit          started;
+
+    mbist_stop();
+    send(1'b1, 12'h900, 12'h0, 8'h0, 8'hFF);
+    drain();
+
+    // The bench's own view of a test starting at the rise is dropped, so that memory stays known
+    wait_reset_slot();
+    rst_core_n = 1'b0;
+    start_rise_cycle = -100000;
+    reset_cycle = cycle;
+    flush_core_side();
+    table_to_defaults();
+    mbist_window = 1'b1;
+    fork
+      mbist_start();
+      begin
+        wait (start_rise_cycle > reset_cycle);
+        start_rise_cycle = -100000;
+        repeat (margin) @(posedge clk);
+        #(RESET_NS);
+        rst_core_n = 1'b1;
+      end
+    join
+    wait_cycles(40);
+    started = (req_ready !== 1'b1);
+    $display("start bit written %0d clk cycles before rst_core_n rose: %s", margin, started ? "test" : "no test");
+    if (started && refused)
+      fail($sformatf("a start bit written %0d clk cycles before rst_core_n rose started a test", margin));
+
+    if (started) begin
+      mbist_wait(expected, 400);
+      memory_forget_all();
+      reg_check(REG_MBIST_FAIL, {8'h0, expected});
+    end else begin
+      model_mbist_done = 1'b1;
+      model_mbist_fail = expected;
+      mbist_window = 1'b0;
+      status_check(1'b0);
+      reg_check(REG_MBIST_FAIL, {8'h0, expected});
+      mbist_status(done, fail_bits);
+      if (done !== 1'b0 || fail_bits !== 24'h0)
+        fail($sformatf("status word %b/%06h after a start bit written in core reset, cleared expected", done, fail_bits));
+      send(1'b0, 12'h900, 12'h0, 8'h0, 8'hFF);
+      drain();
+      status_check(1'b0);
+    end
+    mbist_window = 1'b0;
+  endtask
+
   task automatic test_mbist_fault();
     logic [23:0] expected;
     logic        done;
@@ -3026,6 +3087,13 @@ module jubbah_miu_tb #(
     drain();
 
     // A second test clears the flags at its start and reports the same fault
+    mbist_stop();
+    mbist_run_and_check(expected);
+
+    // A start written while rst_core_n is low, more than eight clk cycles and then two cycles
+    // before its rise, and a test once the host has written 0 and then 1
+    start_in_core_reset(expected, 24, 1'b1);
+    start_in_core_reset(expected, 2, 1'b0);
     mbist_stop();
     mbist_run_and_check(expected);
 
