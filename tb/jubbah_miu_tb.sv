@@ -828,6 +828,7 @@ module jubbah_miu_tb #(
       expected_completion.push_back(d.id);
       completion_beats_needed.push_back(write_beats_owed);
     end else begin
+      read_accept_edge = edge_number;
       for (int b = 0; b < beats; b++) begin
         beat = '0;
         beat.mask = beat_mask(d, b);
@@ -846,6 +847,16 @@ module jubbah_miu_tb #(
       end
     end
   endfunction
+
+  // Read beats and their edges, kept for tests that look at them after the stream
+  bit           capture_reads;
+  logic [511:0] captured_data [$];
+  longint       captured_edge [$];
+  longint       read_accept_edge;
+  initial begin
+    capture_reads = 1'b0;
+    read_accept_edge = -1;
+  end
 
   function automatic void check_read_beat();
     read_beat_t beat;
@@ -964,6 +975,10 @@ module jubbah_miu_tb #(
           sectors_read = sectors_read + $countones(rd_mask);
           count_moved(rd_mask);
           if (vector_checking) check_vector_beat();
+          if (capture_reads) begin
+            captured_data.push_back(rd_data);
+            captured_edge.push_back(edge_number);
+          end
           progress_cycle = cycle;
         end else begin
           held_valid = 1'b1;
@@ -2234,6 +2249,132 @@ module jubbah_miu_tb #(
     drain();
   endtask
 
+  // Edges of the last register write: address, data and the rise of axil_bvalid
+  longint axil_aw_edge;
+  longint axil_w_edge;
+  longint axil_b_edge;
+  logic   axil_bvalid_before;
+  initial begin
+    axil_aw_edge = -1;
+    axil_w_edge = -1;
+    axil_b_edge = -1;
+    axil_bvalid_before = 1'b0;
+  end
+
+  always @(posedge fabric_sample) begin
+    if (axil_awvalid && axil_awready === 1'b1) axil_aw_edge = edge_number;
+    if (axil_wvalid && axil_wready === 1'b1) axil_w_edge = edge_number;
+    if (axil_bvalid === 1'b1 && !axil_bvalid_before) axil_b_edge = edge_number - 2;
+    axil_bvalid_before = (axil_bvalid === 1'b1);
+  end
+
+  // A table change in the middle of one read of block 4, with the register write at each offset. Block 4
+  // turns coarse, by a REGION0 write and then by a CTRL write, and each sector's data tells which mode
+  // it took, since the fine preload of blocks 4 to 7 filled every location of their 16 KB group.
+  // Beat b is formed at edge A + 1 + b at the earliest, and at 11 edges before it is taken at the latest.
+  task automatic table_change_on_beat();
+    logic [31:0]  change;
+    logic [11:0]  address;
+    logic [15:0]  new_mode;
+    logic [11:0]  sector;
+    logic [11:0]  fine_place;
+    logic [11:0]  coarse_place;
+    logic [127:0] data;
+    longint       accepted;
+    longint       written;
+    longint       answered;
+    int           beat_mode;
+    int           sector_mode;
+    int           first_new;
+    int           sure_old;
+    int           sure_new;
+
+    program_table('0, 1'b0);
+    for (int block = 4; block < 8; block++) send(1'b1, 12'(block * 256), 12'h0, 8'h0, 8'hFF);
+    drain();
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = 50; offset < 58; offset++) begin
+        address = (pass == 0) ? REG_REGION : REG_CTRL;
+        change = (pass == 0) ? {12'h0, 4'h4, 4'h0, 4'h4, 6'h0, 1'b1, 1'b1} : 32'h1;
+        new_mode = (pass == 0) ? 16'h0010 : 16'hFFFF;
+        ambiguous_blocks = new_mode;
+        ambiguous_new_mode = block_mode;
+        ambiguous_window = 1'b1;
+        captured_data.delete();
+        captured_edge.delete();
+        capture_reads = 1'b1;
+        read_accept_edge = -1;
+        axil_aw_edge = -1;
+        axil_w_edge = -1;
+        axil_b_edge = -1;
+        wait_cycles(1 + offset % 2);
+        fork
+          send(1'b0, 12'h400, 12'h0, 8'h0, 8'hFF);
+          begin
+            wait (read_accept_edge >= 0);
+            repeat (offset / 2) @(posedge clk);
+            reg_write(address, change);
+            reg_check(REG_BLOCK_MODE, {16'h0, new_mode});
+          end
+        join
+        drain(1'b0);
+        capture_reads = 1'b0;
+        ambiguous_window = 1'b0;
+        block_mode = ambiguous_new_mode;
+        status_check(1'b0);
+
+        // The mode of every beat, from the data of its sectors
+        accepted = read_accept_edge;
+        written = (axil_aw_edge > axil_w_edge) ? axil_aw_edge : axil_w_edge;
+        answered = axil_b_edge;
+        sure_old = -1;
+        sure_new = 64;
+        first_new = -1;
+        if (captured_data.size() != 64) fail($sformatf("%0d beats captured of a 64-beat read", captured_data.size()));
+        for (int b = 0; b < captured_data.size(); b++) begin
+          beat_mode = -1;
+          for (int lane = 0; lane < 4; lane++) begin
+            sector = 12'h400 + 12'(4 * b + lane);
+            fine_place = fine_index(sector);
+            coarse_place = coarse_index(sector);
+            if (fine_place == coarse_place || memory_count[fine_place] != 1 || memory_count[coarse_place] != 1) continue;
+            data = captured_data[b][128*lane +: 128];
+            if (data === memory_value[fine_place][0]) sector_mode = 0;
+            else if (data === memory_value[coarse_place][0]) sector_mode = 1;
+            else begin
+              fail($sformatf("table change: sector %03h read %h, neither its fine nor its coarse location", sector, data));
+              continue;
+            end
+            if (beat_mode < 0) beat_mode = sector_mode;
+            else if (beat_mode != sector_mode)
+              fail($sformatf("table change: beat %0d mixes modes, the change is not on a beat boundary", b));
+          end
+          if (captured_edge[b] - 11 <= written) sure_old = b;
+          if (sure_new == 64 && accepted + 1 + b > answered) sure_new = b;
+          if (beat_mode == 1 && first_new < 0) first_new = b;
+          if (beat_mode == 0 && first_new >= 0)
+            fail($sformatf("table change: beat %0d took the old mode after beat %0d took the new one", b, first_new));
+          if (beat_mode == 1 && captured_edge[b] - 11 <= written)
+            fail($sformatf("table change: beat %0d, formed by edge %0d, took the new mode before the register write at edge %0d",
+                           b, captured_edge[b] - 11, written));
+          if (beat_mode == 0 && accepted + 1 + b > answered)
+            fail($sformatf("table change: beat %0d, formed at edge %0d or later, took the old mode after axil_bvalid rose at edge %0d",
+                           b, accepted + 1 + b, answered));
+        end
+        $display("table change %s at offset %0d: write at edge %0d, bvalid at %0d, old to beat %0d, new from beat %0d, first new beat %0d",
+                 (pass == 0) ? "REGION0" : "CTRL", offset, written - accepted, answered - accepted, sure_old, sure_new,
+                 first_new);
+        if (sure_new - sure_old > 8)
+          fail($sformatf("table change: %0d beats between the register write and the response, too slow to test", sure_new - sure_old - 1));
+
+        // Back to the fine table while idle
+        reg_write(address, 32'h0);
+        block_mode = 16'h0;
+      end
+    end
+  endtask
+
   // Counterexamples of the protocol models, in coarse mode: each request at its cycle ('-' back to
   // back), rd_ready and the write beats held back until their cycle, all free from the cooperate cycle
   logic [63:0] replay_ops [0:255];
@@ -2294,6 +2435,7 @@ module jubbah_miu_tb #(
     play_vectors();
     replay_counterexamples();
     table_change_in_flight();
+    table_change_on_beat();
 
     // Write beats with a misplaced wr_last set the sticky error, and the data still lands
     status_check(1'b0);
