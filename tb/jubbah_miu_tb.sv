@@ -829,6 +829,7 @@ module jubbah_miu_tb #(
       completion_beats_needed.push_back(write_beats_owed);
     end else begin
       read_accept_edge = edge_number;
+      if (capture_reads) captured_accept.push_back(edge_number);
       for (int b = 0; b < beats; b++) begin
         beat = '0;
         beat.mask = beat_mask(d, b);
@@ -852,6 +853,7 @@ module jubbah_miu_tb #(
   bit           capture_reads;
   logic [511:0] captured_data [$];
   longint       captured_edge [$];
+  longint       captured_accept [$];
   longint       read_accept_edge;
   initial begin
     capture_reads = 1'b0;
@@ -2375,6 +2377,40 @@ module jubbah_miu_tb #(
     end
   endtask
 
+  // A read held behind writes in its sub-bank meets a stream on its lane from another slice. Coarse
+  // sectors base + k * 0x101 put lane j of every beat on sub-bank j of slice base[9:8] + j, so the held
+  // lane then takes a sector in every cycle from slice 0 alone. The lane's round robin over the eight
+  // return buffer heads lets the held sector wait at most seven grants for each of the five places of
+  // its buffer, 40 cycles, on top of the 12 cycles of latency, six queue entries ahead of it in its
+  // sub-bank and the slice's own round robin over four sub-banks.
+  task automatic return_arbitration();
+    longint      latency;
+    longint      limit;
+    logic [11:0] stream_base;
+
+    program_table('0, 1'b1);
+    preload();
+    limit = 12 + 6 + 4 + 5 * 8;
+    for (int lane = 0; lane < 4; lane++) begin
+      stream_base = 12'h800 | (12'((4 - lane) % 4) << 8);
+      captured_data.delete();
+      captured_edge.delete();
+      captured_accept.delete();
+      capture_reads = 1'b1;
+      send(1'b1, 12'h100, 12'h004, 8'h3, 8'h0);
+      send(1'b0, 12'h110 - 12'(lane), 12'h0, 8'h0, 8'(lane));
+      for (int i = 0; i < 3; i++) send(1'b0, stream_base, 12'h101, 8'hFF, 8'h0);
+      drain();
+      capture_reads = 1'b0;
+      latency = captured_edge[0] - captured_accept[0];
+      $display("directed: read held on lane %0d against a stream, latency %0d cycles, limit %0d", lane, latency, limit);
+      if (latency > limit)
+        fail($sformatf("read held on lane %0d against a stream took %0d cycles, round robin allows %0d", lane, latency,
+                       limit));
+    end
+    program_table('0, 1'b0);
+  endtask
+
   // Counterexamples of the protocol models, in coarse mode: each request at its cycle ('-' back to
   // back), rd_ready and the write beats held back until their cycle, all free from the cooperate cycle
   logic [63:0] replay_ops [0:255];
@@ -2436,6 +2472,7 @@ module jubbah_miu_tb #(
     replay_counterexamples();
     table_change_in_flight();
     table_change_on_beat();
+    return_arbitration();
 
     // Write beats with a misplaced wr_last set the sticky error, and the data still lands
     status_check(1'b0);
