@@ -752,6 +752,18 @@ module miu_slice_unit_tb;
       fail("mbist_done stayed high after mbist_run fell");
     end
 
+    // The fail bits stand after the test until a reset or the next start
+    reset_request = 1'b1;
+    wait_cycles(4);
+    if (mbist_fail !== '0 || mbist_done !== 1'b0) begin
+      fail($sformatf("mbist_fail %b and mbist_done %b while rst_n is low", mbist_fail, mbist_done));
+    end
+    reset_request = 1'b0;
+    wait_cycles(4);
+    if (mbist_fail !== '0) begin
+      fail($sformatf("mbist_fail %b after a reset", mbist_fail));
+    end
+
     // The test overwrote every row
     forget_memory();
     if (expected_fail == '0) begin
