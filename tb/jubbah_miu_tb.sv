@@ -146,17 +146,46 @@ module jubbah_miu_tb #(
   string       test_name;
   logic [31:0] random_state;
   int          seed;
-  int          mbist_fault;
+  string       mbist_fault_list;
+  logic [23:0] mbist_faults;
   int          phases;
   real         period_ns;
   longint      period_ps;
   longint      start_ps;
   longint      tck_start_ps;
 
+  // Macro numbers of a list such as 13, 12,21 or 8-23
+  function automatic logic [23:0] macro_list(string list);
+    logic [23:0] macros;
+    int          low;
+    int          value;
+    byte         character;
+    macros = 24'h0;
+    low = -1;
+    value = -1;
+    for (int position = 0; position <= list.len(); position++) begin
+      character = (position < list.len()) ? list.getc(position) : ",";
+      if (character >= "0" && character <= "9") begin
+        value = (value < 0) ? (int'(character) - 48) : (value * 10 + int'(character) - 48);
+      end else if (character == "-") begin
+        low = value;
+        value = -1;
+      end else begin
+        for (int number = (low < 0) ? value : low; number <= value && value >= 0; number++) begin
+          if (number < 24) macros[number] = 1'b1;
+        end
+        low = -1;
+        value = -1;
+      end
+    end
+    return macros;
+  endfunction
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "directed";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("mbist_fault=%d", mbist_fault)) mbist_fault = -1;
+    if (!$value$plusargs("mbist_fault=%s", mbist_fault_list)) mbist_fault_list = "";
+    mbist_faults = macro_list(mbist_fault_list);
     if (!$value$plusargs("phases=%d", phases)) phases = 20;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
     random_state = 32'h9E37_79B9 ^ 32'(seed);
@@ -426,16 +455,16 @@ module jubbah_miu_tb #(
   endfunction
 
   // A macro with an injected fault corrupts its own row, which the bench then leaves unchecked
-  int faulty_place;
-  int unchecked_lane;
+  bit         faulty_place [0:SECTORS-1];
+  logic [3:0] unchecked_lanes;
   initial begin
-    faulty_place = -1;
-    unchecked_lane = -1;
+    for (int i = 0; i < SECTORS; i++) faulty_place[i] = 1'b0;
+    unchecked_lanes = 4'h0;
   end
 
   function automatic void memory_set(logic [11:0] place, logic [127:0] value, int writer);
     memory_value[place][0] = value;
-    memory_count[place] = (int'(place) == faulty_place) ? 0 : 1;
+    memory_count[place] = faulty_place[place] ? 0 : 1;
     memory_writer[place] = writer;
   endfunction
 
@@ -799,6 +828,8 @@ module jubbah_miu_tb #(
       expected_completion.push_back(d.id);
       completion_beats_needed.push_back(write_beats_owed);
     end else begin
+      read_accept_edge = edge_number;
+      if (capture_reads) captured_accept.push_back(edge_number);
       for (int b = 0; b < beats; b++) begin
         beat = '0;
         beat.mask = beat_mask(d, b);
@@ -818,6 +849,17 @@ module jubbah_miu_tb #(
     end
   endfunction
 
+  // Read beats and their edges, kept for tests that look at them after the stream
+  bit           capture_reads;
+  logic [511:0] captured_data [$];
+  longint       captured_edge [$];
+  longint       captured_accept [$];
+  longint       read_accept_edge;
+  initial begin
+    capture_reads = 1'b0;
+    read_accept_edge = -1;
+  end
+
   function automatic void check_read_beat();
     read_beat_t beat;
     bit         match;
@@ -835,7 +877,7 @@ module jubbah_miu_tb #(
       lane_data = rd_data[128*lane +: 128];
       if (!beat.mask[lane]) begin
         if (lane_data !== 128'h0) fail($sformatf("unused rd_data lane %0d not zero: %h", lane, lane_data));
-      end else if (beat.count[lane] != 0 && lane != unchecked_lane) begin
+      end else if (beat.count[lane] != 0 && !unchecked_lanes[lane]) begin
         match = 1'b0;
         for (int i = 0; i < int'(beat.count[lane]); i++) begin
           if (lane_data === beat.candidate[lane][i]) match = 1'b1;
@@ -935,6 +977,10 @@ module jubbah_miu_tb #(
           sectors_read = sectors_read + $countones(rd_mask);
           count_moved(rd_mask);
           if (vector_checking) check_vector_beat();
+          if (capture_reads) begin
+            captured_data.push_back(rd_data);
+            captured_edge.push_back(edge_number);
+          end
           progress_cycle = cycle;
         end else begin
           held_valid = 1'b1;
@@ -2205,6 +2251,166 @@ module jubbah_miu_tb #(
     drain();
   endtask
 
+  // Edges of the last register write: address, data and the rise of axil_bvalid
+  longint axil_aw_edge;
+  longint axil_w_edge;
+  longint axil_b_edge;
+  logic   axil_bvalid_before;
+  initial begin
+    axil_aw_edge = -1;
+    axil_w_edge = -1;
+    axil_b_edge = -1;
+    axil_bvalid_before = 1'b0;
+  end
+
+  always @(posedge fabric_sample) begin
+    if (axil_awvalid && axil_awready === 1'b1) axil_aw_edge = edge_number;
+    if (axil_wvalid && axil_wready === 1'b1) axil_w_edge = edge_number;
+    if (axil_bvalid === 1'b1 && !axil_bvalid_before) axil_b_edge = edge_number - 2;
+    axil_bvalid_before = (axil_bvalid === 1'b1);
+  end
+
+  // A table change in the middle of one read of block 4, with the register write at each offset. Block 4
+  // turns coarse, by a REGION0 write and then by a CTRL write, and each sector's data tells which mode
+  // it took, since the fine preload of blocks 4 to 7 filled every location of their 16 KB group.
+  // Beat b is formed at edge A + 1 + b at the earliest, and at 11 edges before it is taken at the latest.
+  task automatic table_change_on_beat();
+    logic [31:0]  change;
+    logic [11:0]  address;
+    logic [15:0]  new_mode;
+    logic [11:0]  sector;
+    logic [11:0]  fine_place;
+    logic [11:0]  coarse_place;
+    logic [127:0] data;
+    longint       accepted;
+    longint       written;
+    longint       answered;
+    int           beat_mode;
+    int           sector_mode;
+    int           first_new;
+    int           sure_old;
+    int           sure_new;
+
+    program_table('0, 1'b0);
+    for (int block = 4; block < 8; block++) send(1'b1, 12'(block * 256), 12'h0, 8'h0, 8'hFF);
+    drain();
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = 50; offset < 58; offset++) begin
+        address = (pass == 0) ? REG_REGION : REG_CTRL;
+        change = (pass == 0) ? {12'h0, 4'h4, 4'h0, 4'h4, 6'h0, 1'b1, 1'b1} : 32'h1;
+        new_mode = (pass == 0) ? 16'h0010 : 16'hFFFF;
+        ambiguous_blocks = new_mode;
+        ambiguous_new_mode = block_mode;
+        ambiguous_window = 1'b1;
+        captured_data.delete();
+        captured_edge.delete();
+        capture_reads = 1'b1;
+        read_accept_edge = -1;
+        axil_aw_edge = -1;
+        axil_w_edge = -1;
+        axil_b_edge = -1;
+        wait_cycles(1 + offset % 2);
+        fork
+          send(1'b0, 12'h400, 12'h0, 8'h0, 8'hFF);
+          begin
+            wait (read_accept_edge >= 0);
+            repeat (offset / 2) @(posedge clk);
+            reg_write(address, change);
+            reg_check(REG_BLOCK_MODE, {16'h0, new_mode});
+          end
+        join
+        drain(1'b0);
+        capture_reads = 1'b0;
+        ambiguous_window = 1'b0;
+        block_mode = ambiguous_new_mode;
+        status_check(1'b0);
+
+        // The mode of every beat, from the data of its sectors
+        accepted = read_accept_edge;
+        written = (axil_aw_edge > axil_w_edge) ? axil_aw_edge : axil_w_edge;
+        answered = axil_b_edge;
+        sure_old = -1;
+        sure_new = 64;
+        first_new = -1;
+        if (captured_data.size() != 64) fail($sformatf("%0d beats captured of a 64-beat read", captured_data.size()));
+        for (int b = 0; b < captured_data.size(); b++) begin
+          beat_mode = -1;
+          for (int lane = 0; lane < 4; lane++) begin
+            sector = 12'h400 + 12'(4 * b + lane);
+            fine_place = fine_index(sector);
+            coarse_place = coarse_index(sector);
+            if (fine_place == coarse_place || memory_count[fine_place] != 1 || memory_count[coarse_place] != 1) continue;
+            data = captured_data[b][128*lane +: 128];
+            if (data === memory_value[fine_place][0]) sector_mode = 0;
+            else if (data === memory_value[coarse_place][0]) sector_mode = 1;
+            else begin
+              fail($sformatf("table change: sector %03h read %h, neither its fine nor its coarse location", sector, data));
+              continue;
+            end
+            if (beat_mode < 0) beat_mode = sector_mode;
+            else if (beat_mode != sector_mode)
+              fail($sformatf("table change: beat %0d mixes modes, the change is not on a beat boundary", b));
+          end
+          if (captured_edge[b] - 11 <= written) sure_old = b;
+          if (sure_new == 64 && accepted + 1 + b > answered) sure_new = b;
+          if (beat_mode == 1 && first_new < 0) first_new = b;
+          if (beat_mode == 0 && first_new >= 0)
+            fail($sformatf("table change: beat %0d took the old mode after beat %0d took the new one", b, first_new));
+          if (beat_mode == 1 && captured_edge[b] - 11 <= written)
+            fail($sformatf("table change: beat %0d, formed by edge %0d, took the new mode before the register write at edge %0d",
+                           b, captured_edge[b] - 11, written));
+          if (beat_mode == 0 && accepted + 1 + b > answered)
+            fail($sformatf("table change: beat %0d, formed at edge %0d or later, took the old mode after axil_bvalid rose at edge %0d",
+                           b, accepted + 1 + b, answered));
+        end
+        $display("table change %s at offset %0d: write at edge %0d, bvalid at %0d, old to beat %0d, new from beat %0d, first new beat %0d",
+                 (pass == 0) ? "REGION0" : "CTRL", offset, written - accepted, answered - accepted, sure_old, sure_new,
+                 first_new);
+        if (sure_new - sure_old > 8)
+          fail($sformatf("table change: %0d beats between the register write and the response, too slow to test", sure_new - sure_old - 1));
+
+        // Back to the fine table while idle
+        reg_write(address, 32'h0);
+        block_mode = 16'h0;
+      end
+    end
+  endtask
+
+  // A read held behind writes in its sub-bank meets a stream on its lane from another slice. Coarse
+  // sectors base + k * 0x101 put lane j of every beat on sub-bank j of slice base[9:8] + j, so the held
+  // lane then takes a sector in every cycle from slice 0 alone. The lane's round robin over the eight
+  // return buffer heads lets the held sector wait at most seven grants for each of the five places of
+  // its buffer, 40 cycles, on top of the 12 cycles of latency, six queue entries ahead of it in its
+  // sub-bank and the slice's own round robin over four sub-banks.
+  task automatic return_arbitration();
+    longint      latency;
+    longint      limit;
+    logic [11:0] stream_base;
+
+    program_table('0, 1'b1);
+    preload();
+    limit = 12 + 6 + 4 + 5 * 8;
+    for (int lane = 0; lane < 4; lane++) begin
+      stream_base = 12'h800 | (12'((4 - lane) % 4) << 8);
+      captured_data.delete();
+      captured_edge.delete();
+      captured_accept.delete();
+      capture_reads = 1'b1;
+      send(1'b1, 12'h100, 12'h004, 8'h3, 8'h0);
+      send(1'b0, 12'h110 - 12'(lane), 12'h0, 8'h0, 8'(lane));
+      for (int i = 0; i < 3; i++) send(1'b0, stream_base, 12'h101, 8'hFF, 8'h0);
+      drain();
+      capture_reads = 1'b0;
+      latency = captured_edge[0] - captured_accept[0];
+      $display("directed: read held on lane %0d against a stream, latency %0d cycles, limit %0d", lane, latency, limit);
+      if (latency > limit)
+        fail($sformatf("read held on lane %0d against a stream took %0d cycles, round robin allows %0d", lane, latency,
+                       limit));
+    end
+    program_table('0, 1'b0);
+  endtask
+
   // Counterexamples of the protocol models, in coarse mode: each request at its cycle ('-' back to
   // back), rd_ready and the write beats held back until their cycle, all free from the cooperate cycle
   logic [63:0] replay_ops [0:255];
@@ -2265,6 +2471,8 @@ module jubbah_miu_tb #(
     play_vectors();
     replay_counterexamples();
     table_change_in_flight();
+    table_change_on_beat();
+    return_arbitration();
 
     // Write beats with a misplaced wr_last set the sticky error, and the data still lands
     status_check(1'b0);
@@ -2712,6 +2920,10 @@ module jubbah_miu_tb #(
   task automatic mbist_run_and_check(logic [23:0] expected_fail);
     mbist_window = 1'b1;
     mbist_start();
+
+    // The start clears done and the fail bits of the last test
+    reg_check(REG_MBIST_FAIL, 32'h0);
+    status_check(1'b1);
     while (req_ready !== 1'b1 && cycle - start_rise_cycle < 200000) @(posedge clk);
     mbist_length = cycle - start_rise_cycle;
     $display("MBIST test held requests for %0d cycles", mbist_length);
@@ -2943,6 +3155,63 @@ module jubbah_miu_tb #(
   // Test: MBIST with a faulty macro
   // ----------------------------------------------------------------------
 
+  // Update-DR of the start bit while the core is in reset, margin clk cycles before rst_core_n rises.
+  // A refused start leaves the flags of the last test and the memory as they were, and the status
+  // word cleared by the rise of the start bit. A start that is taken runs a whole test.
+  task automatic start_in_core_reset(input logic [23:0] expected, input int margin, input bit refused);
+    logic        done;
+    logic [23:0] fail_bits;
+    longint      reset_cycle;
+    bit          started;
+
+    mbist_stop();
+    send(1'b1, 12'h900, 12'h0, 8'h0, 8'hFF);
+    drain();
+
+    // The bench's own view of a test starting at the rise is dropped, so that memory stays known
+    wait_reset_slot();
+    rst_core_n = 1'b0;
+    start_rise_cycle = -100000;
+    reset_cycle = cycle;
+    flush_core_side();
+    table_to_defaults();
+    mbist_window = 1'b1;
+    fork
+      mbist_start();
+      begin
+        wait (start_rise_cycle > reset_cycle);
+        start_rise_cycle = -100000;
+        repeat (margin) @(posedge clk);
+        #(RESET_NS);
+        rst_core_n = 1'b1;
+      end
+    join
+    wait_cycles(40);
+    started = (req_ready !== 1'b1);
+    $display("start bit written %0d clk cycles before rst_core_n rose: %s", margin, started ? "test" : "no test");
+    if (started && refused)
+      fail($sformatf("a start bit written %0d clk cycles before rst_core_n rose started a test", margin));
+
+    if (started) begin
+      mbist_wait(expected, 400);
+      memory_forget_all();
+      reg_check(REG_MBIST_FAIL, {8'h0, expected});
+    end else begin
+      model_mbist_done = 1'b1;
+      model_mbist_fail = expected;
+      mbist_window = 1'b0;
+      status_check(1'b0);
+      reg_check(REG_MBIST_FAIL, {8'h0, expected});
+      mbist_status(done, fail_bits);
+      if (done !== 1'b0 || fail_bits !== 24'h0)
+        fail($sformatf("status word %b/%06h after a start bit written in core reset, cleared expected", done, fail_bits));
+      send(1'b0, 12'h900, 12'h0, 8'h0, 8'hFF);
+      drain();
+      status_check(1'b0);
+    end
+    mbist_window = 1'b0;
+  endtask
+
   task automatic test_mbist_fault();
     logic [23:0] expected;
     logic        done;
@@ -2950,19 +3219,24 @@ module jubbah_miu_tb #(
     logic [63:0] captured;
     int          scan_cycles;
 
-    if (mbist_fault < 0 || mbist_fault > 23) begin
-      fail("test=mbist_fault needs +mbist_fault=N with N in 0..23");
+    if (mbist_faults == 24'h0) begin
+      fail("test=mbist_fault needs +mbist_fault=N, or a list of N, with N in 0..23");
       return;
     end
-    expected = 24'h1 << mbist_fault;
-    if (mbist_fault >= 8) faulty_place = ((mbist_fault - 8) << 8) | ((mbist_fault * 37 + 11) % 256);
-    else unchecked_lane = mbist_fault / 2;
+    // The model puts the fault of an odd macro number on an even bit column, stuck at 1, and that of
+    // an even number on an odd column, stuck at 0 where the last read of March C- expects 0, so that
+    // only the reads of the paired elements find it. A list of all 24 checks both halves in every slice.
+    expected = mbist_faults;
+    for (int macro = 0; macro < 24; macro++) begin
+      if (expected[macro] && macro >= 8) faulty_place[((macro - 8) << 8) | ((macro * 37 + 11) % 256)] = 1'b1;
+      if (expected[macro] && macro < 8) unchecked_lanes[macro / 2] = 1'b1;
+    end
     preload();
     mbist_run_and_check(expected);
 
-    // R9: a core reset in each TCK cycle of a status capture, in the sub-bank fault run only to keep
-    // the runs short
-    scan_cycles = (mbist_fault >= 8) ? 4 + 4 + 2 + 3 + 25 + 2 : 0;
+    // R9: a core reset in each TCK cycle of a status capture, in the run with one sub-bank fault only
+    // to keep the runs short
+    scan_cycles = ($countones(expected) == 1 && expected[23:8] != 16'h0) ? 4 + 4 + 2 + 3 + 25 + 2 : 0;
     for (int offset = 0; offset < scan_cycles; offset++) begin
       fork
         mbist_status(done, fail_bits);
@@ -2992,6 +3266,13 @@ module jubbah_miu_tb #(
     drain();
 
     // A second test clears the flags at its start and reports the same fault
+    mbist_stop();
+    mbist_run_and_check(expected);
+
+    // A start written while rst_core_n is low, more than eight clk cycles and then two cycles
+    // before its rise, and a test once the host has written 0 and then 1
+    start_in_core_reset(expected, 24, 1'b1);
+    start_in_core_reset(expected, 2, 1'b0);
     mbist_stop();
     mbist_run_and_check(expected);
 
