@@ -246,6 +246,7 @@ estimate_parasitics -placement
 # Timing repair and legal placement
 # ----------------------------------------------------------------------
 
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_opt_config -keep_port_buffers 1
 repair_timing_helper
 detailed_placement

@@ -23,3 +23,9 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 50 "register file clock pins off the tree: [llength $::macro_clock_pins]"
+
+# The hold cells (HB*xp67) are free for repair, but as tree buffers they
+# put 40 to 75 ps into one branch and leave its registers that much
+# late, so the tree builder may not use them. post_cts.tcl frees them
+# again before repair.
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
