@@ -624,8 +624,10 @@ core                                about 125 x 125 um  124.4 x 124.5 um
 outline (core and 2.16 um margin)   about 125 x 125 um  128.7 x 128.8 um
 ==================================  ==================  ==================
 
-The outline follows the netlist until RTL freeze, when it becomes fixed.
-RTL freeze has not been declared.
+RTL freeze is declared at commit e6a1038, the last change to the RTL, after
+both levels reached GDS and a whole sign-off run each. The slice outline is
+fixed from then on at 128.736 x 128.790 um, a die area of 16,580 um2, and an
+RTL change needs a reason from a report, a review or a failing test.
 
 The four macros stand along the south edge in two mirrored pairs, with their
 pin edges facing two logic columns that hold the queues and grants. The two
@@ -668,7 +670,8 @@ north-edge pin pitch                            0.51 um, on M5 and M7
 ==============================================  ===============================
 
 These figures follow the measured slice (section 9.1) and replace the plan's
-550 x 275 um. The top's outline also becomes fixed at RTL freeze.
+550 x 275 um. The top's outline is fixed at RTL freeze at 565.000 x 282.500 um,
+a die area of 159,613 um2 (0.160 mm2), with channels of 10 um.
 
 The band is far larger than the top's cells and register files need. Its
 height comes from the 2:1 outline, and the spare area lets the cells near the north
