@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LEV
        WORK_HOME=$(WORK_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
        DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 
-.PHONY: all synth plan floorplan place cts global_route route finish views check image check-floorplan check-floorplan-fail check-fail check-fail-endpoint check-fail-macro \
+.PHONY: all synth plan floorplan place cts global_route route finish views check image image-routed check-floorplan check-floorplan-fail check-fail check-fail-endpoint check-fail-macro \
         check-fail-supply check-fail-all early signoff macro-power-views check-macro-power \
         check-macro-power-fail equiv equiv-placed clean FORCE
 all: place check image
@@ -370,6 +370,16 @@ $(IMAGE): $(STAMPS)/place.done $(IMAGE_SCRIPT)
 	    IMAGE_CONGESTION_PNG=$(WORK_HOME)/$(LEVEL)_congestion.png \
 	    IMAGE_LEFS='$(TECH_LEF_FILE) $(SYNTH_LEFS)' openroad -no_init -no_splash -exit $(IMAGE_SCRIPT) \
 	    > $(WORK_HOME)/image.log 2>&1 || { tail -20 $(WORK_HOME)/image.log; exit 1; }
+
+IMAGE_ROUTED = $(WORK_HOME)/$(LEVEL)_routed.png
+
+image-routed: $(IMAGE_ROUTED)
+
+$(IMAGE_ROUTED): $(STAMPS)/finish.done $(IMAGE_SCRIPT)
+	cd $(WORK_HOME) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_PNG=$@ \
+	    IMAGE_CONGESTION_PNG=$(WORK_HOME)/$(LEVEL)_routed_congestion.png \
+	    IMAGE_LEFS='$(TECH_LEF_FILE) $(SYNTH_LEFS)' openroad -no_init -no_splash -exit $(IMAGE_SCRIPT) \
+	    > $(WORK_HOME)/image_routed.log 2>&1 || { tail -20 $(WORK_HOME)/image_routed.log; exit 1; }
 
 equiv: $(STAMPS)/synth.done
 	$(call equiv-recipe,$(DESIGN_NAME),$(VERILOG_FILES),$(SYNTH_LIBS),,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(WORK_HOME)/equiv,,)
