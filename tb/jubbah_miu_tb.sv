@@ -2912,11 +2912,25 @@ module jubbah_miu_tb #(
       fail($sformatf("IR %b: 16-bit shift gave %04h for %04h, not a 1-bit bypass", code, captured[15:0], pattern[15:0]));
   endtask
 
-  longint mbist_length;
-  longint mbist_first_length;
-  initial mbist_first_length = -1;
+  // Test length on an idle block
+  // The specification measures req_ready low for 5,136 clk cycles from the Update-DR. The core
+  // acts on the start bit within four clk edges, so the figure may come out up to three less.
+  localparam int MBIST_HOLD_CYCLES = 5136;
+  localparam int MBIST_HOLD_SPREAD = 3;
 
-  // On an idle block req_ready is low for the whole test, which lasts the same time in every run
+  longint mbist_length;
+
+  task automatic mbist_hold_check();
+    while (req_ready !== 1'b1 && cycle - start_rise_cycle < 200000) @(posedge clk);
+    mbist_length = cycle - start_rise_cycle;
+    $display("MBIST test held requests for %0d cycles", mbist_length);
+    if (mbist_length < 2560) fail($sformatf("MBIST test held requests for %0d cycles, at least 2560 specified", mbist_length));
+    if (mbist_length > MBIST_HOLD_CYCLES || mbist_length < MBIST_HOLD_CYCLES - MBIST_HOLD_SPREAD)
+      fail($sformatf("MBIST test held requests for %0d cycles, %0d to %0d expected", mbist_length,
+                     MBIST_HOLD_CYCLES - MBIST_HOLD_SPREAD, MBIST_HOLD_CYCLES));
+  endtask
+
+  // On an idle block req_ready is low for the whole test
   task automatic mbist_run_and_check(logic [23:0] expected_fail);
     mbist_window = 1'b1;
     mbist_start();
@@ -2924,13 +2938,7 @@ module jubbah_miu_tb #(
     // The start clears done and the fail bits of the last test
     reg_check(REG_MBIST_FAIL, 32'h0);
     status_check(1'b1);
-    while (req_ready !== 1'b1 && cycle - start_rise_cycle < 200000) @(posedge clk);
-    mbist_length = cycle - start_rise_cycle;
-    $display("MBIST test held requests for %0d cycles", mbist_length);
-    if (mbist_length < 2560) fail($sformatf("MBIST test held requests for %0d cycles, at least 2560 specified", mbist_length));
-    if (mbist_first_length >= 0 && mbist_length != mbist_first_length)
-      fail($sformatf("MBIST test held requests for %0d cycles, an earlier test for %0d", mbist_length, mbist_first_length));
-    if (mbist_first_length < 0) mbist_first_length = mbist_length;
+    mbist_hold_check();
     mbist_wait(expected_fail, 400);
     memory_forget_all();
     reg_check(REG_MBIST_FAIL, {8'h0, expected_fail});
