@@ -46,7 +46,7 @@ VERILATOR_FLAGS = --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps
 
 SLICE_UNIT_FILES = rtl/miu_pkg.sv rtl/miu_clock_gate.sv rtl/miu_sram_256x128.sv rtl/miu_mbist_compare.sv \
                    rtl/miu_mbist_march.sv rtl/miu_mbist_slice.sv rtl/miu_slice_in.sv rtl/miu_subbank.sv \
-                   rtl/miu_slice_ret.sv rtl/miu_slice.sv tb/models/ICGx2_ASAP7_75t_L.sv \
+                   rtl/miu_slice_ret.sv rtl/miu_slice.sv tb/models/ICGx2_ASAP7_75t_L.sv tb/miu_tb_pkg.sv \
                    tb/models/fakeram_256x128.sv tb/unit/miu_slice_unit_tb.sv
 SLICE_UNIT_RUNS  = "+test=order +seed=1" "+test=reads +seed=1" "+test=random +seed=1" "+test=random +seed=2" \
                    "+test=random +seed=3" "+test=mbist +seed=1" "+test=mbist +seed=1 +mbist_fault=10"
@@ -56,7 +56,7 @@ TAP_UNIT_RUNS    = "+seed=1"
 
 MBIST_UNIT_FILES = rtl/miu_pkg.sv rtl/miu_sync.sv rtl/miu_reset_sync.sv rtl/miu_sram_256x128.sv \
                    rtl/miu_regfile_128x64.sv rtl/miu_mbist_march.sv rtl/miu_mbist_compare.sv \
-                   rtl/miu_mbist_slice.sv rtl/miu_mbist_top.sv tb/models/fakeram_256x128.sv \
+                   rtl/miu_mbist_slice.sv rtl/miu_mbist_top.sv tb/miu_tb_pkg.sv tb/models/fakeram_256x128.sv \
                    tb/models/fakeregfile_128x64.sv tb/unit/miu_mbist_unit_tb.sv
 MBIST_UNIT_RUNS  = "+seed=1" "+mbist_fault=0" "+mbist_fault=5" "+mbist_fault=8" "+mbist_fault=19" "+mbist_fault=23"
 

@@ -81,7 +81,7 @@
       "+test=tap",
       "+test=mbist_fault +mbist_fault=13",
       "+test=mbist_fault +mbist_fault=5",
-      "+test=mbist_fault +mbist_fault=0-23"
+      "+test=mbist_fault +mbist_fault=0-23 +fault_walk=64 +watchdog_cycles=600000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,7 +52,7 @@ kit-libs = $(foreach vt,$(VT_FLAVORS),$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nld
 # Cell models from the kit's Liberty functions. The clock gate has no
 # function there, so its model comes from tb/models with the macros'.
 CELL_MODELS  = $(CHECKS_BUILD)/models/asap7_cells.v
-SCAN_MODELS  = $(CELL_MODELS) $(CHECKS_REPO)/tb/models/ICGx2_ASAP7_75t_L.sv \
+SCAN_MODELS  = $(CELL_MODELS) $(CHECKS_REPO)/tb/models/ICGx2_ASAP7_75t_L.sv $(CHECKS_REPO)/tb/miu_tb_pkg.sv \
                $(CHECKS_REPO)/tb/models/fakeram_256x128.sv $(CHECKS_REPO)/tb/models/fakeregfile_128x64.sv
 SCAN_DRIVER  = $(CHECKS_REPO)/tb/scan/miu_scan_driver.sv
 SCAN_SIM     = $(PYTHON) $(CHECKS_DIR)/scan_shift_sim.py --models $(SCAN_MODELS) --threads $(TOOL_THREADS)
@@ -90,7 +90,8 @@ check-scan-fail: $(CELL_MODELS)
 # ======================================================================
 
 XPROP_RTL     = $(CHECKS_REPO)/rtl/miu_pkg.sv $(filter-out %/miu_pkg.sv,$(sort $(wildcard $(CHECKS_REPO)/rtl/*.sv)))
-XPROP_SOURCES = $(XPROP_RTL) $(sort $(wildcard $(CHECKS_REPO)/tb/models/*.sv)) $(CHECKS_REPO)/tb/xprop/miu_xprop_tb.sv
+XPROP_SOURCES = $(XPROP_RTL) $(CHECKS_REPO)/tb/miu_tb_pkg.sv $(sort $(wildcard $(CHECKS_REPO)/tb/models/*.sv)) \
+                $(CHECKS_REPO)/tb/xprop/miu_xprop_tb.sv
 
 XPROP_SIM = $(PYTHON) $(CHECKS_DIR)/xprop_sim.py --simulator '$(SIM_FOUR_STATE)' --top miu_xprop_tb
 

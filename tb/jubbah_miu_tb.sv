@@ -148,6 +148,7 @@ module jubbah_miu_tb #(
   int          seed;
   string       mbist_fault_list;
   logic [23:0] mbist_faults;
+  int          fault_walk;
   int          phases;
   real         period_ns;
   longint      period_ps;
@@ -186,6 +187,7 @@ module jubbah_miu_tb #(
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("mbist_fault=%s", mbist_fault_list)) mbist_fault_list = "";
     mbist_faults = macro_list(mbist_fault_list);
+    if (!$value$plusargs("fault_walk=%d", fault_walk)) fault_walk = 0;
     if (!$value$plusargs("phases=%d", phases)) phases = 20;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
     random_state = 32'h9E37_79B9 ^ 32'(seed);
@@ -2919,6 +2921,12 @@ module jubbah_miu_tb #(
   localparam int MBIST_HOLD_SPREAD = 3;
 
   longint mbist_length;
+  longint mbist_shortest;
+  longint mbist_longest;
+  initial begin
+    mbist_shortest = -1;
+    mbist_longest = -1;
+  end
 
   task automatic mbist_hold_check();
     while (req_ready !== 1'b1 && cycle - start_rise_cycle < 200000) @(posedge clk);
@@ -2928,6 +2936,8 @@ module jubbah_miu_tb #(
     if (mbist_length > MBIST_HOLD_CYCLES || mbist_length < MBIST_HOLD_CYCLES - MBIST_HOLD_SPREAD)
       fail($sformatf("MBIST test held requests for %0d cycles, %0d to %0d expected", mbist_length,
                      MBIST_HOLD_CYCLES - MBIST_HOLD_SPREAD, MBIST_HOLD_CYCLES));
+    if (mbist_shortest < 0 || mbist_length < mbist_shortest) mbist_shortest = mbist_length;
+    if (mbist_longest < 0 || mbist_length > mbist_longest) mbist_longest = mbist_length;
   endtask
 
   // On an idle block req_ready is low for the whole test
@@ -3293,6 +3303,47 @@ module jubbah_miu_tb #(
     if (done !== 1'b0 || fail_bits !== 24'h0) fail($sformatf("MBIST status %b/%06h after jtag_trst_n", done, fail_bits));
     reg_check(REG_MBIST_FAIL, 32'h0);
     status_check(1'b0);
+
+    // Fault walk over the bit columns
+    // One test for each step of the memory models' fault walk, with the faults of all listed
+    // macros moved together. A sub-bank compare unit sees one wrong bit in each test, and over
+    // 64 steps every column of both halves, stuck at 0 and at 1, reaches its AND and OR trees
+    // in one of the four slices. Each register file compare unit sees every column.
+    if (fault_walk > 0) begin
+      tap_instruction(IR_MBIST_CTRL);
+      tap_data(1, 64'h0, captured);
+    end
+    for (int step = 0; step < fault_walk; step++) begin
+      fault_walk_step = step;
+      mbist_walk_test(expected);
+    end
+    if (fault_walk > 0) $display("fault walk: %0d tests held requests for %0d to %0d cycles", fault_walk,
+                                 mbist_shortest, mbist_longest);
+    fault_walk_step = -1;
+  endtask
+
+  // One test of the fault walk, with MBIST_CTRL selected and the start bit at 0. The bit is
+  // written back to 0 while the test runs, which does not stop it, to save a shift per test.
+  task automatic mbist_walk_test(logic [23:0] expected_fail);
+    logic [63:0] captured;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          aborted;
+    mbist_window = 1'b1;
+    tap_data(1, 64'h1, captured);
+    if (captured[0] !== 1'b0) fail($sformatf("MBIST_CTRL captured %b, start bit is 0", captured[0]));
+    tap_data(1, 64'h0, captured);
+    if (captured[0] !== 1'b1) fail($sformatf("MBIST_CTRL captured %b, start bit is 1", captured[0]));
+    mbist_hold_check();
+    model_mbist_done = 1'b1;
+    model_mbist_fail = expected_fail;
+    axil_read(REG_MBIST_FAIL, data, response, aborted);
+    if (response !== RESP_OKAY || data !== {8'h0, expected_fail})
+      fail($sformatf("fault walk step %0d: MBIST_FAIL %08h, expected %08h", fault_walk_step, data,
+                     {8'h0, expected_fail}));
+    status_check(1'b0);
+    memory_forget_all();
+    mbist_window = 1'b0;
   endtask
 
   // ----------------------------------------------------------------------

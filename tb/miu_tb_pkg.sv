@@ -92,6 +92,14 @@ package miu_tb_pkg;
   endfunction
 
   // ----------------------------------------------------------------------
+  // Memory fault position
+  // ----------------------------------------------------------------------
+
+  // From 0 up, the memory models place their fault by this step instead of
+  // their own column, so that the bench can move it between MBIST tests.
+  int fault_walk_step = -1;
+
+  // ----------------------------------------------------------------------
   // Random numbers
   // ----------------------------------------------------------------------
 

@@ -17,6 +17,7 @@ module fakeram_256x128 (
   logic [WIDTH-1:0] memory [DEPTH];
 
   bit               fault_enable;
+  int               fault_macro;
   int               fault_addr;
   int               fault_bit;
   bit               fault_value;
@@ -104,6 +105,7 @@ module fakeram_256x128 (
     if ($value$plusargs("mbist_fault=%s", list) && listed(list, 8 + 4 * slice + subbank)) begin
       requested    = 8 + 4 * slice + subbank;
       fault_enable = 1'b1;
+      fault_macro  = requested;
       fault_addr   = (requested * 37 + 11) % DEPTH;
       fault_bit    = (requested * 53 + 3) % WIDTH;
       fault_value  = requested[0];
@@ -120,11 +122,22 @@ module fakeram_256x128 (
     end
   end
 
+  // Fault walk
+  // Step k puts the fault on column k + 32 * (macro / 4) and inverts the stuck
+  // value from step 32. The same sub-bank of the four slices then starts a
+  // quarter word apart, so 64 steps fault every column of that sub-bank's word
+  // at 0 and at 1, each in one slice.
   function automatic logic [WIDTH-1:0] stored(logic [WIDTH-1:0] data, logic [7:0] row);
     logic [WIDTH-1:0] result;
+    int               step;
+    int               column;
+    bit               value;
     result = data;
+    step   = miu_tb_pkg::fault_walk_step;
+    column = (step < 0) ? fault_bit : (step + 32 * (fault_macro / 4)) % WIDTH;
+    value  = (step < 0) ? fault_value : fault_value ^ ((step / 32) % 2 == 1);
     if (fault_enable && row == fault_addr[7:0]) begin
-      result[fault_bit] = fault_value;
+      result[column] = value;
     end
     return result;
   endfunction

@@ -20,6 +20,7 @@ module fakeregfile_128x64 (
   logic [WIDTH-1:0] memory [DEPTH];
 
   bit               fault_enable;
+  int               fault_macro;
   int               fault_addr;
   int               fault_bit;
   bit               fault_value;
@@ -122,6 +123,7 @@ module fakeregfile_128x64 (
     if ($value$plusargs("mbist_fault=%s", list) && listed(list, 2 * lane + half)) begin
       requested    = 2 * lane + half;
       fault_enable = 1'b1;
+      fault_macro  = requested;
       fault_addr   = (requested * 37 + 11) % DEPTH;
       fault_bit    = (requested * 53 + 3) % WIDTH;
       fault_value  = requested[0];
@@ -138,11 +140,21 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Fault walk
+  // Step k puts the fault on column k + 32 * (macro / 4) and inverts the stuck
+  // value from step 32, as in the sub-bank model, so 64 steps fault every
+  // column of each register file.
   function automatic logic [WIDTH-1:0] stored(logic [WIDTH-1:0] data, logic [6:0] row);
     logic [WIDTH-1:0] result;
+    int               step;
+    int               column;
+    bit               value;
     result = data;
+    step   = miu_tb_pkg::fault_walk_step;
+    column = (step < 0) ? fault_bit : (step + 32 * (fault_macro / 4)) % WIDTH;
+    value  = (step < 0) ? fault_value : fault_value ^ ((step / 32) % 2 == 1);
     if (fault_enable && row == fault_addr[6:0]) begin
-      result[fault_bit] = fault_value;
+      result[column] = value;
     end
     return result;
   endfunction
