@@ -148,6 +148,7 @@ module jubbah_miu_tb #(
   int          seed;
   string       mbist_fault_list;
   logic [23:0] mbist_faults;
+  int          fault_walk;
   int          phases;
   real         period_ns;
   longint      period_ps;
@@ -186,6 +187,7 @@ module jubbah_miu_tb #(
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("mbist_fault=%s", mbist_fault_list)) mbist_fault_list = "";
     mbist_faults = macro_list(mbist_fault_list);
+    if (!$value$plusargs("fault_walk=%d", fault_walk)) fault_walk = 0;
     if (!$value$plusargs("phases=%d", phases)) phases = 20;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
     random_state = 32'h9E37_79B9 ^ 32'(seed);
@@ -2912,11 +2914,33 @@ module jubbah_miu_tb #(
       fail($sformatf("IR %b: 16-bit shift gave %04h for %04h, not a 1-bit bypass", code, captured[15:0], pattern[15:0]));
   endtask
 
-  longint mbist_length;
-  longint mbist_first_length;
-  initial mbist_first_length = -1;
+  // Test length on an idle block
+  // The specification measures req_ready low for 5,136 clk cycles from the Update-DR. The core
+  // acts on the start bit within four clk edges, so the figure may come out up to three less.
+  localparam int MBIST_HOLD_CYCLES = 5136;
+  localparam int MBIST_HOLD_SPREAD = 3;
 
-  // On an idle block req_ready is low for the whole test, which lasts the same time in every run
+  longint mbist_length;
+  longint mbist_shortest;
+  longint mbist_longest;
+  initial begin
+    mbist_shortest = -1;
+    mbist_longest = -1;
+  end
+
+  task automatic mbist_hold_check();
+    while (req_ready !== 1'b1 && cycle - start_rise_cycle < 200000) @(posedge clk);
+    mbist_length = cycle - start_rise_cycle;
+    $display("MBIST test held requests for %0d cycles", mbist_length);
+    if (mbist_length < 2560) fail($sformatf("MBIST test held requests for %0d cycles, at least 2560 specified", mbist_length));
+    if (mbist_length > MBIST_HOLD_CYCLES || mbist_length < MBIST_HOLD_CYCLES - MBIST_HOLD_SPREAD)
+      fail($sformatf("MBIST test held requests for %0d cycles, %0d to %0d expected", mbist_length,
+                     MBIST_HOLD_CYCLES - MBIST_HOLD_SPREAD, MBIST_HOLD_CYCLES));
+    if (mbist_shortest < 0 || mbist_length < mbist_shortest) mbist_shortest = mbist_length;
+    if (mbist_longest < 0 || mbist_length > mbist_longest) mbist_longest = mbist_length;
+  endtask
+
+  // On an idle block req_ready is low for the whole test
   task automatic mbist_run_and_check(logic [23:0] expected_fail);
     mbist_window = 1'b1;
     mbist_start();
@@ -2924,13 +2948,7 @@ module jubbah_miu_tb #(
     // The start clears done and the fail bits of the last test
     reg_check(REG_MBIST_FAIL, 32'h0);
     status_check(1'b1);
-    while (req_ready !== 1'b1 && cycle - start_rise_cycle < 200000) @(posedge clk);
-    mbist_length = cycle - start_rise_cycle;
-    $display("MBIST test held requests for %0d cycles", mbist_length);
-    if (mbist_length < 2560) fail($sformatf("MBIST test held requests for %0d cycles, at least 2560 specified", mbist_length));
-    if (mbist_first_length >= 0 && mbist_length != mbist_first_length)
-      fail($sformatf("MBIST test held requests for %0d cycles, an earlier test for %0d", mbist_length, mbist_first_length));
-    if (mbist_first_length < 0) mbist_first_length = mbist_length;
+    mbist_hold_check();
     mbist_wait(expected_fail, 400);
     memory_forget_all();
     reg_check(REG_MBIST_FAIL, {8'h0, expected_fail});
@@ -3285,6 +3303,47 @@ module jubbah_miu_tb #(
     if (done !== 1'b0 || fail_bits !== 24'h0) fail($sformatf("MBIST status %b/%06h after jtag_trst_n", done, fail_bits));
     reg_check(REG_MBIST_FAIL, 32'h0);
     status_check(1'b0);
+
+    // Fault walk over the bit columns
+    // One test for each step of the memory models' fault walk, with the faults of all listed
+    // macros moved together. A sub-bank compare unit sees one wrong bit in each test, and over
+    // 64 steps every column of both halves, stuck at 0 and at 1, reaches its AND and OR trees
+    // in one of the four slices. Each register file compare unit sees every column.
+    if (fault_walk > 0) begin
+      tap_instruction(IR_MBIST_CTRL);
+      tap_data(1, 64'h0, captured);
+    end
+    for (int step = 0; step < fault_walk; step++) begin
+      fault_walk_step = step;
+      mbist_walk_test(expected);
+    end
+    if (fault_walk > 0) $display("fault walk: %0d tests held requests for %0d to %0d cycles", fault_walk,
+                                 mbist_shortest, mbist_longest);
+    fault_walk_step = -1;
+  endtask
+
+  // One test of the fault walk, with MBIST_CTRL selected and the start bit at 0. The bit is
+  // written back to 0 while the test runs, which does not stop it, to save a shift per test.
+  task automatic mbist_walk_test(logic [23:0] expected_fail);
+    logic [63:0] captured;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          aborted;
+    mbist_window = 1'b1;
+    tap_data(1, 64'h1, captured);
+    if (captured[0] !== 1'b0) fail($sformatf("MBIST_CTRL captured %b, start bit is 0", captured[0]));
+    tap_data(1, 64'h0, captured);
+    if (captured[0] !== 1'b1) fail($sformatf("MBIST_CTRL captured %b, start bit is 1", captured[0]));
+    mbist_hold_check();
+    model_mbist_done = 1'b1;
+    model_mbist_fail = expected_fail;
+    axil_read(REG_MBIST_FAIL, data, response, aborted);
+    if (response !== RESP_OKAY || data !== {8'h0, expected_fail})
+      fail($sformatf("fault walk step %0d: MBIST_FAIL %08h, expected %08h", fault_walk_step, data,
+                     {8'h0, expected_fail}));
+    status_check(1'b0);
+    memory_forget_all();
+    mbist_window = 1'b0;
   endtask
 
   // ----------------------------------------------------------------------
