@@ -245,6 +245,7 @@ check-macro-power:
 BAD_POWER = $(REPO)/build/flow_scratch/$(LEVEL)_instances_kit_power.tsv
 
 check-macro-power-fail:
+	mkdir -p $(dir $(BAD_POWER))
 	awk -F '\t' -v OFS='\t' '!done && $$2 ~ /^fake/ { $$3 = 0.0031; $$6 = $$6 + 0.0031; done = 1 } 1' \
 	    $(REPO)/$(SIGNOFF_OUT)/power/instances.tsv > $(BAD_POWER)
 	! $(PYTHON) $(REPO)/scripts/check_macro_power.py --instances $(BAD_POWER) --config $(REPO)/$(SIGNOFF_CONFIG)
