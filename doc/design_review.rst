@@ -149,7 +149,8 @@ The findings of the first review are listed in the following table.
        energy and leakage. A check fails when an instance is more than 2% off
        its figure.
      - power report check in ``make signoff``
-     - closed for the slice (R03). Open for the top, which has no sign-off run.
+     - closed, R08: the four sub-bank macros at 3.500 mW and the eight register
+       files at 2.000 mW
    * - R13
      - The size check admits far more than the estimates. This is R10.
      - low
@@ -229,7 +230,8 @@ following table.
        power by more than 2%.
      - the top's IR run in sign-off, which gives each hardened slice the
        power of its own run
-     - open. The top has no sign-off run yet.
+     - closed, R08: 168.4 mA on each rail, equal to four slices at 26.8 mA,
+       the top's logic at 37.5 mA and its register files at 23.6 mA
    * - S4
      - A read takes its return credit at the grant (edge 5), and the credit is
        back in time for a grant at edge 10. Over this five-cycle loop four

@@ -888,20 +888,20 @@ ran on the RTL of commit e6a1038.
 ====================================  ==========================  ======================================
 Figure                                Measured                    Run
 ====================================  ==========================  ======================================
-``bench_read_latency_cycles``         12                          ``test=unit_stride``
-``bench_unit_stride_pct``             99                          ``test=unit_stride``
-``bench_tile_2d_pct``                 99                          ``test=tile_2d``
+``bench_read_latency_cycles``         12                          ``test=unit_stride``, R08
+``bench_unit_stride_pct``             99                          ``test=unit_stride``, R08
+``bench_tile_2d_pct``                 99                          ``test=tile_2d``, R08
 MBIST length, idle to done            5,130 ``clk`` cycles        MBIST unit testbench
 ``req_ready`` held low by one test    5,136 ``clk`` cycles        ``test=tap``
 ``cells``, slice                      10,796 at depth 4,          synthesis, run record R01 (depth 4)
                                       13,278 at depth 6
-``cells``, top's own logic            32,098                      synthesis of the top
-slice outline                         128.7 x 128.8 um            run record R03
-top outline                           565.0 x 282.5 um            run record R04
-slice setup and hold slack            +42.8 ps and +3.1 ps        run record R03, sign-off
-slice ``ir_drop_pct``                 0.205                       run record R03, sign-off
+``cells``, top's own logic            32,567                      synthesis of the top, R08
+slice outline                         128.736 x 128.790 um        fixed at RTL freeze
+top outline                           565.000 x 282.500 um        fixed at RTL freeze
+slice setup and hold slack            +42.8 ps and +3.1 ps        sign-off, R08
+top setup and hold slack              +61.9 ps and +7.9 ps        sign-off, R08
+flat setup and hold slack             +55.2 ps and +5.6 ps        project flat timing on R08
+clock skew across the hierarchy       56.8 ps SS, 36.5 ps FF      project flat timing on R08
+slice ``ir_drop_pct``                 0.205                       sign-off, R08
+top ``ir_drop_pct``                   1.35 VDD, 1.39 VSS          sign-off, R08
 ====================================  ==========================  ======================================
-
-The top has no sign-off run yet, so its timing, IR drop and skew are not
-measured. R03's sign-off named the power workload as its only testbench run,
-so it gives no coverage or mutant figure for the slice.

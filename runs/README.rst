@@ -17,9 +17,12 @@ R03    miu_slice   GDS, sign-off      +42.8 ps    0         +3.1 ps    0        
 R04    jubbah_miu  placement          +64.7 ps    0         not run    3,958     --     159,613    38,705
 R05    miu_slice   sign-off PASS      +42.8 ps    0         +3.1 ps    0         0      16,580     22,273
 R06    jubbah_miu  GDS, sign-off      +47.7 ps    0         +2.8 ps    33        0      159,613    59,608
+R07    jubbah_miu  whole sign-off     +59.8 ps    0         +7.9 ps    not read  0      159,613    60,138
+R08    both        sign-off PASS      +61.9 ps    0         +7.9 ps    70        0      159,613    61,325
 =====  ==========  =================  ==========  ========  =========  ========  =====  =========  =======
 
 Area is the die area; cells are the placed or final count of the layout
 (synthesis counts are in the records). R02 was judged before setup repair, so
-only its worst path was read. R06 gives the flow's own figures; its sign-off
-run had no verdict when this table was written.
+only its worst path was read. R06 gives the flow's own figures, since its
+sign-off run was stopped. R07 and R08 give sign-off's figures for the top; R08's
+slice figures equal R05's.

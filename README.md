@@ -9,66 +9,103 @@ XOR-hashed or coarse 4 KB striping, and reads return in tensor order through
 four reorder lanes. It is built in ASAP7 at 1.1 GHz (909 ps) with 24 SRAM
 macros, full scan, clock gating, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Top level after placement](doc/images/jubbah_miu_placed.png)
+![Top level, routed](doc/images/jubbah_miu_routed.png)
 
-The picture shows the top after placement in run R06 (565.0 x 282.5 um): the
-four slices along the south edge, the reorder register files in the band above
-them, and the top's logic in the band's centre under the north-edge pins.
-`doc/images/miu_slice_placed.png` shows the slice after placement (R01).
+The picture shows the metal (M1 to M9) of the top's GDS that run R08 signed
+off, 565.0 x 282.5 um, drawn by `scripts/render_gds.py`: the four slices along
+the south edge, the top's band above them with the eight reorder register
+files, and the power straps of M7 to M9 over the whole die.
+`doc/images/jubbah_miu_placed.png` (R06) and `doc/images/miu_slice_placed.png`
+(R01) show the two levels after placement.
 
-**Status: not signed off.** The slice `miu_slice` gives SIGNOFF PASS (run R05,
-commit 8973401). The top has been routed to GDS (run R06, RTL at commit
-e6a1038, flow at af0d6ca), but it has no sign-off verdict yet. Every open item
-is a row of `signoff/pending`.
+**Status: both levels signed off.** `miu_slice` and `jubbah_miu` each give
+SIGNOFF PASS in run R08 (slice at commit 6db34b6, top at 0ba621e, layout of
+d3f98b7, RTL of e6a1038), and their figures are recorded in
+`runs/signoff.csv`. RTL freeze is declared at commit e6a1038 (see below). The
+bench has since gained two tests (commits d621692 and 43d24c9); the whole
+sign-off of both levels with them is run R09, whose result is given in
+`runs/` and under "What is open".
+
+## RTL freeze and outlines
+
+RTL freeze is declared at commit e6a1038, the last change to the RTL, after
+both levels reached GDS and a whole sign-off run each (R05 and R07, then R08)
+without a report or test that called for an RTL change. From then on an RTL
+change needs a reason from a report, a review or a failing test. The outlines
+are fixed as follows.
+
+| Level | Outline | Die area | Basis |
+|---|---|---|---|
+| `miu_slice` | 128.736 x 128.790 um | 16,580 um2 | synthesized area at 54% utilization, square core |
+| `jubbah_miu` | 565.000 x 282.500 um | 159,613 um2 (0.160 mm2) | 2:1, four slices in a row, channels of 10 um |
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column; each record in `runs/`
-names its commit.
+names its commit. Setup is at SS 0.63 V 100 C with 5% OCV and 27 ps
+uncertainty, hold at SS and FF with 8 ps.
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 27 ps | >= 0 | +42.8 ps (sign-off) | +47.7 ps (flow, extracted) | R05; R06 |
-| Hold slack, SS and FF, 8 ps | >= 0 | +3.1 ps (sign-off) | +2.8 ps (flow, extracted) | R05; R06 |
-| Static IR drop at 1.25x virus power | 3% per rail (0.5% slice, 2.5% top) | 0.256% VDD, 0.241% VSS | 1.69% VDD, 1.74% VSS | project IR map on R05; sign-off in R06, scaled by 1.25 |
-| Clock skew across the hierarchy | 100 ps | 45.0 ps (slice alone) | not measured | project flat timing on R03 |
-| SLVT share of cells | 35% | 0.27% | 5.36% placed | project check on R03; R04 |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | R08 |
+| Setup slack | >= 0 | +42.8 ps | +61.9 ps | R08 sign-off |
+| Hold slack | >= 0 | +3.1 ps | +7.9 ps | R08 sign-off |
+| Flat timing across both levels, all corners and modes | >= 0 | | setup +55.2 ps, hold +5.6 ps | project flat timing on R08 |
+| Clock skew across the hierarchy | 100 ps | 26.3 ps (slice alone) | 56.8 ps SS, 36.5 ps FF | project flat timing on R08 |
+| Static IR drop at 1.25x virus power | 3% per rail (0.5% slice, 2.5% top) | 0.256% | 1.69% VDD, 1.74% VSS | project IR maps on R08 |
+| Top current balance | within 2% | | 168.4 mA = 4 x 26.8 + 37.5 + 23.6 mA | project check on R08 |
+| SLVT share of cells | 35% | 0.27% | 9.55% (4.06% over the design) | project check on R08 |
 | Partition utilization | 54% | 55.8% placed, 59.2% final | | R03 |
-| Outline | near-square slice, top 2:1 | 128.7 x 128.8 um | 565.0 x 282.5 um | R03; R04 |
 | Channels | <= 12 um | | 10 um | R04 |
-| Routing layers | slice M6, top M7, M8 and M9 power | M6 (sign-off routing) | not yet judged | R05 |
-| Unit-stride throughput | >= 85% | 99% | | bench `test=unit_stride` at 184356c |
-| 2D tile throughput | >= 85% | 99% | | bench `test=tile_2d` at 184356c |
-| Read latency | <= 13 cycles | 12 | | bench `test=unit_stride` at 184356c |
-| Cells at synthesis | plan 22,000 slice, 18,000 top | 13,278 | 32,098 | R03; R04 |
+| Routing layers | slice M6, top M7, M8 and M9 power | M6 | M7, M8 and M9 power | sign-off routing, R08 |
+| Unit-stride throughput | >= 85% | | 99% | bench `test=unit_stride`, R08 |
+| 2D tile throughput | >= 85% | | 99% | bench `test=tile_2d`, R08 |
+| Read latency | <= 13 cycles | | 12 | bench `test=unit_stride`, R08 |
+| Lines and branches covered | 90% | 100%, 100% | 100%, 99.5% | sign-off coverage, R08 |
+| Cells at synthesis | plan 22,000 slice, 18,000 top | 13,278 | 32,567 | R08 |
 
 The slice is about 40% under its planned size at the largest allowed queue
-depth, and the top's own logic is about 78% over its plan (forty return buffer
+depth, and the top's own logic is about 80% over its plan (forty return buffer
 slots of 137 bits), under the ceiling of 36,000. Figures on the SRAM macros'
 timing rest on their typical-only abstract views and are estimates.
 
 ## What is closed and what is open
 
 Closed:
-- the full-size RTL of both levels, the self-checking bench (eleven runs, all
-  passing, with coverage and mutants passing in sign-off), the reference model,
-  the Murphi models and the unit benches;
-- the slice from RTL to GDS and timing views, signed off (R05);
-- the top placed and routed to GDS at 909 ps with no router violation (R06);
-- CI: the lock, design, bench and mutant checks, the unit benches, the
-  four-state reset check, the slice flow through placement with its checks and
-  equivalence, and the early sign-off of both levels.
+- the full-size RTL of both levels, frozen at e6a1038; the self-checking bench
+  (twelve runs), the reference model, the Murphi models and the unit benches;
+- both levels from RTL to GDS, with scan chains, clock trees, timing views of
+  the slice (one corner a session), the power grid with bump feed points
+  written from the layout, and a whole sign-off each with SIGNOFF PASS (R08);
+- the project's own checks on R08 (`make checks checks-fail`): flat timing and
+  skew across the levels, scan shift through all 20 chains, SLVT share, IR
+  maps of both rails at both levels, the top's current balance, the four-state
+  reset check, each seen to fail on a bad input.
 
-Open (rows of `signoff/pending`): the top's sign-off verdict, its structure,
-port-buffer and DRC-deck misses, flat timing and skew across the levels on the routed top,
-the top's IR maps, and RTL freeze with fixed outlines.
+Open, or weak:
+- One mutant survives the top bench (`signoff/pending`, row `top_mutant_17`):
+  the slice reset term of slice 1's MBIST fail flags. No test at the top's
+  ports can see it, since a test's start clears the flags before any slice
+  reports; the slice unit bench catches it, but sign-off's mutants check does
+  not run that bench.
+- The slice's hold margin is thin: +3.1 ps alone, and +5.6 ps is the worst
+  hold of the flat run at FF.
+- The SDC sets no clock-path slew limit, so the project has no clock-slew check
+  of its own; sign-off's clocks check holds tree slew to 60 ps (38.8 ps at TT).
+- The documents leave the return crossbar's arbitration order free, so the
+  bench checks a bounded wait, not the order.
+- The specification's strap pitches and clock-trunk lengths are the plan's
+  figures, not measured ones.
+- The lane register, the AXI reset synchronizer on `aclk` and the MBIST start
+  drain changed the plan after its reviews and have had no review of their own
+  (Jubbah-MIU Design Review, section 3).
 
 ## Using the repository
 
 The project needs the `signoff` command of this machine (it is the project's
 sign-off), the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform, Verilator,
-Yosys, Python 3 and, for `make model` only, rumur.
+Yosys, KLayout's Python module, Python 3 and, for `make model` only, rumur.
 
 | Command | What it does |
 |---|---|
@@ -76,8 +113,8 @@ Yosys, Python 3 and, for `make model` only, rumur.
 | `make unit` | unit benches of the slice, TAP and MBIST |
 | `make model` | the Murphi models of the ordering and credit protocol |
 | `make slice-place`, `make top-place` | a level from RTL to placement |
-| `make signoff` | every level from RTL to GDS, the sign-off command and the project's checks |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, and the project's checks with their failing cases (about 2 hours) |
 
 The documents are in `doc/`: the specification, the interface and the design
-review table. `runs/` holds the run table and records, and
-`runs/excerpts/` the sign-off output.
+review table. `runs/` holds the run table and records, and `runs/excerpts/`
+the sign-off output.
