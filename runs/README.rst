@@ -19,10 +19,11 @@ R05    miu_slice   sign-off PASS      +42.8 ps    0         +3.1 ps    0        
 R06    jubbah_miu  GDS, sign-off      +47.7 ps    0         +2.8 ps    33        0      159,613    59,608
 R07    jubbah_miu  whole sign-off     +59.8 ps    0         +7.9 ps    not read  0      159,613    60,138
 R08    both        sign-off PASS      +61.9 ps    0         +7.9 ps    70        0      159,613    61,325
+R09    both        sign-off PASS      +61.9 ps    0         +7.9 ps    70        0      159,613    61,325
 =====  ==========  =================  ==========  ========  =========  ========  =====  =========  =======
 
 Area is the die area; cells are the placed or final count of the layout
 (synthesis counts are in the records). R02 was judged before setup repair, so
 only its worst path was read. R06 gives the flow's own figures, since its
-sign-off run was stopped. R07 and R08 give sign-off's figures for the top; R08's
-slice figures equal R05's.
+sign-off run was stopped. R07 to R09 give sign-off's figures for the top; R08's
+and R09's slice figures equal R05's, and R09 differs from R08 only in the bench.

@@ -19,12 +19,10 @@ files, and the power straps of M7 to M9 over the whole die.
 (R01) show the two levels after placement.
 
 **Status: both levels signed off.** `miu_slice` and `jubbah_miu` each give
-SIGNOFF PASS in run R08 (slice at commit 6db34b6, top at 0ba621e, layout of
-d3f98b7, RTL of e6a1038), and their figures are recorded in
-`runs/signoff.csv`. RTL freeze is declared at commit e6a1038 (see below). The
-bench has since gained two tests (commits d621692 and 43d24c9); the whole
-sign-off of both levels with them is run R09, whose result is given in
-`runs/` and under "What is open".
+SIGNOFF PASS in run R09 at commit 9613008 (layout of d3f98b7, RTL of e6a1038),
+as they did in R08, and their figures are recorded in `runs/signoff.csv`. RTL
+freeze is declared at commit e6a1038 (see below). The figures in this file come
+from R08 and R09, which share the layouts.
 
 ## RTL freeze and outlines
 
@@ -47,7 +45,7 @@ uncertainty, hold at SS and FF with 8 ps.
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | R08 |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | R08, R09 |
 | Setup slack | >= 0 | +42.8 ps | +61.9 ps | R08 sign-off |
 | Hold slack | >= 0 | +3.1 ps | +7.9 ps | R08 sign-off |
 | Flat timing across both levels, all corners and modes | >= 0 | | setup +55.2 ps, hold +5.6 ps | project flat timing on R08 |
@@ -61,7 +59,8 @@ uncertainty, hold at SS and FF with 8 ps.
 | Unit-stride throughput | >= 85% | | 99% | bench `test=unit_stride`, R08 |
 | 2D tile throughput | >= 85% | | 99% | bench `test=tile_2d`, R08 |
 | Read latency | <= 13 cycles | | 12 | bench `test=unit_stride`, R08 |
-| Lines and branches covered | 90% | 100%, 100% | 100%, 99.5% | sign-off coverage, R08 |
+| Lines and branches covered | 90% | 100%, 100% | 100%, 99.5% | sign-off coverage, R09 |
+| Mutants caught (all, control) | 85%, 70% | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants, R09 |
 | Cells at synthesis | plan 22,000 slice, 18,000 top | 13,278 | 32,567 | R08 |
 
 The slice is about 40% under its planned size at the largest allowed queue
@@ -76,7 +75,7 @@ Closed:
   (twelve runs), the reference model, the Murphi models and the unit benches;
 - both levels from RTL to GDS, with scan chains, clock trees, timing views of
   the slice (one corner a session), the power grid with bump feed points
-  written from the layout, and a whole sign-off each with SIGNOFF PASS (R08);
+  written from the layout, and a whole sign-off each with SIGNOFF PASS (R08, and R09 with the final bench);
 - the project's own checks on R08 (`make checks checks-fail`): flat timing and
   skew across the levels, scan shift through all 20 chains, SLVT share, IR
   maps of both rails at both levels, the top's current balance, the four-state
@@ -88,6 +87,13 @@ Open, or weak:
   ports can see it, since a test's start clears the flags before any slice
   reports; the slice unit bench catches it, but sign-off's mutants check does
   not run that bench.
+- The bench's fault walk faults every bit column of every compare unit only
+  across the four slices together, so a top-level mutant of one slice's
+  compare column is caught about a quarter of the time, and the twelve bench
+  runs take about 41 s, over the 40 s that sign-off notes as slowing gatesim
+  and mutants (R09).
+- The MBIST test-length check holds the bench to the measured 5,133 to 5,136
+  cycles, since the documents give no tolerance.
 - The slice's hold margin is thin: +3.1 ps alone, and +5.6 ps is the worst
   hold of the flat run at FF.
 - The SDC sets no clock-path slew limit, so the project has no clock-slew check
@@ -109,7 +115,7 @@ Yosys, KLayout's Python module, Python 3 and, for `make model` only, rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command of this repository; about 16 minutes on a clean checkout of 4f774c7) |
+| `make ci` | the landing checks (the test command of this repository; 26 minutes on a clean checkout of b08e370, beside a sign-off run on 12 cores) |
 | `make unit` | unit benches of the slice, TAP and MBIST |
 | `make model` | the Murphi models of the ordering and credit protocol |
 | `make slice-place`, `make top-place` | a level from RTL to placement |
