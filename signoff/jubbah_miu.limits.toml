@@ -123,3 +123,10 @@ min    = 85
 [[goal]]
 figure = "bench_read_latency_cycles"
 max    = 13
+
+# Outline fixed at RTL freeze: 565.0 x 282.5 um, 2:1, four slices in a
+# row with channels of 10 um.
+[[goal]]
+figure = "die_area_um2"
+min    = 159500
+max    = 159700

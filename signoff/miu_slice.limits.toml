@@ -35,3 +35,14 @@ name           = "scan_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# ----------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------
+
+# Outline fixed at RTL freeze: 128.736 x 128.790 um, the synthesized
+# area at 54% utilization on a square core.
+[[goal]]
+figure = "die_area_um2"
+min    = 16570
+max    = 16590
