@@ -89,6 +89,7 @@ module jubbah_miu
   logic accept_enable;
   logic beat_enable;
   logic core_ready_gate;
+  logic axil_ready_gate;
   logic block_requests;
 
   miu_clock_divider u_clock_divider (
@@ -111,7 +112,8 @@ module jubbah_miu
     .tap_rst_n       (tap_rst_n),
     .accept_enable   (accept_enable),
     .beat_enable     (beat_enable),
-    .core_ready_gate (core_ready_gate)
+    .core_ready_gate (core_ready_gate),
+    .axil_ready_gate (axil_ready_gate)
   );
 
   // ----------------------------------------------------------------------
@@ -573,6 +575,7 @@ module jubbah_miu
   miu_axil_regs u_axil_regs (
     .aclk          (aclk),
     .rst_n         (axil_rst_n),
+    .ready_gate    (axil_ready_gate),
     .axil_awvalid  (axil_awvalid),
     .axil_awready  (axil_awready),
     .axil_awaddr   (axil_awaddr),

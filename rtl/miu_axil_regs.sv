@@ -5,6 +5,7 @@
 module miu_axil_regs (
   input  logic        aclk,
   input  logic        rst_n,
+  input  logic        ready_gate,
 
   // Write address, data and response
   // Address bits 1:0, reserved register bits and the top byte lane are
@@ -95,9 +96,9 @@ module miu_axil_regs (
   logic        write_region;
   logic [2:0]  write_index;
 
-  assign axil_awready = awready_q && rst_n;
-  assign axil_wready  = wready_q && rst_n;
-  assign axil_bvalid  = bvalid_q && rst_n;
+  assign axil_awready = awready_q && ready_gate;
+  assign axil_wready  = wready_q && ready_gate;
+  assign axil_bvalid  = bvalid_q && ready_gate;
   assign axil_bresp   = bresp_q;
 
   assign aw_handshake = axil_awvalid && axil_awready;
@@ -189,8 +190,8 @@ module miu_axil_regs (
   logic [31:0] read_value;
   logic        read_mapped;
 
-  assign axil_arready = arready_q && rst_n;
-  assign axil_rvalid  = rvalid_q && rst_n;
+  assign axil_arready = arready_q && ready_gate;
+  assign axil_rvalid  = rvalid_q && ready_gate;
   assign axil_rdata   = rdata_q;
   assign axil_rresp   = rresp_q;
 

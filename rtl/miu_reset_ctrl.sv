@@ -16,13 +16,15 @@ module miu_reset_ctrl (
   output logic tap_rst_n,
   output logic accept_enable,
   output logic beat_enable,
-  output logic core_ready_gate
+  output logic core_ready_gate,
+  output logic axil_ready_gate
 );
 
   logic core_sync_n;
   logic gate_sync_n;
   logic axil_core_sync_n;
   logic axil_sync_n;
+  logic axil_gate_sync_n;
   logic slice_rst_q;
   logic accept_q;
   logic beat_open_q;
@@ -61,11 +63,22 @@ module miu_reset_ctrl (
     .rst_out_n (axil_core_sync_n)
   );
 
-  // AXI reset enters and leaves on aclk edges only
+  // AXI reset of the register file, entering and leaving on aclk edges only
   miu_sync u_axil_sync (
     .clk      (aclk),
     .data_in  (rst_axil_n),
     .data_out (axil_sync_n)
+  );
+
+  // Second aclk copy of the AXI reset for the AXI4-Lite handshake gates
+  // alone. It drops the readies and valids as rst_axil_n falls, so that no
+  // transfer is taken in the two aclk cycles before the plain copy above
+  // resets the registers behind them. Its release is at most one cycle
+  // apart from that copy, while the handshake registers are still cleared.
+  miu_reset_sync u_axil_gate_sync (
+    .clk       (aclk),
+    .rst_in_n  (rst_axil_n),
+    .rst_out_n (axil_gate_sync_n)
   );
 
   // Slice reset, one cycle behind the core
@@ -98,5 +111,6 @@ module miu_reset_ctrl (
   assign accept_enable   = accept_q && !block_requests;
   assign beat_enable     = beat_open_q;
   assign core_ready_gate = gate_sync_n;
+  assign axil_ready_gate = axil_gate_sync_n && axil_core_sync_n;
 
 endmodule
