@@ -35,8 +35,8 @@ lock:
 	$(SIGNOFF) lock
 
 bench:
-	$(SIGNOFF) run $(SLICE_CONFIG) --only lock,design --out $(BUILD)/signoff/ci_slice_design
-	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_bench
+	$(SIGNOFF) run $(SLICE_CONFIG) -j $(THREADS) --only lock,design --out $(BUILD)/signoff/ci_slice_design
+	$(SIGNOFF) run $(TOP_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_bench
 
 # ----------------------------------------------------------------------
 # Unit benches
