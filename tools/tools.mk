@@ -14,6 +14,9 @@ EQUIV_EXE    ?= eqcheck
 SIM_EXE      ?= poppy
 TOOL_THREADS ?= 4
 
+# Each command above, for the presence check before a landing's run
+TOOL_COMMANDS = $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) $(SIM_EXE)
+
 # A Tcl script in the layout tool, with OpenROAD's command line
 PNR_SCRIPT    = $(PNR_EXE) -no_init -threads $(TOOL_THREADS) -exit
 
