@@ -28,8 +28,34 @@ include scripts/checks.mk
 # Landing checks
 # ----------------------------------------------------------------------
 
-# The test command of the README
-ci: lock model-test unit check-xprop check-xprop-fail bench slice-place slice-checks slice-equiv slice-early slice-views top-place top-early
+# The test command of the README. The checks of the sources and the
+# layout checks run as two lines side by side, each line one target at a
+# time on THREADS threads, so that a landing takes 2 x THREADS cores and
+# its time repeats.
+.PHONY: ci-tools ci-function ci-layout
+
+CI_LINE = $(MAKE) --no-print-directory -j 1 THREADS=$(THREADS) TOOL_THREADS=$(THREADS)
+
+ci: ci-tools
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
+
+ci-function:
+	$(CI_LINE) lock model-test unit check-xprop check-xprop-fail bench
+
+# The top's chain comes first, since it is the longer.
+ci-layout:
+	$(CI_LINE) slice-place slice-views top-place top-early slice-checks slice-equiv slice-early
+
+# Tools that come with the machine rather than from a package
+ci-tools:
+	@for tool in $(SIGNOFF) $(TOOL_COMMANDS) openroad sta; do \
+	    command -v $$tool > /dev/null || { echo "$$tool not found: it is installed with the machine, not by CI"; exit 1; }; \
+	done
+	@test -f $(FLOW_HOME)/Makefile -a -d $(FLOW_HOME)/platforms/asap7 || \
+	    { echo "OpenROAD-flow-scripts with its asap7 platform not found in FLOW_HOME ($(FLOW_HOME))"; exit 1; }
+	@$${PYTHON_EXE:-python3} -c 'import yaml' || \
+	    { echo "the flow's Python ($${PYTHON_EXE:-python3}) lacks yaml, which OpenROAD-flow-scripts reads"; exit 1; }
+	@echo "tools present: $(SIGNOFF) $(TOOL_COMMANDS) openroad sta, flow in $(FLOW_HOME)"
 
 lock:
 	$(SIGNOFF) lock
