@@ -113,9 +113,19 @@ sign-off), the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform, Verilator,
 Yosys, KLayout's Python module, Python 3 and, for `make model` only, rumur.
 
+`.ci/run` installs the Debian packages that CI uses when one of them is
+missing (make, bash, time, coreutils, diffutils, mawk, sed, grep, python3,
+perl, g++, verilator, yosys and klayout), and needs no network when all are
+present. It then checks that the sign-off command, the four tools of
+`tools/README.rst`, OpenROAD with OpenSTA, and OpenROAD-flow-scripts with its
+ASAP7 platform are installed, and that the flow's Python reads YAML, and stops
+with a message that names what is missing. CI's own scripts need Python 3.11 or
+newer and no package beyond its standard library. NumPy and KLayout's Python
+module serve only the IR maps and the picture, which CI does not draw.
+
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command of this repository; 26 minutes on a clean checkout of b08e370, beside a sign-off run on 12 cores) |
+| `make ci` | the landing checks (the test command of this repository): the source checks with the bench, mutants and coverage, and the layout checks, as two lines of 4 threads side by side (11 minutes on a fresh clone of d8fff2f with an empty HOME) |
 | `make unit` | unit benches of the slice, TAP and MBIST |
 | `make model` | the Murphi models of the ordering and credit protocol |
 | `make slice-place`, `make top-place` | a level from RTL to placement |
