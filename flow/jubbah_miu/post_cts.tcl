@@ -243,6 +243,15 @@ global_connect
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
+# Scan order by clock leaf
+# ----------------------------------------------------------------------
+
+if {[env_var_exists_and_non_empty SCAN_ORDER_TCL]} {
+    source $::env(SCAN_ORDER_TCL)
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------
 # Timing repair and legal placement
 # ----------------------------------------------------------------------
 
