@@ -413,6 +413,15 @@ module jubbah_miu_tb #(
 
   always @(negedge jtag_trst_n) trst_assert_ps = now_ps();
 
+  // A run with gate delays lets an output settle for settle_ps after the
+  // edge or the reset assertion that changes it.
+  longint settle_ps;
+  initial if (!$value$plusargs("settle_ps=%d", settle_ps)) settle_ps = 0;
+
+  function automatic bit settling_after(longint t, longint event_ps);
+    return event_ps >= 0 && t >= event_ps && t - event_ps <= settle_ps;
+  endfunction
+
   // ----------------------------------------------------------------------
   // Reference memory: candidate values for each storage location
   // ----------------------------------------------------------------------
@@ -1046,7 +1055,7 @@ module jubbah_miu_tb #(
   always @(req_ready or wr_ready or rd_valid or rd_data or rd_mask or rd_last or rd_id or wrc_valid or wrc_id) begin
     longint t;
     t = now_ps();
-    if (core_checks && ((t - start_ps) % period_ps) != 0 && t != core_assert_ps)
+    if (core_checks && ((t - start_ps) % period_ps) > settle_ps && !settling_after(t, core_assert_ps))
       fail($sformatf("cluster output changed %0d ps after a clk rising edge", (t - start_ps) % period_ps));
   end
 
@@ -1310,7 +1319,8 @@ module jubbah_miu_tb #(
            or axil_rresp) begin
     longint t;
     t = now_ps();
-    if (axil_checks && ((t - start_ps) % (2 * period_ps)) != 0 && t != core_assert_ps && t != axil_assert_ps)
+    if (axil_checks && ((t - start_ps) % (2 * period_ps)) > settle_ps && !settling_after(t, core_assert_ps)
+        && !settling_after(t, axil_assert_ps))
       fail($sformatf("AXI4-Lite output changed %0d ps after a fabric rising edge", (t - start_ps) % (2 * period_ps)));
   end
 
@@ -1786,8 +1796,8 @@ module jubbah_miu_tb #(
   always @(jtag_tdo) begin
     longint t;
     t = now_ps();
-    if (tap_checks && t != trst_assert_ps) begin
-      if (((t - tck_start_ps) % 50000) != 25000)
+    if (tap_checks && !settling_after(t, trst_assert_ps)) begin
+      if (((t - tck_start_ps) % 50000) < 25000 || ((t - tck_start_ps) % 50000) > 25000 + settle_ps)
         fail($sformatf("jtag_tdo changed %0d ps after a rising edge of TCK", (t - tck_start_ps) % 50000));
       else if (tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR) begin
         if (tdo_outside_shift == 0) fail($sformatf("jtag_tdo changed outside Shift-IR and Shift-DR (state %0d)", tap_state));
