@@ -23,6 +23,17 @@ PNR_SCRIPT    = $(PNR_EXE) -no_init -threads $(TOOL_THREADS) -exit
 # Four-state run of a file list; the caller fills in the fields
 SIM_FOUR_STATE = $(SIM_EXE) sim -f {files} --top {top} --seed {seed}
 
+# Gate-level run of a file list on one thread, with the options of a run
+# with delays or of one without. The cell models' own time precision is
+# 10 ps, so the override keeps the delays to the picosecond.
+SIM_GATES           = $(SIM_EXE) sim -f {files} --top {top} --seed 1 --timescale 1ns/1ps \
+                      --timescale-override 1ns/1ps --threads 1 --build-threads 1 --cache {cache}
+SIM_GATES_DELAYS    = -sdf_mtm {side} -sdf {side}:{scope}={sdf} -sdf_macro {macros} +neg_tchk -tchk_report {report}
+SIM_GATES_NO_DELAYS = -nospecify
+
+# Exits 0 when the log of a run with delays shows every cell annotated
+SIM_GATES_ANNOTATED = grep -qE "cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\).*, 0 unresolved\).*parse errors 0;" {log}
+
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
