@@ -16,16 +16,17 @@ endif
 .PHONY: checks checks-slice checks-top checks-fail \
         check-scan-slice check-scan-top check-scan-fail check-xprop check-xprop-fail \
         check-vt-slice check-vt check-vt-fail check-flat-timing check-flat-timing-fail \
-        check-ir-slice check-ir-top check-ir-fail check-current-balance check-current-balance-fail
+        check-ir-slice check-ir-top check-ir-fail check-current-balance check-current-balance-fail \
+        check-gatesim check-gatesim-fail
 
 checks: checks-slice checks-top
 
 checks-slice: check-scan-slice check-vt-slice check-ir-slice
 
-checks-top: check-scan-top check-xprop check-vt check-flat-timing check-ir-top check-current-balance
+checks-top: check-scan-top check-xprop check-vt check-flat-timing check-ir-top check-current-balance check-gatesim
 
 checks-fail: check-scan-fail check-xprop-fail check-vt-fail check-flat-timing-fail check-ir-fail \
-             check-current-balance-fail
+             check-current-balance-fail check-gatesim-fail
 
 # ----------------------------------------------------------------------
 # Inputs: sign-off outputs of each level, and the kit
@@ -246,3 +247,70 @@ check-current-balance-fail:
 	! cmp -s $(TOP_SIGNOFF)/ir/VDD.tcl $(BALANCE_FAULT)/ir/VDD.tcl
 	! $(BALANCE) --top $(BALANCE_FAULT) --slice $(SLICE_SIGNOFF) > $(BALANCE_FAULT).log
 	grep "BALANCE FAIL VDD $(BALANCE_FAULT_SLICE) " $(BALANCE_FAULT).log
+
+# ======================================================================
+# Top bench on the final netlists of both levels
+# ======================================================================
+
+# The routed top runs with its four routed slices inside, with delays
+# from the routed parasitics at the slow and fast corners, except the
+# fault walk, which runs without delays to keep the check short. The
+# kit's cell models are RVT only, so the LVT and SLVT cells of the
+# netlists take the RVT model of the same function and keep their own
+# delays.
+TOP_RESULTS   ?= $(CHECKS_REPO)/build/jubbah_miu/results/asap7/jubbah_miu/base
+SLICE_RESULTS ?= $(CHECKS_REPO)/build/miu_slice/results/asap7/miu_slice/base
+
+KIT_VERILOG    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+GATESIM_MODELS = $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_VERILOG)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                 $(KIT_VERILOG)/asap7sc7p5t_OA_RVT_TT_201020.v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                 $(KIT_VERILOG)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(CHECKS_REPO)/tb/miu_tb_pkg.sv \
+                 $(CHECKS_REPO)/tb/models/fakeram_256x128.sv $(CHECKS_REPO)/tb/models/fakeregfile_128x64.sv
+GATESIM_BENCH  = $(CHECKS_REPO)/tb/gatesim/jubbah_miu.sv $(CHECKS_REPO)/tb/jubbah_miu_tb.sv
+
+# Outputs settle within the cluster budget, 909 ps less the 364 ps
+# output delay of the specification.
+GATESIM_SETTLE_PS = 545
+
+GATE_SIM = $(PYTHON) $(CHECKS_DIR)/gate_sim.py --root $(CHECKS_REPO) --top jubbah_miu \
+           --netlist $(TOP_RESULTS)/6_final.v --spef $(TOP_RESULTS)/6_final.spef \
+           --corner slow max $(call kit-libs,SS,$(TIMING_LIB_DIR)) $(MACRO_LIBS) \
+           --corner fast min $(call kit-libs,FF,$(TIMING_LIB_DIR)) $(MACRO_LIBS) \
+           --cell-map '_ASAP7_75t_S?L\b' '_ASAP7_75t_R' --models $(GATESIM_MODELS) \
+           --macros fakeram_256x128 fakeregfile_128x64 --bench $(GATESIM_BENCH) \
+           --bench-top jubbah_miu_tb --scope jubbah_miu_tb.dut.u_routed \
+           --simulator '$(SIM_GATES)' --delays='$(SIM_GATES_DELAYS)' --no-delays='$(SIM_GATES_NO_DELAYS)' \
+           --annotation-check '$(SIM_GATES_ANNOTATED)' --sdf-tool '$(PNR_SCRIPT)' \
+           --sdf-script $(CHECKS_DIR)/gatesim_sdf.tcl --period-ns 0.909 --settle-ps $(GATESIM_SETTLE_PS) \
+           --jobs $(TOOL_THREADS)
+
+# Macro 13 is a sub-bank SRAM of slice 1 and macro 5 a register file of
+# the top. With delays both faults go into one run, since a run with a
+# single sub-bank fault adds 38 core resets and triples its length. Each
+# also runs alone without delays.
+GATESIM_RUNS = --run tap slow +test=tap --run tap fast +test=tap \
+               --run mbist_fault_5_13 slow +test=mbist_fault +mbist_fault=5,13 \
+               --run mbist_fault_5_13 fast +test=mbist_fault +mbist_fault=5,13 \
+               --run mbist_fault_13 none +test=mbist_fault +mbist_fault=13 \
+               --run mbist_fault_5 none +test=mbist_fault +mbist_fault=5 \
+               --run fault_walk none +test=mbist_fault +mbist_fault=0-23 +fault_walk=64 +watchdog_cycles=600000
+
+check-gatesim: $(TIMING_LIBS)
+	$(GATE_SIM) --block miu_slice=$(SLICE_RESULTS)/6_final.v:$(SLICE_RESULTS)/6_final.spef $(GATESIM_RUNS) \
+	    --out $(CHECKS_BUILD)/gatesim
+
+# The check must fail on a slice netlist whose sub-bank 1 mismatch
+# register has its input tied low, so that no compare of that macro
+# reaches the fail flags.
+GATESIM_FAULT = $(CHECKS_FAULT)/miu_slice_mismatch_tied.v
+
+check-gatesim-fail: $(TIMING_LIBS)
+	mkdir -p $(CHECKS_FAULT)
+	awk '/^ *SDFH[^ ]* \\u_mbist\.mismatch_q\[1\]\$$/ { flop = 1 } \
+	    flop && !done && sub(/\.D\([^)]*\)/, ".D(1'\''b0)") { done = 1 } { print } END { if (!done) exit 1 }' \
+	    $(SLICE_RESULTS)/6_final.v > $(GATESIM_FAULT)
+	! cmp -s $(SLICE_RESULTS)/6_final.v $(GATESIM_FAULT)
+	! $(GATE_SIM) --block miu_slice=$(GATESIM_FAULT):$(SLICE_RESULTS)/6_final.spef \
+	    --run mbist_fault_13 none +test=mbist_fault +mbist_fault=13 --out $(CHECKS_FAULT)/gatesim \
+	    > $(CHECKS_FAULT)/gatesim.log 2>&1
+	grep "GATESIM FAIL mbist_fault_13 none: BENCH ERROR .*MBIST fail bits 000000, expected 002000" $(CHECKS_FAULT)/gatesim.log
