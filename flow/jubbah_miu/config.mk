@@ -148,6 +148,11 @@ export SCAN_SYNC_FIRST_STAGE = *stage1_q*
 export SCAN_ENABLE_BUFFER    = BUFx4_ASAP7_75t_L
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO_DIR)/flow/common/scan_stitch.tcl
 
+# The chains are stitched by location before the clock tree exists, and
+# hops between branches of the tree then need hold buffers. After the
+# tree, ahead of hold repair, each chain is reordered by clock leaf.
+export SCAN_ORDER_TCL        = $(REPO_DIR)/flow/common/scan_order.tcl
+
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
@@ -171,7 +176,7 @@ export SLICE_CLOCK_MEDIAN     = $(SLICE_VIEWS)/miu_slice_slow_clock.txt
 export SLICE_CLOCK_EARLY      = 20
 export SLICE_CLOCK_STAGE      = 15
 export SLICE_CLOCK_MAX_BUFFERS = 6
-CTS_EXTRA_INPUTS              = $(SLICE_CLOCK_MEDIAN)
+CTS_EXTRA_INPUTS              = $(SLICE_CLOCK_MEDIAN) $(SCAN_ORDER_TCL)
 export PRE_CTS_TCL            = $(LEVEL_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
