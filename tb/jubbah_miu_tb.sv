@@ -1213,19 +1213,24 @@ module jubbah_miu_tb #(
   endfunction
 
   // AXI monitor at each fabric edge
+  // A response owed for more than AXIL_RESPONSE_LIMIT fabric cycles with its valid low counts as lost.
+  localparam int AXIL_RESPONSE_LIMIT = 16;
+
   bit     axil_settling;
+  bit     axil_payload_off;
   longint fabric_count;
   longint axil_release_sample;
+  int     axil_write_waiting;
+  int     axil_read_waiting;
   initial begin
     axil_settling = 1'b1;
     fabric_count = 0;
     axil_release_sample = -100;
+    axil_write_waiting = 0;
+    axil_read_waiting = 0;
   end
 
   always @(posedge fabric_sample) begin
-    bit axil_outstanding_write;
-    bit axil_outstanding_read;
-
     fabric_count = fabric_count + 1;
     for (int i = 3; i > 0; i--) begin
       axil_port_history[i] = axil_port_history[i-1];
@@ -1237,10 +1242,14 @@ module jubbah_miu_tb #(
         && (axil_port_history[1] !== 1'b1 || core_port_history[1] !== 1'b1))
       axil_release_sample = fabric_count;
 
-    // The AXI domain holds its outputs low from the third aclk edge after rst_axil_n falls, and after rst_core_n
-    axil_ports_off = (axil_port_history[3] !== 1'b1) || (core_port_history[1] !== 1'b1);
+    // The AXI domain holds its handshake outputs low from the fall of rst_axil_n to the third aclk edge
+    // after its rise, and from the second fabric sample after rst_core_n falls. The payloads reach 0
+    // with the domain's registers, from the third aclk edge after the fall.
+    axil_ports_off = 1'b0;
+    for (int i = 0; i < 4; i++) if (axil_port_history[i] !== 1'b1) axil_ports_off = 1'b1;
+    if (core_port_history[1] !== 1'b1) axil_ports_off = 1'b1;
+    axil_payload_off = (axil_port_history[3] !== 1'b1) || (core_port_history[1] !== 1'b1);
     if (axil_ports_off && !axil_checks && core_checks) axil_checks = 1'b1;
-    if (axil_reset_event) axil_settling = 1'b1;
 
     if (axil_checks) begin
       if ($isunknown({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid}))
@@ -1253,9 +1262,9 @@ module jubbah_miu_tb #(
         if (axil_arready !== 1'b0) fail("axil_arready high while the AXI domain is in reset");
         if (axil_bvalid !== 1'b0) fail("axil_bvalid high while the AXI domain is in reset");
         if (axil_rvalid !== 1'b0) fail("axil_rvalid high while the AXI domain is in reset");
-        if (axil_bresp !== 2'b00 || axil_rresp !== 2'b00 || axil_rdata !== 32'h0)
-          fail("axil_bresp, axil_rresp or axil_rdata not at its reset value 0 in reset");
       end
+      if (axil_payload_off && (axil_bresp !== 2'b00 || axil_rresp !== 2'b00 || axil_rdata !== 32'h0))
+        fail("axil_bresp, axil_rresp or axil_rdata not at its reset value 0 in reset");
 
       // Latest first transfer after the AXI domain leaves reset
       if (fabric_count == axil_release_sample + 5 && !axil_transfer_owed()) begin
@@ -1264,8 +1273,11 @@ module jubbah_miu_tb #(
       end
     end
 
+    // Both sides drop the transfers outstanding at a reset's fall. Transfers are counted from the
+    // next fabric edge on, in reset too, so one accepted there must still get its response.
+    if (axil_reset_event) axil_settling = 1'b1;
     if (axil_ports_off) axil_settling = 1'b0;
-    if (axil_ports_off || axil_settling) begin
+    if (axil_reset_event || axil_settling) begin
       axil_aw_count = 0;
       axil_w_count = 0;
       axil_b_count = 0;
@@ -1273,21 +1285,31 @@ module jubbah_miu_tb #(
       axil_r_count = 0;
       axil_held_bvalid = 1'b0;
       axil_held_rvalid = 1'b0;
-    end else if (axil_checks) begin
-      if (axil_held_bvalid) begin
+      axil_write_waiting = 0;
+      axil_read_waiting = 0;
+    end
+    if (axil_checks && !axil_settling) begin
+      if (axil_held_bvalid && !axil_ports_off) begin
         if (axil_bvalid !== 1'b1) fail("axil_bvalid dropped before axil_bready");
         else if (axil_bresp !== axil_held_bresp) fail("axil_bresp changed before axil_bready");
       end
-      if (axil_held_rvalid) begin
+      if (axil_held_rvalid && !axil_ports_off) begin
         if (axil_rvalid !== 1'b1) fail("axil_rvalid dropped before axil_rready");
         else if (axil_rdata !== axil_held_rdata || axil_rresp !== axil_held_rresp)
           fail("axil_rdata or axil_rresp changed before axil_rready");
       end
 
-      // One write and one read at a time
-      if (axil_aw_count > axil_b_count && axil_awready !== 1'b0) fail("axil_awready high with a write response owed");
-      if (axil_w_count > axil_b_count && axil_wready !== 1'b0) fail("axil_wready high with a write response owed");
-      if (axil_ar_count > axil_r_count && axil_arready !== 1'b0) fail("axil_arready high with read data owed");
+      // One write and one read at a time. A ready that rises with a response owed means that the
+      // response was dropped, and the transfer is then forgotten.
+      if ((axil_aw_count > axil_b_count && axil_awready !== 1'b0) || (axil_w_count > axil_b_count && axil_wready !== 1'b0)) begin
+        fail("axil_awready or axil_wready high while the response of an accepted write is owed");
+        axil_aw_count = axil_b_count;
+        axil_w_count = axil_b_count;
+      end
+      if (axil_ar_count > axil_r_count && axil_arready !== 1'b0) begin
+        fail("axil_arready high while the data of an accepted read is owed");
+        axil_ar_count = axil_r_count;
+      end
 
       if (axil_awvalid && axil_awready === 1'b1) axil_aw_count = axil_aw_count + 1;
       if (axil_wvalid && axil_wready === 1'b1) axil_w_count = axil_w_count + 1;
@@ -1295,19 +1317,45 @@ module jubbah_miu_tb #(
       if (axil_bvalid === 1'b1) begin
         if (axil_aw_count <= axil_b_count || axil_w_count <= axil_b_count)
           fail("axil_bvalid before both the address and the data of a write were taken");
-        if (axil_bready) axil_b_count = axil_b_count + 1;
+        else if (axil_bready) axil_b_count = axil_b_count + 1;
       end
       if (axil_rvalid === 1'b1) begin
         if (axil_ar_count <= axil_r_count) fail("axil_rvalid before the read address was taken");
-        if (axil_rready) axil_r_count = axil_r_count + 1;
+        else if (axil_rready) axil_r_count = axil_r_count + 1;
       end
       axil_held_bvalid = axil_bvalid === 1'b1 && !axil_bready;
       axil_held_bresp = axil_bresp;
       axil_held_rvalid = axil_rvalid === 1'b1 && !axil_rready;
       axil_held_rdata = axil_rdata;
       axil_held_rresp = axil_rresp;
+
+      // Every accepted transfer gets its response
+      if (axil_aw_count > axil_b_count && axil_w_count > axil_b_count && axil_bvalid !== 1'b1)
+        axil_write_waiting = axil_write_waiting + 1;
+      else axil_write_waiting = 0;
+      if (axil_ar_count > axil_r_count && axil_rvalid !== 1'b1) axil_read_waiting = axil_read_waiting + 1;
+      else axil_read_waiting = 0;
+      if (axil_write_waiting > AXIL_RESPONSE_LIMIT) begin
+        fail($sformatf("AXI4-Lite write accepted with no response after %0d fabric cycles", AXIL_RESPONSE_LIMIT));
+        axil_aw_count = axil_b_count;
+        axil_w_count = axil_b_count;
+        axil_write_waiting = 0;
+      end
+      if (axil_read_waiting > AXIL_RESPONSE_LIMIT) begin
+        fail($sformatf("AXI4-Lite read accepted with no data after %0d fabric cycles", AXIL_RESPONSE_LIMIT));
+        axil_ar_count = axil_r_count;
+        axil_read_waiting = 0;
+      end
     end
     axil_reset_event = 1'b0;
+  end
+
+  // The handshake outputs fall with rst_axil_n
+  always @(negedge rst_axil_n) begin
+    #(0.001);
+    if (axil_checks && {axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid} !== 5'b0)
+      fail($sformatf("AXI4-Lite handshake outputs %b (awready, wready, arready, bvalid, rvalid) after rst_axil_n fell",
+                     {axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid}));
   end
 
   function automatic bit axil_transfer_owed();
@@ -2777,6 +2825,62 @@ module jubbah_miu_tb #(
     status_check(1'b0);
   endtask
 
+  // rst_axil_n alone while a fabric master on another reset presents a write and a read in every
+  // cycle and takes each response at once. It keeps its valids up while the port is low.
+  localparam logic [31:0] IDLE_REGION = 32'h000F_0A00;
+
+  task automatic axil_reset_under_master(int lead, int offset, bit late);
+    bit presenting;
+    int drain_cycles;
+    presenting = 1'b1;
+    drain_cycles = 0;
+    fork
+      begin
+        fabric_drive_slot();
+        while (presenting || (axil_transfer_owed() && drain_cycles < 2 * AXIL_RESPONSE_LIMIT)) begin
+          axil_awvalid = presenting;
+          axil_awaddr = REG_REGION + 12'h1C;
+          axil_wvalid = presenting;
+          axil_wdata = IDLE_REGION;
+          axil_wstrb = 4'hF;
+          axil_bready = 1'b1;
+          axil_arvalid = presenting;
+          axil_araddr = REG_ID;
+          axil_rready = 1'b1;
+          if (!presenting) drain_cycles = drain_cycles + 1;
+          @(posedge fabric_sample);
+          if (axil_bvalid === 1'b1 && axil_bresp !== RESP_OKAY) fail($sformatf("bresp %b under a waiting master", axil_bresp));
+          if (axil_rvalid === 1'b1 && (axil_rdata !== ID_VALUE || axil_rresp !== RESP_OKAY))
+            fail($sformatf("ID reads %08h with rresp %b under a waiting master", axil_rdata, axil_rresp));
+          fabric_drive_slot();
+        end
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+        axil_arvalid = 1'b0;
+        axil_bready = 1'b0;
+        axil_rready = 1'b0;
+      end
+      begin
+        repeat (4 + lead) @(posedge fabric_clk);
+        repeat (offset) @(posedge clk);
+        if (late) #(real'(period_ps - 20) / 1000.0);
+        else #(RESET_NS);
+        rst_axil_n = 1'b0;
+        table_to_defaults();
+        repeat (6) @(posedge clk);
+        #(RESET_NS);
+        rst_axil_n = 1'b1;
+        repeat (12) @(posedge fabric_clk);
+        presenting = 1'b0;
+      end
+    join
+    if (axil_transfer_owed()) fail("AXI4-Lite transfer still owed after the waiting master stopped");
+    model_register_write(REG_REGION + 12'h1C, IDLE_REGION, 4'hF);
+    reg_check(REG_REGION + 12'h1C, IDLE_REGION);
+    reg_check(REG_BLOCK_MODE, {16'h0, block_mode});
+    reg_write(REG_REGION + 12'h1C, 32'h0);
+  endtask
+
   // A reset in each core cycle of an AXI4-Lite transfer into the table
   task automatic reset_sweep_axil(bit core);
     logic [1:0]  response;
@@ -2864,6 +2968,14 @@ module jubbah_miu_tb #(
     // rst_axil_n alone in mid-traffic, asserted in eight successive core cycles
     preload();
     for (int offset = 0; offset < 8; offset++) axil_reset_case(offset, offset % 3 == 1);
+
+    // rst_axil_n alone under a fabric master that keeps presenting, at each point of its transfers
+    for (int lead = 0; lead < 4; lead++) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        axil_reset_under_master(lead, offset, 1'b0);
+        axil_reset_under_master(lead, offset, 1'b1);
+      end
+    end
 
     // Later traffic at full rate over every sub-bank
     preload();
