@@ -465,6 +465,19 @@ module jubbah_miu_tb #(
     for (int i = 0; i < SECTORS; i++) memory_count[i] = 0;
   endfunction
 
+  // Memory as it stood when an MBIST start made it unknown. A test cancelled while pending
+  // never touched memory, so each sector not written since gets its kept value back.
+  int memory_kept_count [0:SECTORS-1];
+
+  function automatic void memory_forget_for_test();
+    for (int i = 0; i < SECTORS; i++) memory_kept_count[i] = memory_count[i];
+    memory_forget_all();
+  endfunction
+
+  function automatic void memory_recall_after_cancel();
+    for (int i = 0; i < SECTORS; i++) if (memory_count[i] == 0) memory_count[i] = memory_kept_count[i];
+  endfunction
+
   // A macro with an injected fault corrupts its own row, which the bench then leaves unchecked
   bit         faulty_place [0:SECTORS-1];
   logic [3:0] unchecked_lanes;
@@ -590,6 +603,7 @@ module jubbah_miu_tb #(
   longint       descriptors_accepted;
   longint       sectors_read;
   longint       completions_seen;
+  longint       last_completion_cycle;
 
   bit           request_fire;
   bit           write_fire;
@@ -607,6 +621,7 @@ module jubbah_miu_tb #(
     descriptors_accepted = 0;
     sectors_read = 0;
     completions_seen = 0;
+    last_completion_cycle = -1;
     request_fire = 1'b0;
     write_fire = 1'b0;
     read_fire = 1'b0;
@@ -910,7 +925,7 @@ module jubbah_miu_tb #(
     logic [7:0] completion_id;
 
     cycle = cycle + 1;
-    if (cycle == start_rise_cycle + 6) memory_forget_all();
+    if (cycle == start_rise_cycle + 6) memory_forget_for_test();
     request_fire = 1'b0;
     write_fire = 1'b0;
     read_fire = 1'b0;
@@ -1005,6 +1020,7 @@ module jubbah_miu_tb #(
       // Write completions, in acceptance order, after their beats
       if (wrc_valid === 1'b1) begin
         completions_seen = completions_seen + 1;
+        last_completion_cycle = cycle;
         progress_cycle = cycle;
         if (expected_completion.size() == 0) begin
           fail($sformatf("wrc_valid with no write outstanding (id %02h)", wrc_id));
@@ -3078,6 +3094,58 @@ module jubbah_miu_tb #(
     status_check(1'b0);
   endtask
 
+  // A write presented so that it is accepted at the fifth clk edge after the start bit's
+  // update, with its beats held for LATE_BEAT_CYCLES after the start's TAP sequence ends
+  localparam int LATE_BEAT_CYCLES = 60;
+
+  task automatic late_write_at_start(bit cancel);
+    longint completion_before;
+    longint accept_limit;
+
+    mbist_stop();
+    preload();
+    completion_before = completions_seen;
+    mbist_window = 1'b1;
+    hold_writes = 1'b1;
+    fork
+      mbist_start();
+      begin
+        wait (start_rise_cycle > cycle - 4);
+        accept_limit = start_rise_cycle + 6;
+        repeat (3) @(posedge clk);
+        send(1'b1, 12'h4C0, 12'h0, 8'h0, 8'h3F);
+        while (request_queue.size() > 0 && cycle <= accept_limit) @(posedge clk);
+        if (request_queue.size() > 0) fail("write presented at the fifth clk edge after the MBIST start was not accepted");
+      end
+    join
+    wait_cycles(LATE_BEAT_CYCLES);
+    if (completions_seen != completion_before) fail("write completed before its beats were sent");
+
+    // Cancelled while pending: nothing was overwritten
+    if (cancel) begin
+      trst_pulse(100.0);
+      memory_recall_after_cancel();
+      hold_writes = 1'b0;
+      tap_enter_idle();
+      drain();
+      mbist_window = 1'b0;
+      for (int i = 0; i < 16; i++) send(1'b0, 12'(i * 256), 12'h0, 8'h0, 8'hFF);
+      drain();
+      return;
+    end
+
+    hold_writes = 1'b0;
+    while (completions_seen == completion_before && cycle - start_rise_cycle < 20000) @(posedge clk);
+    if (completions_seen == completion_before) fail("write accepted at the fifth clk edge never completed");
+    while (req_ready !== 1'b1 && cycle - start_rise_cycle < 20000) @(posedge clk);
+    if (cycle - last_completion_cycle < 2560)
+      fail($sformatf("MBIST test ended %0d cycles after the write's completion, so it did not run wholly after it",
+                     cycle - last_completion_cycle));
+    mbist_wait(24'h0, 400);
+    mbist_window = 1'b0;
+    drain();
+  endtask
+
   task automatic test_tap();
     logic [63:0] captured;
     logic        done;
@@ -3197,6 +3265,14 @@ module jubbah_miu_tb #(
       drain();
     end
 
+    // A write accepted at the fifth clk edge, the last before requests are blocked, with its
+    // beats held back. The test waits for them, then runs wholly after the write's completion.
+    late_write_at_start(1'b0);
+
+    // The same write with the pending test cancelled by jtag_trst_n. Memory is kept, and the
+    // write lands when its beats come.
+    late_write_at_start(1'b1);
+
     // Test-Logic-Reset through TMS neither stops a test nor clears the status word
     mbist_window = 1'b1;
     mbist_start();
@@ -3239,6 +3315,7 @@ module jubbah_miu_tb #(
     axil_read(REG_STATUS, data, response, aborted);
     if (data[3] !== 1'b1) fail($sformatf("STATUS.mbist_busy is 0 while a test is pending (STATUS %08h)", data));
     core_reset_pulse(4);
+    memory_recall_after_cancel();
     read_ready_pct = 100;
     wait_cycles(20);
     mbist_window = 1'b0;
