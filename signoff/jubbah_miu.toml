@@ -58,10 +58,10 @@ modes  = ["func"]
 reason = "asserted asynchronously at its pin, released through the core reset synchronizers"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from   = ["rst_axil_n"]
 modes  = ["func"]
-reason = "sampled by a two-flop synchronizer on aclk, so the register file enters and leaves reset synchronously"
+reason = "a two-flop synchronizer on aclk resets the register file, which enters and leaves reset on aclk edges. A second aclk synchronizer, asserted asynchronously and released at its second edge, gates the AXI4-Lite readies and valids, which fall with the port"
 
 [[crossing]]
 scheme = "reset"
