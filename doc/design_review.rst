@@ -7,7 +7,7 @@ second time later, each time from the requirements and the plan alone. Each
 finding below is a failing case worked through the plan, with its severity, the
 fix now in the specification or the reason for none, and the test or run that
 covers it. A finding stays open until that test or run exists and passes.
-The status is that of the RTL at commit e6a1038.
+The status is that of the RTL at commit cb00821.
 
 1 First Review
 ==============
@@ -264,16 +264,19 @@ following table.
 ===========================
 
 The following changes to the plan were made after the second review, each for
-the run or failing test named in the table. Neither review saw them, and they
-have had no review of their own. Their own tests are listed with them.
+the run or failing test named in the table. They were then reviewed in the
+same way, from the requirements and the changed plan alone. The table gives
+each change, the case that the review worked through it, its severity where
+the case failed, and the fix and the test that cover it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 26 27 12
+   :widths: 5 22 15 28 18 12
 
    * - ID
      - Change
      - Called for by
+     - Review case and result
      - Covered by
      - Status
    * - C1
@@ -284,9 +287,13 @@ have had no review of their own. Their own tests are listed with them.
        cycles.
      - the top's placed timing: the path from the return arbiter into the
        register files' write pins missed setup at the slow corner
+     - A unit-stride read on an idle block reaches the first sector at edge
+       12, within the limit of 13. The slot of a read is freed at its grant,
+       so the credit loop is still five cycles and five credits per port keep
+       the full rate. The case held, and no fix is needed.
      - ``test=unit_stride`` (latency 12, 99%), ``test=tile_2d`` (99%), Murphi
        pipeline model
-     - not reviewed
+     - held, closed
    * - C2
      - The AXI4-Lite domain takes the core reset through its own two-flop
        synchronizer on ``aclk``, and ``rst_axil_n`` passes through a plain
@@ -295,13 +302,39 @@ have had no review of their own. Their own tests are listed with them.
      - the top's placed timing: the AXI ready and valid gates were launched
        from the core reset synchronizer on ``clk`` (-343 ps in the synthesis
        estimate), and the interface's reset rules for ``rst_axil_n``
-     - ``test=resets``, ``test=axil``, sign-off's crossing check
-     - not reviewed
+     - Medium. ``rst_axil_n`` falls 0.2 ns after an ``aclk`` edge while a
+       fabric master on another reset presents a write and a read. The readies
+       stay high for two more edges, so both are accepted with the port low,
+       and the domain's reset then clears ``axil_bvalid`` and ``axil_rvalid``
+       before they are sent. The master waits for ever, and ``axil_rvalid`` of
+       a read accepted before the fall stays high into the reset. Fixed at
+       commit cb00821: a second ``aclk`` synchronizer of ``rst_axil_n``,
+       asserted asynchronously, gates the five handshake outputs, which now
+       fall with the port. A response owed at the assertion is lost, and the
+       fabric resets its master with the block (Jubbah-MIU Interface, section
+       7.1).
+     - ``test=resets``: a fabric master that presents AW, W and AR in every
+       cycle, with ``rst_axil_n`` falling at 16 points of its transfers, and
+       a monitor that holds the handshake outputs low from the fall and fails
+       on any accepted transfer left without its response. It fails on the
+       RTL before cb00821. Also ``test=axil`` and sign-off's crossing check.
+     - fixed, closed
    * - C3
      - A test starts only after the block has been idle for three cycles, and
        ``wr_ready`` no longer falls for a test, so that the beats of a write
        accepted while requests are being blocked are taken.
      - a bench failure: a read accepted at the fourth ``clk`` edge after the
        start bit's update returned the test's pattern
-     - ``test=tap`` (reads presented in each cycle around the start)
-     - not reviewed
+     - A write accepted at the fifth ``clk`` edge after the start, the last
+       before requests are blocked, sends its beats late. The block is not
+       idle until they are taken, so the test waits, and the write reaches
+       memory before the test. A pending test cancelled by a reset has not
+       touched memory. The case held, but the bench presented only reads at
+       the start and forgot memory six cycles after every start, so neither
+       part was tested.
+     - ``test=tap``: that write with its beats held 60 cycles, completed at
+       least 2,560 cycles before the test ends with no failing macro, and
+       the same write with the pending test cancelled by ``jtag_trst_n``, read
+       back with all of memory. The cancel by ``rst_core_n`` reads memory
+       back too. The write case fails on the RTL before the change.
+     - held, closed

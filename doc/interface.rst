@@ -566,10 +566,17 @@ The core reset takes effect asynchronously in the core and AXI domains, and
 the outputs of both fall as it is asserted. A transfer at the first ``clk``
 or ``aclk`` edge after ``rst_core_n`` falls may or may not complete, and none
 completes after that. The AXI domain leaves the core reset at the second or
-third ``aclk`` edge after ``rst_core_n`` rises. ``rst_axil_n`` is sampled on
-``aclk``, and the AXI domain holds its outputs low from the second
-or third ``aclk`` edge after the port falls. AXI transfers complete normally
-until then.
+third ``aclk`` edge after ``rst_core_n`` rises.
+
+``rst_axil_n`` also takes effect asynchronously at the AXI4-Lite handshake
+outputs, which fall as the port falls. A transfer at an ``aclk`` edge that
+comes with the fall may or may not be accepted, and none is accepted at a
+later edge while the port is low. The register file is reset from the second
+or third ``aclk`` edge after the fall, and ``axil_bresp``, ``axil_rresp`` and
+``axil_rdata`` reach their reset value 0 then. A response owed when
+``rst_axil_n`` is asserted is never sent, whether its transfer was accepted
+before the fall or at the edge that comes with it. The fabric must therefore
+reset its AXI4-Lite master together with the block.
 
 7.2 Minimum Lengths
 -------------------
@@ -625,8 +632,8 @@ write beat held or accepted         lost. Each sector of the write       written
 read beats owed                     lost. None leaves after the first    sent                                 sent
                                     ``clk`` edge of the reset.
 completion owed                     lost                                 sent                                 sent
-AXI4-Lite response owed             lost. The fabric's master must be    lost                                 sent
-                                    reset or stopped with the block.
+AXI4-Lite response owed             lost. The fabric's master must be    lost. The fabric's master must be    sent
+                                    reset or stopped with the block.     reset with the block.
 TAP shift in progress               continues                            continues                            stopped, TAP in Test-Logic-Reset
 MBIST test pending                  cancelled. The start bit must be     continues                            cancelled, memory kept, flags
                                     seen at 0 before another test.                                            cleared

@@ -402,7 +402,10 @@ Reset            Synchronizer                     Domain reset
                  asynchronously and released at   synchronizer
                  the second edge of their clock
 ``rst_axil_n``   ``miu_sync`` on ``aclk``,        AXI domain, from the AND of this output and the
-                 synchronous in both directions   ``aclk`` synchronizer of ``rst_core_n``
+                 synchronous in both directions,  ``aclk`` synchronizer of ``rst_core_n``. The
+                 and a ``miu_reset_sync`` on      AXI4-Lite handshake gates take the AND of the
+                 ``aclk``, asserted               second synchronizer and the same core copy.
+                 asynchronously
 ``jtag_trst_n``  ``miu_reset_sync`` on            TAP, cleared asynchronously and released at the
                  ``jtag_tck``, and ``miu_sync``   second TCK edge. The ``clk`` copy aborts MBIST
                  on ``clk``                       and clears the MBIST flags.
@@ -432,9 +435,10 @@ keep that edge harmless.
    ``wr_ready``, ``rd_valid`` and ``wrc_valid``) are ANDed with a second copy
    of the ``clk`` synchronizer, and those of the AXI4-Lite channels
    (``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and
-   ``axil_rvalid``) with the AXI domain reset. The valids are gated like the
+   ``axil_rvalid``) with the asynchronously asserted ``aclk`` synchronizers
+   of ``rst_core_n`` and ``rst_axil_n``. The valids are gated like the
    readies, so every one of these outputs falls as the core reset is
-   asserted.
+   asserted, and the AXI4-Lite ones also as ``rst_axil_n`` is asserted.
 2. The MBIST done and fail flags, which the core reset does not clear, are
    written only while the core synchronizer output is high. A core reset
    during a test therefore cannot set a flag from a state register that is
@@ -472,7 +476,9 @@ The following table states what each reset alone does in each domain.
    * - ``rst_axil_n``
      - Runs on. Each sector in flight gets the old or the new mode, which is
        fine after the reset.
-     - Cleared as above. An AXI response that is owed is not sent.
+     - Cleared as above. The handshake outputs fall with the port, so no
+       transfer is accepted after it. An AXI response that is owed is not
+       sent, and the fabric resets its master with the block.
      - Not affected.
    * - ``jtag_trst_n``
      - Runs on. A pending test is cancelled before it touches memory. A
@@ -513,7 +519,10 @@ the period, so the need is 2 x 1.818 = 3.64 ns. The second stage then holds the
 domain in reset for at least one ``aclk`` cycle, which clears the
 whole domain. The domain enters reset two ``aclk`` edges after the
 first clean sample, and it stays in reset for as many cycles as the port was
-sampled low. The specified minimum is 3 ``aclk`` cycles (6 ``clk`` cycles,
+sampled low. The handshake gates need no edge to close. Their synchronizer
+releases at the second ``aclk`` edge after the port rises, at most one cycle
+apart from the register file's, and the handshake registers are still cleared
+then. The specified minimum is 3 ``aclk`` cycles (6 ``clk`` cycles,
 5.45 ns), which gives two clean samples.
 
 **TAP reset.** The TAP is cleared asynchronously and needs no TCK edge. The
@@ -624,10 +633,20 @@ core                                about 125 x 125 um  124.4 x 124.5 um
 outline (core and 2.16 um margin)   about 125 x 125 um  128.7 x 128.8 um
 ==================================  ==================  ==================
 
-RTL freeze is declared at commit e6a1038, the last change to the RTL, after
-both levels reached GDS and a whole sign-off run each. The slice outline is
-fixed from then on at 128.736 x 128.790 um, a die area of 16,580 um2, and an
-RTL change needs a reason from a report, a review or a failing test.
+RTL freeze is declared at commit e6a1038, after both levels reached GDS and a
+whole sign-off run each. The slice outline is fixed from then on at 128.736 x
+128.790 um, a die area of 16,580 um2, and an RTL change needs a reason from a
+report, a review or a failing test.
+
+One RTL change followed the freeze, at commit cb00821, for a review finding
+(Jubbah-MIU Design Review, section 3, change C2). The AXI4-Lite readies took
+``rst_axil_n`` only through the plain two-flop synchronizer, so they stayed
+high for two ``aclk`` edges after the port fell. A fabric master on another
+reset could have a write or read accepted with the port low, and the domain's
+reset then cleared the response that it waited for. A second ``aclk``
+synchronizer of ``rst_axil_n``, asserted asynchronously, now gates the five
+AXI4-Lite handshake outputs (section 6). The change adds two flip-flops to the
+top and none to the slice, and neither outline moved.
 
 The four macros stand along the south edge in two mirrored pairs, with their
 pin edges facing two logic columns that hold the queues and grants. The two
@@ -883,7 +902,8 @@ by the project's own count (Jubbah-MIU Design Review, finding R10).
 
 The figures measured so far are listed in the following table with the run
 that gave each. The testbench runs are named by their ``test=`` argument and
-ran on the RTL of commit e6a1038.
+ran on the RTL of commit e6a1038. The bench figures were measured again on the
+RTL of commit cb00821 and did not change.
 
 ====================================  ==========================  ======================================
 Figure                                Measured                    Run
