@@ -466,7 +466,8 @@ module jubbah_miu_tb #(
   endfunction
 
   // Memory as it stood when an MBIST start made it unknown. A test cancelled while pending
-  // never touched memory, so each sector not written since gets its kept value back.
+  // never touched memory, so each sector not written since gets its kept value back. Recall it
+  // before a core reset, which then forgets the writes that it may have cut short.
   int memory_kept_count [0:SECTORS-1];
 
   function automatic void memory_forget_for_test();
@@ -3314,8 +3315,8 @@ module jubbah_miu_tb #(
     wait_cycles(40);
     axil_read(REG_STATUS, data, response, aborted);
     if (data[3] !== 1'b1) fail($sformatf("STATUS.mbist_busy is 0 while a test is pending (STATUS %08h)", data));
-    core_reset_pulse(4);
     memory_recall_after_cancel();
+    core_reset_pulse(4);
     read_ready_pct = 100;
     wait_cycles(20);
     mbist_window = 1'b0;
