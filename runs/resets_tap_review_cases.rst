@@ -99,7 +99,5 @@ minimum and is not tested.
 
 The runs with the error limit lifted, the older read cases left out or the
 ``jtag_trst_n`` pulse left out used local copies of the bench that are not
-kept. The mutant check ran before the last bench change, which moves only the
-memory restore of the ``rst_core_n`` cancel case ahead of the reset.
-Coverage, gate-level simulation and sign-off's crossing check were not run,
+kept. Coverage, gate-level simulation and sign-off's crossing check were not run,
 since the last two need a netlist of the present RTL.
