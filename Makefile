@@ -162,7 +162,7 @@ signoff:
 	$(LEVEL_FLOW) LEVEL=miu_slice views macro-power-views
 	$(SIGNOFF) run $(SLICE_CONFIG) --out $(BUILD)/signoff/miu_slice
 	$(LEVEL_FLOW) LEVEL=miu_slice check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/miu_slice
-	$(LEVEL_FLOW) LEVEL=jubbah_miu finish
+	$(LEVEL_FLOW) LEVEL=jubbah_miu finish macro-power-views
 	$(SIGNOFF) run $(TOP_CONFIG) --out $(BUILD)/signoff/jubbah_miu
 	$(LEVEL_FLOW) LEVEL=jubbah_miu check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/jubbah_miu
 	$(MAKE) checks checks-fail
