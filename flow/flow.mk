@@ -12,6 +12,10 @@ PYTHON    ?= python3
 include $(REPO)/tools/tools.mk
 include $(FLOW_DIR)/$(LEVEL)/config.mk
 
+# View settings of a level may stand apart from config.mk, whose sum keys
+# the floorplan, so that adding them does not redo a routed layout.
+-include $(FLOW_DIR)/$(LEVEL)/views.mk
+
 LEVEL_CONFIG = $(FLOW_DIR)/$(LEVEL)/config.mk
 RESULTS      = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 REPORTS      = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
@@ -38,11 +42,13 @@ all: place check image
 
 # A stage reruns when the content of its inputs changes: its key holds
 # their sums and settings, and is rewritten only when that text differs.
+# Paths are kept relative to the checkout, so that a checkout in another
+# folder reuses the stages.
 # $(call stage-key,STAGE,FILES,SETTINGS,AFTER)
 define stage-key
 $(STAMPS)/$(1).key: FORCE | $(foreach stage,$(4),$(STAMPS)/$(stage).done)
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(sort $(2)) | sed 's|$(REPO)/||; s|$(WORK_HOME)/||'; echo '$(strip $(3))'; } > $$@.new
+	@{ sha256sum $(sort $(2)); echo '$(strip $(3))'; } | sed 's|$(REPO)/||g; s|$(WORK_HOME)/||g' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -66,7 +72,7 @@ synth: $(STAMPS)/synth.done
 # ----------------------------------------------------------------------
 
 PLAN_SCRIPT = $(FLOW_DIR)/$(LEVEL)/floorplan.py
-$(eval $(call stage-key,plan,$(SYNTH_NETLIST) $(PLAN_SCRIPT) $(SYNTH_LEFS),$(FLOORPLAN_TARGET_UTIL) $(FLOORPLAN_MARGIN) $(FLOORPLAN_ARGS) $(SCAN_FLOP_SWAP) $(PDN_M5_STRAP),synth))
+$(eval $(call stage-key,plan,$(SYNTH_NETLIST) $(PLAN_SCRIPT) $(SYNTH_LEFS) $(PIN_ORDER_FILE),$(FLOORPLAN_TARGET_UTIL) $(FLOORPLAN_MARGIN) $(FLOORPLAN_ARGS) $(SCAN_FLOP_SWAP) $(PDN_M5_STRAP),synth))
 
 $(STAMPS)/plan.done: $(STAMPS)/plan.key
 	$(PYTHON) $(PLAN_SCRIPT) --netlist $(SYNTH_NETLIST) --lef $(SYNTH_LEFS) --out $(FLOORPLAN_OUT) \
@@ -197,7 +203,7 @@ finish: $(STAMPS)/finish.done
 # abstract LEF.
 VIEW_SDC = $(VIEWS_DIR)/$(DESIGN_NAME)_views.sdc
 
-$(eval $(call stage-key,views,$(RESULTS)/6_final.odb $(CONSTRAINTS_SDC) $(FLOW_DIR)/common/views.tcl,$(VIEW_CORNERS),finish))
+$(eval $(call stage-key,views,$(RESULTS)/6_final.odb $(CONSTRAINTS_SDC) $(FLOW_DIR)/common/views.tcl $(VIEW_INPUTS),$(VIEW_CORNERS),finish))
 
 $(STAMPS)/views.done: $(STAMPS)/views.key
 	mkdir -p $(VIEWS_DIR)
