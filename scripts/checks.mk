@@ -196,9 +196,9 @@ IR_MAPS   = $(CHECKS_BUILD)/ir
 # $(call ir-maps,LEVEL,SIGNOFF)
 define ir-maps
 	$(PYTHON) $(CHECKS_DIR)/ir_map.py --voltages $(2)/ir/VDD.voltage.csv --net VDD --nominal $(SUPPLY_V) \
-	    --supply $(SUPPLY_V) --scale $(IR_SCALE) --png $(IR_MAPS)/$(1)_VDD.png
+	    --supply $(SUPPLY_V) --scale $(IR_SCALE) --png $(IR_MAPS)/$(1)_VDD.png --csv $(IR_MAPS)/$(1)_VDD.csv
 	$(PYTHON) $(CHECKS_DIR)/ir_map.py --voltages $(2)/ir/VSS.voltage.csv --net VSS --nominal 0 \
-	    --supply $(SUPPLY_V) --scale $(IR_SCALE) --png $(IR_MAPS)/$(1)_VSS.png
+	    --supply $(SUPPLY_V) --scale $(IR_SCALE) --png $(IR_MAPS)/$(1)_VSS.png --csv $(IR_MAPS)/$(1)_VSS.csv
 endef
 
 check-ir-slice:

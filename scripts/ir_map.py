@@ -132,6 +132,7 @@ def main():
     parser.add_argument("--supply", type=float, required=True, help="supply voltage, V, for the percentage")
     parser.add_argument("--scale", type=float, default=1.25, help="power multiple of the map")
     parser.add_argument("--png", required=True)
+    parser.add_argument("--csv", help="write each point's scaled drop here")
     args = parser.parse_args()
 
     data = read_voltages(args.voltages)
@@ -143,6 +144,10 @@ def main():
     worst = float(drops[worst_index])
     Path(args.png).parent.mkdir(parents=True, exist_ok=True)
     draw_map(data[:, :2], drops, worst, args.png)
+    if args.csv:
+        Path(args.csv).parent.mkdir(parents=True, exist_ok=True)
+        np.savetxt(args.csv, np.column_stack((data[:, :2], drops * 1e3)), fmt="%.4f", delimiter=",",
+                   header=f"x_um,y_um,{args.net}_drop_mV_at_{args.scale}x", comments="")
     print(f"{args.net}: {len(drops)} points, worst drop {worst * 1e3:.3f} mV "
           f"({100.0 * worst / args.supply:.3f}% of {args.supply} V) at {args.scale} times the analysed power, "
           f"at ({data[worst_index, 0]:.2f}, {data[worst_index, 1]:.2f}) um; map {args.png}")
