@@ -23,6 +23,7 @@ LEVEL_FLOW   = $(MAKE) --no-print-directory -f flow/flow.mk
 all: ci
 
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # ----------------------------------------------------------------------
 # Landing checks
@@ -42,9 +43,11 @@ ci: ci-tools
 ci-function:
 	$(CI_LINE) lock model-test unit check-xprop check-xprop-fail bench
 
-# The top's chain comes first, since it is the longer.
+# The top's chain comes first, since it is the longer. The placed top
+# keeps the held pin order.
 ci-layout:
-	$(CI_LINE) slice-place slice-views top-place top-early slice-checks slice-equiv slice-early
+	$(CI_LINE) slice-place slice-views top-place check-pin-order-placed check-pin-order-placed-fail top-early \
+	    slice-checks slice-equiv slice-early
 
 # Tools that come with the machine rather than from a package
 ci-tools:
@@ -155,7 +158,7 @@ top-place:
 	$(LEVEL_FLOW) LEVEL=jubbah_miu place
 
 # ----------------------------------------------------------------------
-# Sign-off of both levels, slice first
+# Sign-off of both levels, slice first, then the held pin order
 # ----------------------------------------------------------------------
 
 signoff:
@@ -165,7 +168,7 @@ signoff:
 	$(LEVEL_FLOW) LEVEL=jubbah_miu finish macro-power-views
 	$(SIGNOFF) run $(TOP_CONFIG) --out $(BUILD)/signoff/jubbah_miu
 	$(LEVEL_FLOW) LEVEL=jubbah_miu check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/jubbah_miu
-	$(MAKE) checks checks-fail
+	$(MAKE) checks checks-fail check-pin-order check-pin-order-fail
 
 clean:
 	rm -rf $(BUILD)/unit $(BUILD)/signoff $(BUILD)/miu_slice $(BUILD)/jubbah_miu
