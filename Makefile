@@ -158,7 +158,7 @@ top-place:
 	$(LEVEL_FLOW) LEVEL=jubbah_miu place
 
 # ----------------------------------------------------------------------
-# Sign-off of both levels, slice first, then the held pin order
+# Sign-off of both levels, slice first, then the hand-off views
 # ----------------------------------------------------------------------
 
 signoff:
@@ -169,6 +169,7 @@ signoff:
 	$(SIGNOFF) run $(TOP_CONFIG) --out $(BUILD)/signoff/jubbah_miu
 	$(LEVEL_FLOW) LEVEL=jubbah_miu check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/jubbah_miu
 	$(MAKE) checks checks-fail check-pin-order check-pin-order-fail
+	$(MAKE) handoff handoff-fail
 
 clean:
 	rm -rf $(BUILD)/unit $(BUILD)/signoff $(BUILD)/miu_slice $(BUILD)/jubbah_miu
