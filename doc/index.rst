@@ -10,4 +10,5 @@ hardened slices, built in ASAP7 at 1.1 GHz.
 
    specification
    interface
+   pin_order
    design_review

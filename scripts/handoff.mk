@@ -142,7 +142,8 @@ handoff-items = \
     $(foreach rail,VDD VSS,"ir/$(1)_$(rail).png=$(HANDOFF_SIGNOFF_$(1))/ir/$(rail).voltage.csv (sign-off's IR drop at 1.25 times)" \
         "ir/$(1)_$(rail).csv=$(HANDOFF_SIGNOFF_$(1))/ir/$(rail).voltage.csv (sign-off's IR drop at 1.25 times)") \
     "ir/$(1)_ir.txt=IR map check of $(HANDOFF_SIGNOFF_$(1))/ir" \
-    "readback.txt=read-back of the views above"
+    "readback.txt=read-back of the views above" \
+    $(if $(filter jubbah_miu,$(1)),"pin_order.rst=$(TOP_RESULTS)/6_final.def (pin table, equal to doc/pin_order.rst)")
 
 # $(call handoff-manifest,LEVEL,IR_TARGET)
 define handoff-manifest
@@ -164,7 +165,16 @@ define handoff-level
 	$(foreach mode,$(HANDOFF_MODES),
 	$(call handoff-sdc,$(1),$(mode)))
 	$(call handoff-read,$(1))
+	$(if $(filter jubbah_miu,$(1)),$(handoff-pin-order))
 	$(call handoff-manifest,$(1),$(2))
+endef
+
+# The pin table of the final DEF goes with the top's views, and the copy
+# in doc/ must be that same table.
+define handoff-pin-order
+	$(PIN_ORDER) --def $(TOP_RESULTS)/6_final.def --doc $(HANDOFF_DIR)/jubbah_miu/pin_order.rst
+	cmp $(HANDOFF_DIR)/jubbah_miu/pin_order.rst $(PIN_ORDER_DOC) || \
+	    { echo "HANDOFF FAIL: $(PIN_ORDER_DOC) is not the table of the final DEF, run make pin-order-doc"; exit 1; }
 endef
 
 # Each level's stages are brought up to date by their content stamps, so
