@@ -50,7 +50,7 @@ HANDOFF_LEFS_jubbah_miu    = $(KIT_LEFS) $(CHECKS_REPO)/build/jubbah_miu/macros/
 HANDOFF_BLOCKS_miu_slice   =
 HANDOFF_BLOCKS_jubbah_miu  = miu_slice 4
 HANDOFF_GDS_BLOCKS_miu_slice  =
-HANDOFF_GDS_BLOCKS_jubbah_miu = --block miu_slice:4:$(HANDOFF_RESULTS_miu_slice)/6_final.def
+HANDOFF_GDS_BLOCKS_jubbah_miu = --block miu_slice:4:$(HANDOFF_RESULTS_miu_slice)/6_final.def:$(HANDOFF_DIR)/miu_slice/miu_slice.gds
 
 # Files that sign-off must have read for its parasitics and netlist to
 # belong to this database
