@@ -151,7 +151,8 @@ define handoff-manifest
 	    TOP_SIGNOFF=$(TOP_SIGNOFF) > $(HANDOFF_DIR)/$(1)/ir/$(1)_ir.txt || { cat $(HANDOFF_DIR)/$(1)/ir/$(1)_ir.txt; exit 1; }
 	cat $(HANDOFF_DIR)/$(1)/ir/$(1)_ir.txt
 	$(HANDOFF) manifest --level $(1) --dir $(HANDOFF_DIR)/$(1) --root $(CHECKS_REPO) \
-	    --database $(HANDOFF_RESULTS_$(1))/6_final.odb --item $(call handoff-items,$(1))
+	    --database $(HANDOFF_RESULTS_$(1))/6_final.odb --report $(HANDOFF_SIGNOFF_$(1))/report.json \
+	    --item $(call handoff-items,$(1))
 endef
 
 # ----------------------------------------------------------------------
@@ -208,7 +209,8 @@ handoff-fail:
 	cp -r $(HANDOFF_DIR)/miu_slice $(HANDOFF_FAULT)/views
 	rm $(HANDOFF_FAULT)/views/miu_slice.v $(HANDOFF_FAULT)/views/manifest.txt
 	! $(HANDOFF) manifest --level miu_slice --dir $(HANDOFF_FAULT)/views --root $(CHECKS_REPO) \
-	    --database $(HANDOFF_RESULTS_miu_slice)/6_final.odb --item $(call handoff-items,miu_slice) \
+	    --database $(HANDOFF_RESULTS_miu_slice)/6_final.odb --report $(SLICE_SIGNOFF)/report.json \
+	    --item $(call handoff-items,miu_slice) \
 	    > $(HANDOFF_FAULT)/manifest.log
 	grep "missing view" $(HANDOFF_FAULT)/manifest.log
 

@@ -70,6 +70,12 @@ def commit(root):
     return head.stdout.strip()[:12] + ("+changes" if changed else "")
 
 
+def verdict(report):
+    if not Path(report).is_file():
+        fail(f"missing {report}")
+    return json.loads(Path(report).read_text()).get("verdict", "no verdict")
+
+
 def manifest(args):
     folder = Path(args.dir)
     rows = []
@@ -96,6 +102,7 @@ def manifest(args):
     lines = [f"Hand-off views of {args.level}",
              f"Commit    {revision}",
              f"Database  {relative(database, args.root)}  sha256 {sha256(database)}",
+             f"Sign-off  {verdict(args.report)} in {relative(args.report, args.root)}",
              "",
              "  ".join(cell.ljust(width) for cell, width in zip(headings, widths + [0])).rstrip()]
     lines += ["  ".join([row[0].ljust(widths[0]), row[1].rjust(widths[1]), row[2].ljust(widths[2]), row[3]])
@@ -142,6 +149,7 @@ def main():
     listing.add_argument("--dir", required=True)
     listing.add_argument("--root", required=True)
     listing.add_argument("--database", required=True)
+    listing.add_argument("--report", required=True, help="sign-off's report.json")
     listing.add_argument("--item", nargs="+", required=True, metavar="FILE=SOURCE")
 
     reading = commands.add_parser("logs", help="read-back logs free of errors")
