@@ -20,6 +20,11 @@ TOOL_COMMANDS = $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) $(SIM_EXE)
 # A Tcl script in the layout tool, with OpenROAD's command line
 PNR_SCRIPT    = $(PNR_EXE) -no_init -threads $(TOOL_THREADS) -exit
 
+# Warnings that a read-back of block views may give: a block's clock
+# or test pin left open under a wrapper, and the limits of a block's
+# timing model (pins that switch together, tied pins)
+PNR_READBACK_WARNINGS = STA-9701 STA-3792 STA-3793
+
 # Four-state run of a file list; the caller fills in the fields
 SIM_FOUR_STATE = $(SIM_EXE) sim -f {files} --top {top} --seed {seed}
 
