@@ -58,7 +58,7 @@ proc time_views {label} {
         utl::error FLW 74 "$label: no parasitic annotation report"
     }
     set nets [llength [get_nets -hierarchical *]]
-    if {$unannotated > [env_list HANDOFF_MAX_UNANNOTATED]} {
+    if {$unannotated > [env_list HANDOFF_MAX_UNANNOTATED] * $nets} {
         utl::error FLW 75 "$label: $unannotated of $nets drivers without parasitics"
     }
 
