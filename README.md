@@ -129,8 +129,10 @@ module serve only the IR maps and the picture, which CI does not draw.
 | `make unit` | unit benches of the slice, TAP and MBIST |
 | `make model` | the Murphi models of the ordering and credit protocol |
 | `make slice-place`, `make top-place` | a level from RTL to placement |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, and the project's checks with their failing cases (about 2 hours) |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, the project's checks with their failing cases, the held pin order and the hand-off views (about 2 hours) |
+| `make handoff` | the hand-off views of each level from its final database and sign-off run, in `build/handoff/LEVEL/`: GDS (the top's with the slices merged), abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode, the IR map data of both rails and, for the top, the pin table, each read back by the tool that takes it and listed in `manifest.txt` (46 seconds after sign-off, plus 28 seconds the first time for the top's views) |
+| `make pin-order-doc` | `doc/pin_order.rst` from the top's final DEF |
 
-The documents are in `doc/`: the specification, the interface and the design
-review table. `runs/` holds the run table and records, and `runs/excerpts/`
-the sign-off output.
+The documents are in `doc/`: the specification, the interface, the pin order
+and the design review table. `runs/` holds the run table and records, and
+`runs/excerpts/` the sign-off output.
