@@ -11,4 +11,5 @@ hardened slices, built in ASAP7 at 1.1 GHz.
    specification
    interface
    pin_order
+   integration
    design_review
