@@ -24,6 +24,7 @@ all: ci
 
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/images.mk
 
 # ----------------------------------------------------------------------
 # Landing checks
