@@ -49,25 +49,34 @@ slice   ``miu_mbist_slice``       March C- of the four sub-banks                
 ======  ========================  ==================================================  ===============
 
 The estimates in this table add up to about 22,000 cells for the slice and
-about 28,500 for the top. The return crossbar carries most of the top's
-excess over the planned 18,000. It holds five sectors for each of the eight
-slice return ports (section 4.4), 40 slots of 137 bits (128 data bits and a
-9-bit tag), where the first estimate of 5,000 cells counted 16 slots.
-
-The synthesized counts are given in the following table. Counts by unit are
-given in the run records.
+about 28,500 for the top, where the plan gave 18,000 for the top's own
+logic. The sizes measured at synthesis, with the sizing parameter at 6, the
+largest the plan allows (section 1.3), replace the plan's figures as the
+following table shows.
 
 =============================  ========  ===========  =======
-Netlist                        Estimate  Synthesized  Ceiling
+Netlist                        Plan      Synthesized  Ceiling
 =============================  ========  ===========  =======
-slice, queue depth 4           22,000    10,796       44,000
+slice, queue depth 4           22,000    10,796
 slice, queue depth 6 (chosen)  22,000    13,278       44,000
-top's own logic                18,000    32,098       36,000
+top's own logic                18,000    32,567       36,000
+unique, slice and top          40,000    45,845
 =============================  ========  ===========  =======
 
-The slice stays about 40% under its estimate, and nothing was added to reach
-it. The top's own logic is 1.8 times its plan figure and 11% under its
-ceiling.
+The slice is 40% under its plan, and every unit came in under its estimate.
+At depth 4 a sub-bank took 2,050 cells against 3,800, the return unit 1,129
+against 2,500, MBIST 464 against 1,300 and the input crossbar 302 against
+3,000 (run record R01). Depth 6 added about 2,500 cells, and no larger depth is
+allowed. Nothing was added to reach the plan, because every cell must serve
+the function.
+
+The top's own logic is 1.8 times its plan and 10% under its ceiling. The
+return crossbar carries most of the excess. It holds five sectors for each of
+the eight slice return ports (section 4.4), 40 slots of 137 bits (128 data
+bits and a 9-bit tag), where the first estimate of 5,000 cells counted 16
+slots. Synthesized alone, it took 12,453 cells, and the request crossbar
+5,883 against 2,500 (run record R04). Nothing was cut to reach the plan,
+because the buffer slots are set by the return credit loop.
 
 1.2 Memories
 ------------
@@ -738,10 +747,27 @@ except that each slice's scan pins lie on the south edge below that slice.
 =============
 
 The clock enters at the centre of the south edge and runs up the central
-channel as a buffered trunk of about 210 um to the band's centre. There it
-splits to the band's sinks and to the four slices' clock pins on their north
-edges, 142 um away for the inner slices and 278 um for the outer ones. The
-slice's tree is built in the slice. The top's tree builder balances each slice
+channel to the band's south edge, just above the slices. The routed lengths
+in the final layout of run R10 are given in the following table, from the
+``clk`` port to each slice's clock pin on its north edge.
+
+==========================================  ===============  =======
+Segment                                     Routed length    Buffers
+==========================================  ===============  =======
+trunk, port to the split at (279.4, 142.0)  145.9 um         2
+split to ``u_slice1``                       121.6 um         4
+split to ``u_slice2``                       197.4 um         4
+split to ``u_slice3``                       216.3 um         4
+split to ``u_slice0``                       224.6 um         4
+port to slice pin, shortest and longest     267.5, 370.5 um  6
+==========================================  ===============  =======
+
+The trunk is one buffer at the port and one net of 138.2 um up the channel.
+The split buffer drives two branches along the band's south side, one toward
+slices 0 and 1 and one toward slices 2 and 3, and each slice pin ends in two
+buffers that set its latency. The slice's tree is built in the slice. Its
+clock pin on the north edge feeds a trunk of 48.2 um to the root buffer, and
+branches of 40.1 to 76.4 um reach the four macros' clock pins. The top's tree builder balances each slice
 by the latest sink of the slice's timing view, but most of the slice's
 registers are clocked about 30 ps sooner. After the tree is built, buffers at
 each slice's clock pin therefore bring the slice's median register latency,
@@ -792,7 +818,7 @@ sum                                      3.0%       2.4%                     16.
 =======================================  =========  =======================  ==========
 
 The slice gets the small share because its pins cover its whole area, and the
-top's M7 straps feed them at a pitch of 9.6 um (section
+top's M7 straps feed them at a pitch of 10.8 um (section
 11.4). Most of the drop lies in the
 top's path from the bumps through M9 and M8.
 
@@ -826,42 +852,61 @@ Review, finding S3).
 11.4 Strap Pitch
 ----------------
 
-The strap pitches are derived from the drop shares with the kit's resistances
-(M1 and M2 rails of 0.018 um in parallel, 27.9 ohm/um, M5 0.46 ohm/sq, M6
-0.38 ohm/sq, 17.2 ohm for each V2 and V3 cut and 11.8 ohm for each V4 and V5
-cut). The current density is an estimate until the first power run. The
-sub-bank macro draws 5.0 mA over 1,404 um2, 3.6 uA/um2, and 1.5 times that,
-5.4 uA/um2, is taken for the densest logic. Pitches below are for one net,
-with VDD and VSS straps side by side.
+The straps are set by the flow's settings of each level and measured in the
+final layouts of run R10. They are listed in the following table, with the
+pitch between two straps of one net. VDD and VSS straps of a layer run side by
+side.
+
+=====  =====  ==========  =========  =========  ==========================
+Level  Layer  Direction   Width      Pitch      Straps of each net
+=====  =====  ==========  =========  =========  ==========================
+slice  M5     vertical    0.120 um   5.4 um     23
+slice  M6     horizontal  0.288 um   5.4 um     23, the supply pins
+top    M5     vertical    0.120 um   5.4 um     105, band and channels
+top    M6     horizontal  0.288 um   5.4 um     52, band and channels
+top    M7     vertical    0.544 um   10.8 um    53
+top    M8     horizontal  1.600 um   10.0 um    28
+top    M9     vertical    1.600 um   10.0 um    55 VDD, 56 VSS
+=====  =====  ==========  =========  =========  ==========================
+
+The rails on M1 and M2 are 0.018 um wide at the row pitch of 0.54 um. The M9
+straps of the two nets alternate every 5 um, so every 16 um bump pad covers
+two straps of its own net.
+
+The drops are estimated from the kit's resistances (M1 and M2 rails of
+0.018 um in parallel, 27.9 ohm/um, M5 0.46 ohm/sq, M6 0.38 ohm/sq, 17.2 ohm for
+each V2 and V3 cut and 11.8 ohm for each V4 and V5 cut) and a current density
+taken before the first power run. The sub-bank macro draws 5.0 mA over
+1,404 um2, 3.6 uA/um2, and 1.5 times that, 5.4 uA/um2, is taken for the
+densest logic. The slice's path is summed in the following steps, at virus
+power.
 
 1. Each VDD rail feeds a strip 0.54 um high, 2.9 uA per um of rail. Between M5
-   straps at pitch ``p`` (in um) the rail drops
-   2.9 uA/um x 27.9 ohm/um x p\ :sup:`2` / 8, which is 0.05 mV at 2.16 um.
-   The via stack from M2 to M5 (one cut on each of V2, V3 and V4, 46 ohm)
-   carries 2.9 uA x ``p``, 0.29 mV at 2.16 um. The
-   stack grows linearly with the pitch and the rail with its square, so at
-   10.8 um the two would take 2.65 mV, nearly the slice's whole share. The
-   M5 straps therefore stay at 2.16 um, 0.12 um wide.
-2. An M5 strap collects 11.7 uA per um and is fed by M6 straps at a pitch of
-   4.32 um (0.288 um wide). It drops 0.1 mV, and the V5 cuts at each crossing
-   (50 uA on at least two cuts) about 0.3 mV.
-3. An M6 strap collects 23 uA per um and is fed where the top's M7 straps
-   cross it. At an M7 pitch ``r`` it drops 3.85 uV x r\ :sup:`2`, which is
-   0.45 mV at 10.8 um and 1.8 mV at 21.6 um. The M7 straps are set at 9.6 um,
-   which brings the slice's sum to about 1.1 mV of its 2.8 mV.
-4. In the band, the vertical buses run on M5 and M7 from pins 0.96 um apart on
-   each layer. The band's M5 straps are set at 1.92 um and its M7 straps at
-   9.6 um, both multiples of 0.96 um, and each strap pair sits midway between
-   two pins of its layer, so no strap takes a bus track. The band's rails and
-   M5 to M7 straps drop about as much as the slice's, about 1.2 mV of the top's
-   14.0 mV.
-5. M7 over the slices, and M8 and M9 over the whole die, carry most of the
-   current and take the rest of the top's share, about 12.8 mV. The widths of
-   M7 to M9 and the pitches of M8 and M9 are set from the first IR run,
-   because the kit's RC table gives no figure for M8 and M9.
+   straps at a pitch of 5.4 um the rail drops
+   2.9 uA/um x 27.9 ohm/um x 5.4\ :sup:`2` / 8 = 0.29 mV. The via stack from
+   M2 to M5 (one cut on each of V2, V3 and V4, 46 ohm) carries
+   2.9 uA x 5.4 = 15.7 uA, 0.72 mV.
+2. An M5 strap collects 5.4 uA/um2 x 5.4 um = 29 uA per um and is fed by M6
+   straps at a pitch of 5.4 um. It drops 0.41 mV (3.83 ohm/um), and the V5
+   cuts at each crossing carry 157 uA on at least two cuts, 0.93 mV.
+3. An M6 strap also collects 29 uA per um and is fed where the top's M7
+   straps cross it, at a pitch of 10.8 um. It drops
+   29 uA/um x 1.32 ohm/um x 10.8\ :sup:`2` / 8 = 0.56 mV.
 
-The measured drops of both levels and both rails are given in the run
-records.
+The sum is 2.9 mV, just above the slice's share of 2.8 mV at virus power.
+The measured drop is 1.43 mV on VDD and 1.35 mV on VSS, about half of the
+estimate, because the logic draws far less than the density taken. The
+slice's cells draw 6.3 mA over the 9,868 um2 of the core outside the macros,
+0.64 uA/um2 on average. The worst VDD point is the clock buffer beside the pin
+edge of macro 2, and the worst VSS point lies in the band above the macros.
+
+In the top's band, the vertical buses run on M5 and M7 from pins 1.02 um
+apart on each layer. Each pin is placed on the free track of its layer
+nearest its place, clear of the straps (section 9.3), so no strap takes a bus
+track. M7 over the slices, and M8 and M9 over the whole die, carry the
+current from the bumps to the band and to the slices' M6 pins and take most of
+the top's share.
+
 
 12 Targets
 ==========
