@@ -20,7 +20,7 @@ each level are listed in the following table.
 =============================  ==========================================================
 File                           Content
 =============================  ==========================================================
-``LEVEL.gds``                  layout, the top merged with the slice's layout
+``LEVEL.gds``                  layout, the top's merged with the slice's
 ``LEVEL.lef``                  abstract view with pins, supply straps and obstructions
 ``LEVEL_CORNER.lib``           timing model at the slow, typical and fast corners
 ``LEVEL.v``                    final netlist
@@ -362,11 +362,11 @@ The limits below apply to every figure of these notes and of the views.
    timing by 10% at every corner, and their power is the stated figure, so
    SRAM timing and the power and IR figures are estimates.
 2. The DRC deck runs on a sample of windows of each layout, 36 of the slice's
-   169 and 331 of the top's 1,653 in R08. The windows not sampled were not
-   checked.
-3. DRC markers of the eleven rule classes that a stock block of the kit also
-   breaks are not judged (17,969 in the slice and 226,923 at the top in R08).
-   Only markers outside these classes fail sign-off, and there were none.
+   169 and 331 of the top's 1,653. The windows not sampled were not checked.
+3. DRC markers of the rule classes that a stock block of the kit also breaks
+   are not judged. The slice has 17,969 markers in 11 such rules (R08) and the
+   top 228,225 in 17 (R10). Only markers outside these classes fail sign-off,
+   and there were none.
 4. The IR drop is static (section 6.3). Metal fill was not inserted.
 5. Flat timing across both levels is a check of the project's own, on
    the same parasitics as the views.
