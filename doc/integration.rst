@@ -246,48 +246,88 @@ analysis repeated.
 The limit is 3% of the supply per rail at 1.25 times the virus power, from
 the bump to the cell. The drops of the two levels add, so the limit is shared
 between them as the following table shows. The measured figures are the
-worst point of each map (section 6.4).
+worst point of each map in run R10, where the slice's layout is that of R08.
 
-==========================  ==============  ==================  ==================
-Level                       Share at 1.25x  VDD                 VSS
-==========================  ==============  ==================  ==================
-top, bumps to slice pins    2.5%, 17.5 mV   1.69%, R08          1.74%, R08
+===========================  ==============  =================  =================
+Level                        Share at 1.25x  VDD                VSS
+===========================  ==============  =================  =================
+top, bumps to slice pins     2.5%, 17.5 mV   1.69%, 11.82 mV    1.74%, 12.19 mV
 and to the top's cells
-slice, pins to cells        0.5%, 3.5 mV    0.256%, R08         0.241%, R08
-==========================  ==============  ==================  ==================
+slice, pins to cells         0.5%, 3.5 mV    0.256%, 1.79 mV    0.241%, 1.68 mV
+sum                          3.0%, 21.0 mV   1.95%, 13.61 mV    1.98%, 13.87 mV
+===========================  ==============  =================  =================
 
 The 3% covers the block alone. The chip's grid, bumps and package must hold
 every bump at 0.70 V at the block's current, and their own drop is not part of
-this limit.
+this limit. The bump currents at 1.25 times the virus power are far from even,
+as the following table shows for run R10, so the chip's supply must be sized
+for the largest.
+
+=====  =====  ===========  ==================  =================
+Net    Bumps  Total        Smallest a bump     Largest a bump
+=====  =====  ===========  ==================  =================
+VDD    28     209.1 mA     1.54 mA             17.61 mA
+VSS    27     209.1 mA     1.45 mA             18.46 mA
+=====  =====  ===========  ==================  =================
+
+The largest currents flow in the bumps over the two outer slices, and the
+smallest in the bumps at the west and east ends of the band.
 
 6.3 Slice Current in the Top Analysis
 -------------------------------------
 
-The top analysis does not model the slices' grids. Each slice instance draws
-its whole virus power, from the slice's own sign-off run on the top's power
-workload, at points on its M6 supply pins, which the top's M7 straps reach
-through vias. The top's map marks these points. The slice's own analysis then takes
-its 23 M6 straps of each net as ideal and gives the drop inside the slice.
+The top analysis does not model the slices' grids. Each slice is one load,
+which draws its whole virus power, from the slice's own sign-off run on the
+top's power workload. Its current is drawn at the midpoint of each of its 23
+M6 supply straps of each net, where the top's M7 straps reach those straps
+through vias, and the 23 points are joined in one terminal, so the grid sets
+how the current divides among them. In run R10 a point draws 0.55 to 2.76 mA
+on VDD. The top's maps mark these points, and each slice's label gives the
+drop at its terminal. The slice's own analysis then takes its 23 M6 straps of
+each net as ideal and gives the drop inside the slice.
 
-The sum of the two worst figures is an upper bound of the path from a bump to
-a slice cell, so the split is conservative in that respect. The worst top
-drop and the worst slice drop do not lie on one path, and each slice draws
-its current at fewer points than its cells do. The figures are not conservative in the following
-respects.
+The split is conservative in the following respects.
 
-1. The activity comes from a simulation without cell delays, so glitch
+1. The two worst figures are added, although they do not lie on one path.
+   The worst top drop is at the terminal of ``u_slice1``, and the slice's
+   worst VDD point is a clock buffer beside a macro.
+2. Each slice's current runs along its M6 straps to their midpoints, which
+   is a longer path than the cells' own, spread along the straps.
+3. The analysis is at 1.25 times the virus power, which is itself a
+   full-rate workload with data complemented every cycle.
+
+The figures are not conservative in the following respects.
+
+1. The joined terminal lets current move from a weakly fed strap to a
+   stiffer one, which the slice's cells can do only through the slice's own
+   grid. A strap whose cells draw more than the grid gives it sees more than
+   the terminal's drop. The sum stays 7.4 mV on VDD and 7.1 mV on VSS under
+   the limit, and that margin is what covers such a strap.
+2. The activity comes from a simulation without cell delays, so glitch
    power is left out.
-2. The macro power is the stated figure (3.5 mW and 2.0 mW), not a measured
+3. The macro power is the stated figure (3.5 mW and 2.0 mW), not a measured
    one, since the macro views are typical-only abstracts.
-3. All four slices draw the power of ``u_slice0``. The virus strides over
+4. All four slices draw the power of ``u_slice0``. The virus strides over
    all sixteen sub-banks, so the four differ little.
-4. The analysis is static at the typical corner. The dynamic drop of a
+5. The analysis is static at the typical corner. The dynamic drop of a
    current step, such as MBIST start or the first full-rate cycle, is not
    analysed.
 
 A check of the project compares the top analysis's total current with the
 four slices' power and the top's own, and fails when they differ by more than
 2%.
+
+The maps of both rails at both levels are shown below. Each names its run,
+its scale and its worst point, and each is drawn from the sign-off data by
+``scripts/ir_picture.py`` (``make images RUN=R10``).
+
+.. image:: images/jubbah_miu_ir_vdd.png
+
+.. image:: images/jubbah_miu_ir_vss.png
+
+.. image:: images/miu_slice_ir_vdd.png
+
+.. image:: images/miu_slice_ir_vss.png
 
 6.4 Virus Power
 ---------------
