@@ -333,20 +333,21 @@ its scale and its worst point, and each is drawn from the sign-off data by
 ---------------
 
 The virus power of one instance and of the 144 instances of the die is given
-in the following table, at the typical corner, 0.70 V, for run R08.
+in the following table, at the typical corner, 0.70 V, for run R10.
 
-=========================================  ===========  =============  ===========
+=========================================  ===========  =============  =============
 Figure                                     One slice    One instance   144 instances
-=========================================  ===========  =============  ===========
-virus power                                18.78 mW     117.9 mW       16.98 W
-virus power x 1.25                         23.48 mW     147.4 mW       21.22 W
-supply current x 1.25                      33.5 mA      210.5 mA       30.3 A
-=========================================  ===========  =============  ===========
+=========================================  ===========  =============  =============
+virus power                                18.78 mW     117.1 mW       16.86 W
+virus power x 1.25                         23.48 mW     146.4 mW       21.08 W
+supply current x 1.25                      33.5 mA      209.1 mA       30.11 A
+=========================================  ===========  =============  =============
 
-Of the instance's 168.4 mA at virus power, the four slices draw 26.8 mA each,
-the top's cells 37.5 mA and its eight register files 23.6 mA. The macros'
+Of the instance's 167.3 mA at virus power, the four slices draw 26.8 mA each,
+the top's cells 36.4 mA and its eight register files 23.6 mA. The macros'
 figures are stated, not measured (section 8). At 1.25 times the virus power
-one instance draws 210.5 mA over 28 VDD bumps, 7.5 mA a bump on average.
+one instance draws 209.1 mA over 28 VDD bumps, 7.5 mA a bump on average and
+17.6 mA at most (section 6.2).
 
 7 Timing Views
 ==============
