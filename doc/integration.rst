@@ -118,19 +118,25 @@ because the AXI domain is reset on ``aclk`` edges.
 
 The clock trees of both levels are built in the block. The chip's tree must
 deliver ``clk`` to the ``clk`` pin at the latency at which the cluster's and
-the fabric's flip-flops are clocked, less the block's own insertion delay,
-which is given in the following table for run R08.
+the fabric's flip-flops are clocked, less the block's own insertion delay.
+The insertion delays to the block's own registers are given in the following
+table for run R10, whose slice layout is that of R08.
 
-=====================================  ==============
-Figure                                 R08
-=====================================  ==============
-top insertion delay, own registers     396.9 ps
-slice insertion delay, own registers   204.6 ps
-skew across both levels, SS and FF     56.8 ps, 36.5 ps
-=====================================  ==============
+=====================  ==========  ==========  ==========
+Figure                 SS          TT          FF
+=====================  ==========  ==========  ==========
+top, ``clk``           411.7 ps    315.5 ps    260.6 ps
+top, ``aclk``          402.8 ps    307.8 ps    253.5 ps
+top, ``jtag_tck``      155.6 ps    118.6 ps    97.7 ps
+slice, ``clk`` pin to  204.6 ps    149.3 ps    118.1 ps
+its registers
+=====================  ==========  ==========  ==========
 
-The port budgets of section 7.2 are taken with the clock ideal at the pin, so
-the timing views carry the block's insertion delay in their arcs.
+The skew among the top's own registers is 23.1 ps, and among the slice's
+26.3 ps. Across both levels, measured flat on R08, the skew is 56.8 ps at SS
+and 36.5 ps at FF, against a limit of 100 ps. The port budgets of section 7.2
+are taken with the clock ideal at the pin, so the timing views carry the
+block's insertion delay in their arcs.
 
 4 Resets
 ========
