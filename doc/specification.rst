@@ -59,8 +59,9 @@ Netlist                        Plan      Synthesized  Ceiling
 =============================  ========  ===========  =======
 slice, queue depth 4           22,000    10,796
 slice, queue depth 6 (chosen)  22,000    13,278       44,000
-top's own logic                18,000    32,567       36,000
-unique, slice and top          40,000    45,845
+top's own logic, R08           18,000    32,567       36,000
+top's own logic, R10           18,000    32,134       36,000
+unique, slice and top, R08     40,000    45,845
 =============================  ========  ===========  =======
 
 The slice is 40% under its plan, and every unit came in under its estimate.
