@@ -155,11 +155,13 @@ Port               Minimum low time                Clears
 =================  ==============================  =================================================
 
 At power-up all three must be asserted, because only ``jtag_trst_n`` clears
-the MBIST flags. While a reset is low, no port of its domain takes a transfer,
-and the handshake outputs of the domain are 0. A reset of one domain alone is
-allowed, and its effect on the transfers in flight is given in Jubbah-MIU
-Interface, section 7, and in Jubbah-MIU Specification, section 6.2. Memory
-contents survive ``rst_core_n``.
+the MBIST flags. The handshake outputs of a domain fall as its reset is
+asserted. A transfer at the clock edge that comes with the fall may or may not
+complete, and none completes at a later edge while the reset is low. A reset
+of one domain alone is allowed, and its effect on the transfers in flight is
+given in Jubbah-MIU Interface, section 7. A response owed on AXI4-Lite when
+``rst_axil_n`` falls is never sent, so the fabric must reset its master
+together with the block. Memory contents survive ``rst_core_n``.
 
 5 Test
 ======
