@@ -252,6 +252,19 @@ if {[env_var_exists_and_non_empty SCAN_ORDER_TCL]} {
 }
 
 # ----------------------------------------------------------------------
+# Hold margin at the clk inputs
+# ----------------------------------------------------------------------
+
+# The flat timing across the levels takes its mean clock arrival over the
+# slices' registers too, and at the fast corner that mean lies about 9 ps
+# ahead of the top's own. The clk inputs are repaired for hold as if they
+# arrived 10 ps before their budget, so that they hold in both views.
+source /opt/signoff/sdc.tcl
+set early_inputs [get_ports {req_valid req_write req_id* req_base* req_stride* req_rows* req_cols* \
+                             wr_valid wr_data* wr_last rd_ready aclk_en scan_in*}]
+set_input_delay {*}[at_mean_arrival clk] -min -10 $early_inputs
+
+# ----------------------------------------------------------------------
 # Timing repair and legal placement
 # ----------------------------------------------------------------------
 
