@@ -164,10 +164,10 @@ top-place:
 
 signoff:
 	$(LEVEL_FLOW) LEVEL=miu_slice views macro-power-views
-	$(SIGNOFF) run $(SLICE_CONFIG) --out $(BUILD)/signoff/miu_slice
+	$(SIGNOFF) run $(SLICE_CONFIG) --release --out $(BUILD)/signoff/miu_slice
 	$(LEVEL_FLOW) LEVEL=miu_slice check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/miu_slice
 	$(LEVEL_FLOW) LEVEL=jubbah_miu finish macro-power-views
-	$(SIGNOFF) run $(TOP_CONFIG) --out $(BUILD)/signoff/jubbah_miu
+	$(SIGNOFF) run $(TOP_CONFIG) --release --out $(BUILD)/signoff/jubbah_miu
 	$(LEVEL_FLOW) LEVEL=jubbah_miu check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/jubbah_miu
 	$(MAKE) checks checks-fail check-pin-order check-pin-order-fail
 	$(MAKE) handoff handoff-fail
