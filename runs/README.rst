@@ -20,6 +20,7 @@ R06    jubbah_miu  GDS, sign-off      +47.7 ps    0         +2.8 ps    33       
 R07    jubbah_miu  whole sign-off     +59.8 ps    0         +7.9 ps    not read  0      159,613    60,138
 R08    both        sign-off PASS      +61.9 ps    0         +7.9 ps    70        0      159,613    61,325
 R09    both        sign-off PASS      +61.9 ps    0         +7.9 ps    70        0      159,613    61,325
+R10    both        sign-off PASS      +48.0 ps    0         +7.7 ps    not read  0      159,613    52,560
 =====  ==========  =================  ==========  ========  =========  ========  =====  =========  =======
 
 Area is the die area; cells are the placed or final count of the layout
