@@ -742,7 +742,7 @@ at the band's centre, and the return crossbar along the band's south side,
 above the slices' request and return pins. The AXI register file, TAP and
 MBIST controller sit at the band's south centre. They are fed by the
 south-edge pins, which are grouped at the mouth of the central channel,
-except that each slice's scan pins lie on the south edge below that slice.
+the scan pins of the four slices included.
 
 10 Clock Tree
 =============
@@ -843,9 +843,11 @@ when an instance in the power report is more than 2% off its figure
 The top's share covers the drop from the bumps to the slice pins, so it must
 carry all the slices' current. The slices hold 56 mW of macro power and about
 88,000 of the 106,000 cells. In the top analysis each slice instance draws its
-measured virus power, from the slice's run on the top's power workload,
-spread over its supply pins in proportion to the currents of the slice's
-analysis. A check of the project compares the total current of the top
+measured virus power, from the slice's run on the top's power workload.
+The current is drawn at the midpoint of each of the slice's 23 M6 straps of
+each net, where the top's M7 straps reach them, and the 23 points are joined
+in one terminal, so the top's grid sets how the current divides among them.
+A check of the project compares the total current of the top
 analysis with the sum of the four slices' power and the top's cells and
 macros, and it fails when they differ by more than 2% (Jubbah-MIU Design
 Review, finding S3).
