@@ -21,10 +21,16 @@ R07    jubbah_miu  whole sign-off     +59.8 ps    0         +7.9 ps    not read 
 R08    both        sign-off PASS      +61.9 ps    0         +7.9 ps    70        0      159,613    61,325
 R09    both        sign-off PASS      +61.9 ps    0         +7.9 ps    70        0      159,613    61,325
 R10    both        sign-off PASS      +48.0 ps    0         +7.7 ps    not read  0      159,613    52,560
+R11    both        release PASS       +30.8 ps    0         +9.6 ps    not read  0      159,613    52,815
+R12    both        release PASS       +30.8 ps    0         +9.6 ps    not read  0      159,613    52,815
 =====  ==========  =================  ==========  ========  =========  ========  =====  =========  =======
 
 Area is the die area; cells are the placed or final count of the layout
 (synthesis counts are in the records). R02 was judged before setup repair, so
 only its worst path was read. R06 gives the flow's own figures, since its
 sign-off run was stopped. R07 to R09 give sign-off's figures for the top; R08's
-and R09's slice figures equal R05's, and R09 differs from R08 only in the bench.
+and R09's slice figures equal R05's, and R09 differs from R08 only in the
+bench. R10 to R12 give sign-off's figures for the top, and their slice figures
+equal R08's. R11 and R12 are make signoff on clean clones with the release
+bars. R10's figures are before the input hold margin of its record, which
+moved the top's figures to those of R11.

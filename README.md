@@ -9,20 +9,24 @@ XOR-hashed or coarse 4 KB striping, and reads return in tensor order through
 four reorder lanes. It is built in ASAP7 at 1.1 GHz (909 ps) with 24 SRAM
 macros, full scan, clock gating, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Top level, routed](doc/images/jubbah_miu_routed.png)
+![Floorplan of the top level, run R11](doc/images/jubbah_miu_floorplan.png)
 
-The picture shows the metal (M1 to M9) of the top's GDS that run R08 signed
-off, 565.0 x 282.5 um, drawn by `scripts/render_gds.py`: the four slices along
-the south edge, the top's band above them with the eight reorder register
-files, and the power straps of M7 to M9 over the whole die.
-`doc/images/jubbah_miu_placed.png` (R06) and `doc/images/miu_slice_placed.png`
-(R01) show the two levels after placement.
+The floorplan of run R11 (565.0 x 282.5 um), drawn from the final DEFs by
+`scripts/draw_floorplan.py` (`make image-floorplan RUN=R11`): the four slices
+along the south edge with their sixteen 256x128 SRAMs, the top's logic as cell
+density under the north edge where the 1,102 cluster pins pull it, the eight
+128x64 register files of the reorder lanes, and the M8 and M9 straps in light
+grey. `doc/images/jubbah_miu_routed.png` shows the metal of R08's top GDS.
 
-**Status: both levels signed off.** `miu_slice` and `jubbah_miu` each give
-SIGNOFF PASS in run R09 at commit 9613008 (layout of d3f98b7, RTL of e6a1038),
-as they did in R08, and their figures are recorded in `runs/signoff.csv`. RTL
-freeze is declared at commit e6a1038 (see below). The figures in this file come
-from R08 and R09, which share the layouts.
+**Status: release 1.0, both levels signed off.** Release 1.0 is the commit
+that carries this line. Its design, scripts and settings are those of commit
+5bc1a91, on a clean clone of which run R12 ran `make signoff` with the
+release bars, and it gave SIGNOFF PASS at both levels with the record
+compared, passed every project check and built every hand-off view, in 66
+minutes on 15 cores. The figures below come from R11, the same target on
+a clean clone of 9ad6785, and R12 repeats every one of them; R11 gave SIGNOFF PASS at both levels with the record compared and every project
+check passing, and stopped only in the hand-off on a pin order document left
+from the layout before, which 5bc1a91 draws again (`runs/r11_release_1_0.rst`).
 
 ## RTL freeze and outlines
 
@@ -37,74 +41,111 @@ are fixed as follows.
 | `miu_slice` | 128.736 x 128.790 um | 16,580 um2 | synthesized area at 54% utilization, square core |
 | `jubbah_miu` | 565.000 x 282.500 um | 159,613 um2 (0.160 mm2) | 2:1, four slices in a row, channels of 10 um |
 
+One RTL change followed the freeze, at commit cb00821, for a finding of the
+review of the changes made after the design reviews (Jubbah-MIU Design Review,
+section 3, change C2): with `rst_axil_n` reaching the AXI4-Lite handshake gates
+only through the plain two-flop synchronizer, a write or read could be accepted
+in the two `aclk` cycles after the port fell and then lost without a response.
+A second synchronizer on `aclk`, asserted asynchronously, now drops the readies
+and valids as the port falls. Only the top changed; the slice keeps the frozen
+design, and its rebuilt layout gives R08's figures exactly.
+
 ## Targets and measured results
 
-Figures come from the runs named in the last column; each record in `runs/`
-names its commit. Setup is at SS 0.63 V 100 C with 5% OCV and 27 ps
+Figures come from runs R11 and R12, `make signoff` with the release bars on
+clean clones of commits 9ad6785 and 5bc1a91, which agree in every figure
+(record `runs/r11_release_1_0.rst`), unless the last column names another
+run. Setup is at SS 0.63 V 100 C with 5% OCV and 27 ps
 uncertainty, hold at SS and FF with 8 ps.
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | R08, R09 |
-| Setup slack | >= 0 | +42.8 ps | +61.9 ps | R08 sign-off |
-| Hold slack | >= 0 | +3.1 ps | +7.9 ps | R08 sign-off |
-| Flat timing across both levels, all corners and modes | >= 0 | | setup +55.2 ps, hold +5.6 ps | project flat timing on R08 |
-| Clock skew across the hierarchy | 100 ps | 26.3 ps (slice alone) | 56.8 ps SS, 36.5 ps FF | project flat timing on R08 |
-| Static IR drop at 1.25x virus power | 3% per rail (0.5% slice, 2.5% top) | 0.256% | 1.69% VDD, 1.74% VSS | project IR maps on R08 |
-| Top current balance | within 2% | | 168.4 mA = 4 x 26.8 + 37.5 + 23.6 mA | project check on R08 |
-| SLVT share of cells | 35% | 0.27% | 9.55% (4.06% over the design) | project check on R08 |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | sign-off |
+| Setup slack | >= 0 | +42.8 ps | +30.8 ps | sign-off |
+| Hold slack | >= 0 | +3.1 ps | +9.6 ps | sign-off |
+| Flat timing across both levels, all corners and modes | >= 0 | | setup +23.7 ps, hold +5.6 ps (FF), +16.1 ps (SS) | project flat timing |
+| Clock skew across the hierarchy | 100 ps | 26.3 ps (slice alone, R08) | 55.0 ps SS, 40.4 ps FF | project flat timing |
+| Static IR drop at 1.25x virus power | 3% per rail (0.5% slice, 2.5% top) | 0.256% VDD, 0.241% VSS | 1.69% VDD, 1.74% VSS | project IR maps |
+| Top current balance | within 2% | | 167.7 mA = 4 x 26.8 + 36.8 + 23.6 mA | project check |
+| SLVT share of cells | 35% | 0.27% | 12.95% (4.99% over the design) | project check |
 | Partition utilization | 54% | 55.8% placed, 59.2% final | | R03 |
 | Channels | <= 12 um | | 10 um | R04 |
-| Routing layers | slice M6, top M7, M8 and M9 power | M6 | M7, M8 and M9 power | sign-off routing, R08 |
-| Unit-stride throughput | >= 85% | | 99% | bench `test=unit_stride`, R08 |
-| 2D tile throughput | >= 85% | | 99% | bench `test=tile_2d`, R08 |
-| Read latency | <= 13 cycles | | 12 | bench `test=unit_stride`, R08 |
-| Lines and branches covered | 90% | 100%, 100% | 100%, 99.5% | sign-off coverage, R09 |
-| Mutants caught (all, control) | 85%, 70% | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants, R09 |
-| Cells at synthesis | plan 22,000 slice, 18,000 top | 13,278 | 32,567 | R08 |
+| Routing layers | slice M6, top M7, M8 and M9 power | M6 | M7, M8 and M9 power | sign-off routing |
+| Unit-stride throughput | >= 85% | | 99% | bench `test=unit_stride` |
+| 2D tile throughput | >= 85% | | 99% | bench `test=tile_2d` |
+| Read latency | <= 13 cycles | | 12 | bench `test=unit_stride` |
+| Lines and branches covered | 90% | 100%, 100% | 100%, 99.5% | sign-off coverage |
+| Mutants caught (all, control) | 85%, 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
+| Cells at synthesis | plan 22,000 slice, 18,000 top | 13,278 | 32,134 | sign-off size |
 
 The slice is about 40% under its planned size at the largest allowed queue
 depth, and the top's own logic is about 80% over its plan (forty return buffer
-slots of 137 bits), under the ceiling of 36,000. Figures on the SRAM macros'
-timing rest on their typical-only abstract views and are estimates.
+slots of 137 bits), under the ceiling of 36,000; the specification gives the
+measured sizes and the reason. Figures on the SRAM macros' timing and power
+rest on their typical-only abstract views and are estimates.
 
 ## What is closed and what is open
 
 Closed:
-- the full-size RTL of both levels, frozen at e6a1038; the self-checking bench
-  (twelve runs), the reference model, the Murphi models and the unit benches;
-- both levels from RTL to GDS, with scan chains, clock trees, timing views of
-  the slice (one corner a session), the power grid with bump feed points
-  written from the layout, and a whole sign-off each with SIGNOFF PASS (R08, and R09 with the final bench);
-- the project's own checks on R08 (`make checks checks-fail`): flat timing and
-  skew across the levels, scan shift through all 20 chains, SLVT share, IR
-  maps of both rails at both levels, the top's current balance, the four-state
-  reset check, each seen to fail on a bad input.
+- the full-size RTL of both levels, frozen at e6a1038 with the one change of
+  cb00821; the self-checking bench (twelve runs, with the review's cases of
+  an AXI4-Lite reset under a fabric master that keeps presenting, and of a
+  write taken at the last edge before an MBIST test), the reference model, the
+  Murphi models and the unit benches;
+- both levels from RTL to GDS with scan chains (the top's reordered by clock
+  leaf after the tree), clock trees, timing views, the power grid with bump
+  feed points written from the layout, and SIGNOFF PASS of each with the
+  release bars from a clean clone (R11);
+- the project's own checks on R11, each seen to fail on a bad input: flat
+  timing and skew across the levels, scan shift through all 20 chains, the
+  SLVT share, IR maps of both rails at both levels, the top's current balance,
+  the four-state reset check, the macro power check, the held pin order, and
+  the top bench's TAP and MBIST tests on the routed netlists of both levels
+  together (`runs/check_gatesim.rst`);
+- the hand-off views of both levels by `make handoff`, each read back, with
+  the pin order document (Jubbah-MIU Pin Order) and the integration notes
+  (`doc/integration.rst`);
+- CI with coverage, installing what it uses, on a fresh clone with an empty
+  HOME.
 
 Open, or weak:
-- One mutant survives the top bench (`signoff/pending`, row `top_mutant_17`):
-  the slice reset term of slice 1's MBIST fail flags. No test at the top's
-  ports can see it, since a test's start clears the flags before any slice
-  reports; the slice unit bench catches it, but sign-off's mutants check does
-  not run that bench.
+- Two mutants survive the top bench, each listed in `signoff/pending`:
+  the slice reset term of slice 1's MBIST fail flags (`top_mutant_17`), which
+  no test at the top's ports can see since a test's start clears the flags
+  before any slice reports, and which the slice unit bench catches; and the
+  first stage of the AXI4-Lite handshake gates' reset synchronizer left
+  without reset (`top_mutant_21`), which changes the ports only for an
+  `rst_axil_n` pulse shorter than the specified minimum.
+- The input hold fix of R10 costs setup margin: the top's setup slack falls
+  from +48.0 to +30.8 ps in sign-off (R10 record).
 - The bench's fault walk faults every bit column of every compare unit only
   across the four slices together, so a top-level mutant of one slice's
-  compare column is caught about a quarter of the time, and the twelve bench
-  runs take about 41 s, over the 40 s that sign-off notes as slowing gatesim
-  and mutants (R09).
+  compare column is caught about a quarter of the time.
 - The MBIST test-length check holds the bench to the measured 5,133 to 5,136
   cycles, since the documents give no tolerance.
-- The slice's hold margin is thin: +3.1 ps alone, and +5.6 ps is the worst
-  hold of the flat run at FF.
+- The slice's hold margin is thin (+3.1 ps), on paths from its input ports;
+  its chains are left as stitched (R10 record).
+- The final-netlist simulation runs the fault walk without delays, reads one
+  SPEF a level at both corners, and lists timing-check misses without failing
+  on them (`runs/check_gatesim.rst`).
+- The hand-off read-back loads every view and times it, but its slack does
+  not reproduce sign-off's (16.2 against 42.8 ps for the slice at SS), since
+  the layout tool applies the early derate and pessimism removal differently.
 - The SDC sets no clock-path slew limit, so the project has no clock-slew check
-  of its own; sign-off's clocks check holds tree slew to 60 ps (38.8 ps at TT).
+  of its own; sign-off's clocks check holds tree slew to 60 ps.
 - The documents leave the return crossbar's arbitration order free, so the
   bench checks a bounded wait, not the order.
-- The specification's strap pitches and clock-trunk lengths are the plan's
-  figures, not measured ones.
-- The lane register, the AXI reset synchronizer on `aclk` and the MBIST start
-  drain changed the plan after its reviews and have had no review of their own
-  (Jubbah-MIU Design Review, section 3).
+- Each slice's current enters the top's IR analysis at the midpoints of its
+  M6 straps, joined in one terminal, so the split between the levels is
+  conservative in some respects and not in others (Jubbah-MIU Integration
+  Notes, section 6.3); the latter are not quantified.
+
+Not run for release 1.0: the bench's traffic, AXI4-Lite, reset and power
+tests on the final netlists (only the TAP and MBIST tests run there); DRC on
+every window of the die (sign-off samples windows; the counts are in
+`runs/excerpts/`); LVS with extracted devices (ASAP7 has no LVS deck here, so
+sign-off traces metal and vias to the cells' pins); dynamic IR drop; timing of
+the SRAM and register-file macros beyond their typical-only views.
 
 ## Using the repository
 
@@ -125,11 +166,11 @@ module serve only the IR maps and the picture, which CI does not draw.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command of this repository): the source checks with the bench, mutants and coverage, and the layout checks, as two lines of 4 threads side by side (11 minutes on a fresh clone of d8fff2f with an empty HOME) |
+| `make ci` | the landing checks (the test command of this repository): the source checks with the bench, mutants and coverage, and the layout checks, as two lines of 4 threads side by side (9 minutes on a fresh clone of 6c1a851 with an empty HOME and a bare environment, beside a partial sign-off run on 15 cores) |
 | `make unit` | unit benches of the slice, TAP and MBIST |
 | `make model` | the Murphi models of the ordering and credit protocol |
 | `make slice-place`, `make top-place` | a level from RTL to placement |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, the project's checks with their failing cases, the held pin order and the hand-off views (about 2 hours) |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, the project's checks with their failing cases, the held pin order and the hand-off views, with the release bars (72 minutes on 15 cores in R11) |
 | `make handoff` | the hand-off views of each level from its final database and sign-off run, in `build/handoff/LEVEL/`: GDS (the top's with the slices merged), abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode, the IR map data of both rails and, for the top, the pin table, each read back by the tool that takes it and listed in `manifest.txt` (46 seconds after sign-off, plus 28 seconds the first time for the top's views) |
 | `make pin-order-doc` | `doc/pin_order.rst` from the top's final DEF |
 
