@@ -30,7 +30,7 @@ from the layout before, which 5bc1a91 draws again (`runs/r11_release_1_0.rst`).
 
 ## RTL freeze and outlines
 
-RTL freeze is declared at commit e6a1038, the last change to the RTL, after
+RTL freeze is declared at commit e6a1038, the last change to the RTL then, after
 both levels reached GDS and a whole sign-off run each (R05 and R07, then R08)
 without a report or test that called for an RTL change. From then on an RTL
 change needs a reason from a report, a review or a failing test. The outlines
