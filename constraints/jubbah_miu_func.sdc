@@ -97,6 +97,17 @@ set_input_delay  {*}$core_side -min 0                          $scan_inputs
 set_output_delay {*}$core_side -max [expr {0.3 * $clk_period}] $scan_outputs
 set_output_delay {*}$core_side -min 0                          $scan_outputs
 
+# Where the flow leaves scan_en free, it changes only in scan test, a
+# shift period of 10 ns ahead of the next capture edge, and never in
+# mission mode. Its setup is therefore taken over eleven cycles of the
+# capturing clock and its hold at the launch edge, so that the enable
+# tree into the slices does not stand as the worst path of every repair.
+# Sign-off holds scan_en constant in both modes and sees no exception.
+if {$scan_enable_free} {
+    set_multicycle_path -setup 11 -end -from [get_ports scan_en]
+    set_multicycle_path -hold  10 -end -from [get_ports scan_en]
+}
+
 # AXI4-Lite on aclk
 set axil_inputs  [get_ports {axil_awvalid axil_awaddr* axil_wvalid axil_wdata* axil_wstrb* \
                              axil_bready axil_arvalid axil_araddr* axil_rready}]

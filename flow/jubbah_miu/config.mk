@@ -183,6 +183,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC        = $(SDC_FILE)
 export CLOCK_WIRE_LAYER       = M5
 export HOLD_SLACK_MARGIN      = 10
+# Repair keeps 20 ps of setup in hand, so that the margin does not hang
+# on which cells the hold repair at the clk inputs happens to move.
+export SETUP_SLACK_MARGIN     = 20
 
 # ----------------------------------------------------------------------
 # Placement and routing layers
