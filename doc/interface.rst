@@ -424,11 +424,11 @@ follows.
 1. An Update-DR of MBIST_CTRL changes the start bit from 0 to 1. A test
    starts only if the start bit has been seen at 0 since the last core reset.
    After a core reset with start still at 1, the host writes 0 and then 1.
-2. The core acts on the rise within four ``clk`` edges, counted from the
-   falling ``jtag_tck`` edge of the Update-DR. It clears done and the fail
-   bits, sets ``STATUS.mbist_busy`` and holds ``req_ready`` low. A request
-   can still be accepted at the fifth ``clk`` edge, and from the sixth none
-   is accepted.
+2. The core acts on the rise within four ``clk`` edges, counted at the pins
+   from the falling ``jtag_tck`` edge of the Update-DR. It clears done and
+   the fail bits, sets ``STATUS.mbist_busy`` and holds ``req_ready`` low. A
+   request can still be accepted at the fifth ``clk`` edge, and from the
+   sixth none is accepted.
 3. Requests accepted before then are served in full. Reads return their data,
    writes reach memory and completions are sent. ``wr_ready`` does not close
    for the test, so the beats of a write accepted before then are taken and
@@ -565,8 +565,10 @@ TAP          ``jtag_trst_n`` is low, and    ``jtag_tdo``. TMS and TDI are ignore
 The core reset takes effect asynchronously in the core and AXI domains, and
 the outputs of both fall as it is asserted. A transfer at the first ``clk``
 or ``aclk`` edge after ``rst_core_n`` falls may or may not complete, and none
-completes after that. The AXI domain leaves the core reset at the second or
-third ``aclk`` edge after ``rst_core_n`` rises.
+completes after that. ``rd_data``, ``rd_mask``, ``rd_last``, ``rd_id`` and
+``wrc_id`` are cleared to 0 at the first or second ``clk`` edge after the
+fall. The AXI domain leaves the core reset at the second or third ``aclk``
+edge after ``rst_core_n`` rises.
 
 ``rst_axil_n`` also takes effect asynchronously at the AXI4-Lite handshake
 outputs, which fall as the port falls. A transfer at an ``aclk`` edge that

@@ -149,6 +149,7 @@ module jubbah_miu_tb #(
   string       mbist_fault_list;
   logic [23:0] mbist_faults;
   int          fault_walk;
+  int          fault_walk_first;
   int          phases;
   real         period_ns;
   longint      period_ps;
@@ -188,6 +189,7 @@ module jubbah_miu_tb #(
     if (!$value$plusargs("mbist_fault=%s", mbist_fault_list)) mbist_fault_list = "";
     mbist_faults = macro_list(mbist_fault_list);
     if (!$value$plusargs("fault_walk=%d", fault_walk)) fault_walk = 0;
+    if (!$value$plusargs("fault_walk_first=%d", fault_walk_first)) fault_walk_first = 0;
     if (!$value$plusargs("phases=%d", phases)) phases = 20;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
     random_state = 32'h9E37_79B9 ^ 32'(seed);
@@ -371,6 +373,7 @@ module jubbah_miu_tb #(
   logic   tap_dr_bit;
   logic   tap_start;
   longint start_rise_cycle;
+  longint clk_rise_ps;
   int     tap_state;
   int     tap_edges_since_release;
   int     tdo_outside_shift;
@@ -417,6 +420,13 @@ module jubbah_miu_tb #(
   // edge or the reset assertion that changes it.
   longint settle_ps;
   initial if (!$value$plusargs("settle_ps=%d", settle_ps)) settle_ps = 0;
+
+  // A run with gate delays puts the register edges of each clock on the
+  // bench's edges, so at the pins jtag_tck comes tck_lead_ps later against
+  // clk, the clk latency less its own. The MBIST start counts its clk edges
+  // from the jtag_tck edge at the pins.
+  longint tck_lead_ps;
+  initial if (!$value$plusargs("tck_lead_ps=%d", tck_lead_ps)) tck_lead_ps = 0;
 
   function automatic bit settling_after(longint t, longint event_ps);
     return event_ps >= 0 && t >= event_ps && t - event_ps <= settle_ps;
@@ -921,11 +931,14 @@ module jubbah_miu_tb #(
     bit   core_low;
     bit   ports_off;
     bit   valids_off;
+    bit   data_off;
+    bit   core_first_low;
     bit   busy;
     bit   quiet;
     logic [7:0] completion_id;
 
     cycle = cycle + 1;
+    clk_rise_ps = now_ps();
     if (cycle == start_rise_cycle + 6) memory_forget_for_test();
     request_fire = 1'b0;
     write_fire = 1'b0;
@@ -941,7 +954,9 @@ module jubbah_miu_tb #(
       core_release_cycle = cycle;
     end
     ports_off = core_low || (cycle <= core_release_cycle + 1);
+    core_first_low = core_low && core_low_samples == 1;
     valids_off = (core_low && core_low_samples >= 2) || (cycle <= core_release_cycle + 1);
+    data_off = (core_low && core_low_samples >= 3) || (cycle <= core_release_cycle + 1);
 
     if (core_checks) begin
 
@@ -953,11 +968,12 @@ module jubbah_miu_tb #(
       if (rd_valid === 1'b1 && $isunknown({rd_mask, rd_last, rd_id})) fail("rd_mask, rd_last or rd_id unknown");
       if (wrc_valid === 1'b1 && $isunknown(wrc_id)) fail("wrc_id unknown");
 
-      // Nothing accepted or offered while the core domain is in reset
-      if (ports_off && req_ready !== 1'b0) fail("req_ready high while the core domain is in reset");
+      // Nothing accepted or offered while the core domain is in reset. A transfer at the first
+      // clk edge after the fall may or may not complete, so the readies count from the second.
+      if (ports_off && !core_first_low && req_ready !== 1'b0) fail("req_ready high while the core domain is in reset");
       if (core_low && rd_valid !== 1'b0) fail("rd_valid high while rst_core_n is low");
       if (core_low && wrc_valid !== 1'b0) fail("wrc_valid high while rst_core_n is low");
-      if (valids_off && {rd_data, rd_mask, rd_last, rd_id, wrc_id} !== '0)
+      if (data_off && {rd_data, rd_mask, rd_last, rd_id, wrc_id} !== '0)
         fail("rd_data, rd_mask, rd_last, rd_id or wrc_id not at its reset value 0 in reset");
 
       // Latest first transfer after the core domain leaves reset
@@ -965,7 +981,7 @@ module jubbah_miu_tb #(
         if (req_valid && req_ready !== 1'b1) fail("request not accepted at the eighth clk edge after rst_core_n rose");
         if (wr_valid && wr_ready !== 1'b1) fail("write beat not accepted at the eighth clk edge after rst_core_n rose");
       end
-      if (ports_off && wr_ready !== 1'b0) fail("wr_ready high while the core domain is in reset");
+      if (ports_off && !core_first_low && wr_ready !== 1'b0) fail("wr_ready high while the core domain is in reset");
       if (valids_off && rd_valid !== 1'b0) fail("rd_valid high while the core domain is in reset");
       if (valids_off && wrc_valid !== 1'b0) fail("wrc_valid high while the core domain is in reset");
 
@@ -1849,7 +1865,7 @@ module jubbah_miu_tb #(
     if (jtag_trst_n === 1'b1 && tap_state == TAP_UPDATE_IR) tap_ir = tap_ir_shift;
     if (jtag_trst_n === 1'b1 && tap_state == TAP_UPDATE_DR && tap_ir == IR_MBIST_CTRL) begin
       if (!tap_start && tap_dr_bit) begin
-        start_rise_cycle = cycle;
+        start_rise_cycle = (clk_rise_ps + period_ps < now_ps() + tck_lead_ps) ? cycle + 1 : cycle;
         model_mbist_done = 1'b0;
         model_mbist_fail = 24'h0;
       end
@@ -3509,16 +3525,18 @@ module jubbah_miu_tb #(
     // macros moved together. A sub-bank compare unit sees one wrong bit in each test, and over
     // 64 steps every column of both halves, stuck at 0 and at 1, reaches its AND and OR trees
     // in one of the four slices. Each register file compare unit sees every column.
-    if (fault_walk > 0) begin
+    // A run may take only the steps from fault_walk_first on, so that the walk can be split.
+    if (fault_walk > fault_walk_first) begin
       tap_instruction(IR_MBIST_CTRL);
       tap_data(1, 64'h0, captured);
     end
-    for (int step = 0; step < fault_walk; step++) begin
+    for (int step = fault_walk_first; step < fault_walk; step++) begin
       fault_walk_step = step;
       mbist_walk_test(expected);
     end
-    if (fault_walk > 0) $display("fault walk: %0d tests held requests for %0d to %0d cycles", fault_walk,
-                                 mbist_shortest, mbist_longest);
+    if (fault_walk > fault_walk_first)
+      $display("fault walk: steps %0d to %0d, tests held requests for %0d to %0d cycles", fault_walk_first,
+               fault_walk - 1, mbist_shortest, mbist_longest);
     fault_walk_step = -1;
   endtask
 
