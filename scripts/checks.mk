@@ -253,11 +253,9 @@ check-current-balance-fail:
 # ======================================================================
 
 # The routed top runs with its four routed slices inside, with delays
-# from the routed parasitics at the slow and fast corners, except the
-# fault walk, which runs without delays to keep the check short. The
-# kit's cell models are RVT only, so the LVT and SLVT cells of the
-# netlists take the RVT model of the same function and keep their own
-# delays.
+# from the routed parasitics at the slow and fast corners. The kit's
+# cell models are RVT only, so the LVT and SLVT cells of the netlists
+# take the RVT model of the same function and keep their own delays.
 TOP_RESULTS   ?= $(CHECKS_REPO)/build/jubbah_miu/results/asap7/jubbah_miu/base
 SLICE_RESULTS ?= $(CHECKS_REPO)/build/miu_slice/results/asap7/miu_slice/base
 
@@ -271,6 +269,7 @@ GATESIM_BENCH  = $(CHECKS_REPO)/tb/gatesim/jubbah_miu.sv $(CHECKS_REPO)/tb/jubba
 # Outputs settle within the cluster budget, 909 ps less the 364 ps
 # output delay of the specification.
 GATESIM_SETTLE_PS = 545
+GATESIM_JOBS     ?= 8
 
 GATE_SIM = $(PYTHON) $(CHECKS_DIR)/gate_sim.py --root $(CHECKS_REPO) --top jubbah_miu \
            --netlist $(TOP_RESULTS)/6_final.v --spef $(TOP_RESULTS)/6_final.spef \
@@ -282,18 +281,18 @@ GATE_SIM = $(PYTHON) $(CHECKS_DIR)/gate_sim.py --root $(CHECKS_REPO) --top jubba
            --simulator '$(SIM_GATES)' --delays='$(SIM_GATES_DELAYS)' --no-delays='$(SIM_GATES_NO_DELAYS)' \
            --annotation-check '$(SIM_GATES_ANNOTATED)' --sdf-tool '$(PNR_SCRIPT)' \
            --sdf-script $(CHECKS_DIR)/gatesim_sdf.tcl --period-ns 0.909 --settle-ps $(GATESIM_SETTLE_PS) \
-           --jobs $(TOOL_THREADS)
+           --jobs $(GATESIM_JOBS) --timeout 3600
 
 # Macro 13 is a sub-bank SRAM of slice 1 and macro 5 a register file of
-# the top. With delays both faults go into one run, since a run with a
-# single sub-bank fault adds 38 core resets and triples its length. Each
-# also runs alone without delays.
-GATESIM_RUNS = --run tap slow +test=tap --run tap fast +test=tap \
-               --run mbist_fault_5_13 slow +test=mbist_fault +mbist_fault=5,13 \
-               --run mbist_fault_5_13 fast +test=mbist_fault +mbist_fault=5,13 \
-               --run mbist_fault_13 none +test=mbist_fault +mbist_fault=13 \
-               --run mbist_fault_5 none +test=mbist_fault +mbist_fault=5 \
-               --run fault_walk none +test=mbist_fault +mbist_fault=0-23 +fault_walk=64 +watchdog_cycles=600000
+# the top. Every run has delays at both corners. The fault walk over all
+# 24 macros is split into four runs of 16 steps, so that the runs go side
+# by side, and the whole walk runs once more without delays.
+GATESIM_WALK = +test=mbist_fault +mbist_fault=0-23 +fault_walk=64 +watchdog_cycles=600000
+GATESIM_RUNS = $(foreach corner,slow fast,--run tap $(corner) +test=tap \
+                   --run mbist_fault_13 $(corner) +test=mbist_fault +mbist_fault=13 \
+                   --run mbist_fault_5 $(corner) +test=mbist_fault +mbist_fault=5 \
+                   $(foreach first,0 16 32 48,--run fault_walk_$(first) $(corner) $(GATESIM_WALK) +fault_walk_first=$(first))) \
+               --run fault_walk none $(GATESIM_WALK)
 
 check-gatesim: $(TIMING_LIBS)
 	$(GATE_SIM) --block miu_slice=$(SLICE_RESULTS)/6_final.v:$(SLICE_RESULTS)/6_final.spef $(GATESIM_RUNS) \

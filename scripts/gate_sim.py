@@ -133,7 +133,7 @@ def simulate(args, files, run, delays, out):
         command += fill(args.delays, side=args.corners[corner][0], scope=args.scope, sdf=sdf,
                         macros=",".join(args.macros), report=report)
         plusargs += [f"+clk_latency_ps={clocks['clk']}", f"+tck_latency_ps={clocks['jtag_tck']}",
-                     f"+settle_ps={args.settle_ps}"]
+                     f"+settle_ps={args.settle_ps}", f"+tck_lead_ps={round(clocks['clk'] - clocks['jtag_tck'])}"]
     start = time.time()
     with open(log, "w") as handle:
         handle.write(" ".join(shlex.quote(word) for word in command + plusargs) + "\n")
