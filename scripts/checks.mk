@@ -287,12 +287,15 @@ GATE_SIM = $(PYTHON) $(CHECKS_DIR)/gate_sim.py --root $(CHECKS_REPO) --top jubba
 # the top. Every run has delays at both corners. The fault walk over all
 # 24 macros is split into four runs of 16 steps, so that the runs go side
 # by side, and the whole walk runs once more without delays.
-GATESIM_WALK = +test=mbist_fault +mbist_fault=0-23 +fault_walk=64 +watchdog_cycles=600000
-GATESIM_RUNS = $(foreach corner,slow fast,--run tap $(corner) +test=tap \
-                   --run mbist_fault_13 $(corner) +test=mbist_fault +mbist_fault=13 \
-                   --run mbist_fault_5 $(corner) +test=mbist_fault +mbist_fault=5 \
-                   $(foreach first,0 16 32 48,--run fault_walk_$(first) $(corner) $(GATESIM_WALK) +fault_walk_first=$(first))) \
-               --run fault_walk none $(GATESIM_WALK)
+GATESIM_WALK     = +test=mbist_fault +mbist_fault=0-23 +watchdog_cycles=600000
+GATESIM_QUARTERS = 0:16 16:32 32:48 48:64
+GATESIM_RUNS     = $(foreach corner,slow fast,--run tap $(corner) +test=tap \
+                       --run mbist_fault_13 $(corner) +test=mbist_fault +mbist_fault=13 \
+                       --run mbist_fault_5 $(corner) +test=mbist_fault +mbist_fault=5 \
+                       $(foreach quarter,$(GATESIM_QUARTERS),--run fault_walk_$(firstword $(subst :, ,$(quarter))) $(corner) \
+                           $(GATESIM_WALK) +fault_walk_first=$(firstword $(subst :, ,$(quarter))) \
+                           +fault_walk=$(lastword $(subst :, ,$(quarter))))) \
+                   --run fault_walk none $(GATESIM_WALK) +fault_walk=64
 
 check-gatesim: $(TIMING_LIBS)
 	$(GATE_SIM) --block miu_slice=$(SLICE_RESULTS)/6_final.v:$(SLICE_RESULTS)/6_final.spef $(GATESIM_RUNS) \
