@@ -86,7 +86,7 @@ plan: $(STAMPS)/plan.done
 # Floorplan: outline, scan swap, macros, taps, grid
 # ----------------------------------------------------------------------
 
-FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb $(FLOORPLAN_OUT)/floorplan.mk $(MACRO_PLACEMENT_TCL) $(FOOTPRINT_TCL) \
+FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(FLOORPLAN_OUT)/floorplan.mk $(MACRO_PLACEMENT_TCL) $(FOOTPRINT_TCL) \
                    $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(TAPCELL_TCL) $(PDN_TCL) $(LEVEL_CONFIG)
 $(eval $(call stage-key,floorplan,$(FLOORPLAN_INPUTS),$(LAYOUT_DONT_USE),plan))
 
@@ -104,7 +104,7 @@ floorplan: $(STAMPS)/floorplan.done
 
 # Global placement, with the scan chains stitched after a first quick
 # placement, then the checks that stop the flow.
-GLOBAL_PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_DIR)/common/stage_report.tcl
+GLOBAL_PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_DIR)/common/stage_report.tcl
 $(eval $(call stage-key,global_place,$(GLOBAL_PLACE_INPUTS),$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SCAN_CHAINS),floorplan))
 
 $(STAMPS)/global_place.done: $(STAMPS)/global_place.key
@@ -115,7 +115,7 @@ $(STAMPS)/global_place.done: $(STAMPS)/global_place.key
 	@touch $@
 
 # Sizing, repair and legal placement
-PLACE_INPUTS = $(RESULTS)/3_3_place_gp.odb $(POST_RESIZE_TCL)
+PLACE_INPUTS = $(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc $(POST_RESIZE_TCL)
 $(eval $(call stage-key,place,$(PLACE_INPUTS),$(LAYOUT_DONT_USE),global_place))
 
 $(STAMPS)/place.done: $(STAMPS)/place.key
@@ -144,7 +144,7 @@ endef
 # Clock tree
 # ----------------------------------------------------------------------
 
-CTS_INPUTS = $(RESULTS)/3_place.odb $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CONSTRAINTS_SDC) $(CTS_EXTRA_INPUTS)
+CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CONSTRAINTS_SDC) $(CTS_EXTRA_INPUTS)
 $(eval $(call stage-key,cts,$(CTS_INPUTS),$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN) $(CLOCK_WIRE_LAYER),place))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.key
@@ -160,7 +160,7 @@ cts: $(STAMPS)/cts.done
 
 # Global routing stops on overflow; its congestion report stays in the
 # reports folder for a look at the map.
-GLOBAL_ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
+GLOBAL_ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 $(eval $(call stage-key,global_route,$(GLOBAL_ROUTE_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(MAX_REPAIR_ANTENNAS_ITER_GRT),cts))
 
 $(STAMPS)/global_route.done: $(STAMPS)/global_route.key
@@ -170,7 +170,7 @@ $(STAMPS)/global_route.done: $(STAMPS)/global_route.key
 
 global_route: $(STAMPS)/global_route.done
 
-ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
 $(eval $(call stage-key,route,$(ROUTE_INPUTS),$(MAX_REPAIR_ANTENNAS_ITER_DRT) $(FILL_CELLS),global_route))
 
 $(STAMPS)/route.done: $(STAMPS)/route.key
@@ -183,7 +183,7 @@ route: $(STAMPS)/route.done
 # Final database, parasitics and stream
 # ----------------------------------------------------------------------
 
-FINISH_INPUTS = $(RESULTS)/5_route.odb $(PRE_FINAL_REPORT_TCL)
+FINISH_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(PRE_FINAL_REPORT_TCL)
 $(eval $(call stage-key,finish,$(FINISH_INPUTS),$(GDS_ALLOW_EMPTY),route))
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.key
