@@ -23,6 +23,8 @@ R09    both        sign-off PASS      +61.9 ps    0         +7.9 ps    70       
 R10    both        sign-off PASS      +48.0 ps    0         +7.7 ps    not read  0      159,613    52,560
 R11    both        release PASS       +30.8 ps    0         +9.6 ps    not read  0      159,613    52,815
 R12    both        release PASS       +30.8 ps    0         +9.6 ps    not read  0      159,613    52,815
+R13    both        release PASS       +43.3 ps    0         +7.9 ps    not read  0      159,613    52,501
+R14    both        release PASS       +43.3 ps    0         +7.9 ps    not read  0      159,613    52,501
 =====  ==========  =================  ==========  ========  =========  ========  =====  =========  =======
 
 Area is the die area; cells are the placed or final count of the layout
@@ -33,4 +35,6 @@ and R09's slice figures equal R05's, and R09 differs from R08 only in the
 bench. R10 to R12 give sign-off's figures for the top, and their slice figures
 equal R08's. R11 and R12 are make signoff on clean clones with the release
 bars. R10's figures are before the input hold margin of its record, which
-moved the top's figures to those of R11.
+moved the top's figures to those of R11. R13 and R14 are make signoff on clean
+clones with the release bars after the setup margin of their record, and
+their slice figures equal R08's.
