@@ -963,13 +963,13 @@ MBIST length, idle to done            5,130 ``clk`` cycles        MBIST unit tes
 ``req_ready`` held low by one test    5,136 ``clk`` cycles        ``test=tap``
 ``cells``, slice                      10,796 at depth 4,          synthesis, run record R01 (depth 4)
                                       13,278 at depth 6
-``cells``, top's own logic            32,567                      synthesis of the top, R08
+``cells``, top's own logic            32,134                      synthesis of the top, R10 to R13
 slice outline                         128.736 x 128.790 um        fixed at RTL freeze
 top outline                           565.000 x 282.500 um        fixed at RTL freeze
 slice setup and hold slack            +42.8 ps and +3.1 ps        sign-off, R08
-top setup and hold slack              +61.9 ps and +7.9 ps        sign-off, R08
-flat setup and hold slack             +55.2 ps and +5.6 ps        project flat timing on R08
-clock skew across the hierarchy       56.8 ps SS, 36.5 ps FF      project flat timing on R08
+top setup and hold slack              +43.3 ps and +7.9 ps        sign-off, R13
+flat setup and hold slack             +45.6 ps and +3.8 ps        project flat timing on R13
+clock skew across the hierarchy       80.0 ps SS, 34.4 ps FF      project flat timing on R13
 slice ``ir_drop_pct``                 0.205                       sign-off, R08
-top ``ir_drop_pct``                   1.35 VDD, 1.39 VSS          sign-off, R08
+top ``ir_drop_pct``                   1.35 VDD, 1.39 VSS          sign-off, R13
 ====================================  ==========================  ======================================
