@@ -162,7 +162,9 @@ export SCAN_ORDER_TCL        = $(REPO_DIR)/flow/common/scan_order.tcl
 # must lie within 30 ps of the mean arrival. The slices stay sinks of the
 # tree and are balanced by the insertion delay of their views. The
 # register files join the tree after it is built, each on a buffer of
-# its own, aimed 5 ps ahead of the registers' median arrival. Each
+# its own, aimed 5 ps ahead of the registers' median arrival: the tap of
+# the tree that leaves the least error after padding, then pad buffers of
+# about 15 ps while each brings the pin nearer. Each
 # slice's clock pin then gets buffers of about 15 ps each until the
 # slice's median register latency meets the top's median.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 25
@@ -172,6 +174,8 @@ export TREE_LATE_EARLY        = 5
 export TREE_LATE_TRIES        = 12
 export TREE_LATE_REACH        = 40
 export TREE_LATE_STAGE        = 30
+export TREE_LATE_PAD          = 15
+export TREE_LATE_MAX_PADS     = 4
 export SLICE_CLOCK_MEDIAN     = $(SLICE_VIEWS)/miu_slice_slow_clock.txt
 export SLICE_CLOCK_EARLY      = 20
 export SLICE_CLOCK_STAGE      = 15

@@ -122,6 +122,21 @@ proc ::buffer_output {buffer} {
     }
 }
 
+proc ::buffer_input_net {buffer} {
+    foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin isInputSignal]} { return [$buffer_pin getNet] }
+    }
+}
+
+# A tap that comes late cannot be mended, while an early one can be
+# padded, so a tap is judged by what is left after the pads it would take.
+proc ::aim_error {arrival target} {
+    set pad $::env(TREE_LATE_PAD)
+    if {$arrival > $target} { return [expr {$arrival - $target}] }
+    set pads [expr {min($::env(TREE_LATE_MAX_PADS), round(($target - $arrival) / $pad))}]
+    return [expr {abs($target - $arrival - $pads * $pad)}]
+}
+
 set tries $::env(TREE_LATE_TRIES)
 set reach [ord::microns_to_dbu $::env(TREE_LATE_REACH)]
 set index 0
@@ -156,7 +171,7 @@ foreach entry $::macro_clock_pins {
             estimate_parasitics -placement
             set arrival [::clock_arrival $pin]
             if {$arrival eq ""} continue
-            set error [expr {abs($arrival - $target)}]
+            set error [::aim_error $arrival $target]
             if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $candidate] }
         }
         set chosen [lindex $best 1]
@@ -171,7 +186,7 @@ foreach entry $::macro_clock_pins {
             set arrival [::clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
             if {$arrival eq ""} continue
             set steps [expr {int(ceil(double($distance) / $reach))}]
-            set error [expr {abs($arrival + $steps * $::env(TREE_LATE_STAGE) - $target)}]
+            set error [::aim_error [expr {$arrival + $steps * $::env(TREE_LATE_STAGE)}] $target]
             if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $candidate] }
         }
         set chosen [lindex $best 1]
@@ -186,6 +201,34 @@ foreach entry $::macro_clock_pins {
         }
         ::feed_buffer $last $net
     }
+
+    # The taps of the tree lie a stage or more apart, so a pin that comes
+    # early gets pad buffers ahead of its own, one at a time, while each
+    # brings its arrival nearer the target.
+    estimate_parasitics -placement
+    set arrival [::clock_arrival $pin]
+    set pads 0
+    while {$arrival ne "" && $pads < $::env(TREE_LATE_MAX_PADS) && $arrival < $target - $::env(TREE_LATE_PAD) / 2.0} {
+        set feed [::buffer_input_net $last]
+        set pad [::new_buffer $block "clkbuf_file_${index}_pad$pads"]
+        $pad setLocation [expr {int($x)}] [expr {int($y)}]
+        ::feed_buffer $pad $feed
+        ::feed_buffer $last [::buffer_output $pad]
+        estimate_parasitics -placement
+        set padded [::clock_arrival $pin]
+        if {$padded eq "" || abs($padded - $target) >= abs($arrival - $target)} {
+            ::feed_buffer $last $feed
+            set pad_out [::buffer_output $pad]
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $pad_out
+            estimate_parasitics -placement
+            break
+        }
+        set arrival $padded
+        incr pads
+    }
+    utl::info FLW 58 [format "%s/%s at %.1f ps after %d pad buffers, aimed at %.1f ps" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $arrival $pads $target]
     utl::info FLW 51 [format "%s/%s from %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [[lindex $chosen 1] getName] [ord::dbu_to_microns [lindex $chosen 0]]]
     incr index
