@@ -4,16 +4,16 @@ jubbah_miu,bench_power_window_start_ns,1460
 jubbah_miu,bench_read_latency_cycles,12
 jubbah_miu,bench_tile_2d_pct,99
 jubbah_miu,bench_unit_stride_pct,99
-jubbah_miu,cell_area_um2,7750.36
+jubbah_miu,cell_area_um2,7751.27
 jubbah_miu,core_area_um2,157727
 jubbah_miu,die_area_um2,159612
 jubbah_miu,excepted_endpoints,156
 jubbah_miu,exceptions,15
-jubbah_miu,hold_slack_ns,0.007935
+jubbah_miu,hold_slack_ns,0.008691
 jubbah_miu,max_delays_ns,0.909
 jubbah_miu,period_ns,0.909
-jubbah_miu,power_mw,117.483
-jubbah_miu,setup_slack_ns,0.043335
+jubbah_miu,power_mw,117.53
+jubbah_miu,setup_slack_ns,0.080338
 jubbah_miu,synth_cells,32134
 jubbah_miu,timed_endpoints,47540
 jubbah_miu,wire_length_um,912039
