@@ -133,8 +133,8 @@ its registers
 =====================  ==========  ==========  ==========
 
 The skew among the top's own registers is 23.1 ps, and among the slice's
-26.3 ps. Across both levels, measured flat on R13, the skew is 80.0 ps at SS
-and 34.4 ps at FF, against a limit of 100 ps. The port budgets of section 7.2
+26.3 ps. Across both levels, measured flat on R15, the skew is 59.1 ps at SS
+and 31.5 ps at FF, against a limit of 100 ps. The port budgets of section 7.2
 are taken with the clock ideal at the pin, so the timing views carry the
 block's insertion delay in their arcs.
 
@@ -254,7 +254,7 @@ analysis repeated.
 The limit is 3% of the supply per rail at 1.25 times the virus power, from
 the bump to the cell. The drops of the two levels add, so the limit is shared
 between them as the following table shows. The measured figures are the
-worst point of each map in run R13, where the slice's layout is that of R08.
+worst point of each map in run R15, where the slice's layout is that of R08.
 
 ===========================  ==============  =================  =================
 Level                        Share at 1.25x  VDD                VSS
@@ -268,7 +268,7 @@ sum                          3.0%, 21.0 mV   1.95%, 13.61 mV    1.98%, 13.88 mV
 The 3% covers the block alone. The chip's grid, bumps and package must hold
 every bump at 0.70 V at the block's current, and their own drop is not part of
 this limit. The bump currents at 1.25 times the virus power are far from even,
-as the following table shows for run R13, so the chip's supply must be sized
+as the following table shows for run R15, so the chip's supply must be sized
 for the largest.
 
 =====  =====  ===========  ==================  =================
@@ -289,7 +289,7 @@ which draws its whole virus power, from the slice's own sign-off run on the
 top's power workload. Its current is drawn at the midpoint of each of its 23
 M6 supply straps of each net, where the top's M7 straps reach those straps
 through vias, and the 23 points are joined in one terminal, so the grid sets
-how the current divides among them. In run R13 a point draws 0.55 to 2.76 mA
+how the current divides among them. In run R15 a point draws 0.55 to 2.76 mA
 on VDD. The top's maps mark these points, and each slice's label gives the
 drop at its terminal. The slice's own analysis then takes its 23 M6 straps of
 each net as ideal and gives the drop inside the slice.
@@ -327,7 +327,7 @@ four slices' power and the top's own, and fails when they differ by more than
 
 The maps of both rails at both levels are shown below. Each names its run,
 its scale and its worst point, and each is drawn from the sign-off data by
-``scripts/ir_picture.py`` (``make images RUN=R13``).
+``scripts/ir_picture.py`` (``make images RUN=R15``).
 
 .. image:: images/jubbah_miu_ir_vdd.png
 
@@ -341,7 +341,7 @@ its scale and its worst point, and each is drawn from the sign-off data by
 ---------------
 
 The virus power of one instance and of the 144 instances of the die is given
-in the following table, at the typical corner, 0.70 V, for run R13.
+in the following table, at the typical corner, 0.70 V, for run R15.
 
 =========================================  ===========  =============  =============
 Figure                                     One slice    One instance   144 instances
@@ -351,8 +351,8 @@ virus power x 1.25                         23.48 mW     146.9 mW       21.15 W
 supply current x 1.25                      33.5 mA      209.8 mA       30.21 A
 =========================================  ===========  =============  =============
 
-Of the instance's 167.8 mA at virus power, the four slices draw 26.8 mA each,
-the top's cells 36.9 mA and its eight register files 23.6 mA. The macros'
+Of the instance's 167.9 mA at virus power, the four slices draw 26.8 mA each,
+the top's cells 37.0 mA and its eight register files 23.6 mA. The macros'
 figures are stated, not measured (section 8). At 1.25 times the virus power
 one instance draws 209.8 mA over 28 VDD bumps, 7.5 mA a bump on average and
 17.6 mA at most (section 6.2).
@@ -414,7 +414,7 @@ The limits below apply to every figure of these notes and of the views.
    169 and 331 of the top's 1,653. The windows not sampled were not checked.
 3. DRC markers of the rule classes that a stock block of the kit also breaks
    are not judged. The slice has 17,969 markers in 11 such rules (R08) and the
-   top 227,505 in 16 (R13). Only markers outside these classes fail sign-off,
+   top 227,387 in 17 (R15). Only markers outside these classes fail sign-off,
    and there were none.
 4. The IR drop is static (section 6.3). Metal fill was not inserted.
 5. Flat timing across both levels is a check of the project's own, on

@@ -749,35 +749,39 @@ the scan pins of the four slices included.
 
 The clock enters at the centre of the south edge and runs up the central
 channel to the band's south edge, just above the slices. The routed lengths
-in the final layout of run R10 are given in the following table, from the
+in the final layout of run R15 are given in the following table, from the
 ``clk`` port to each slice's clock pin on its north edge.
 
 ==========================================  ===============  =======
 Segment                                     Routed length    Buffers
 ==========================================  ===============  =======
-trunk, port to the split at (279.4, 142.0)  145.9 um         2
-split to ``u_slice1``                       121.6 um         4
-split to ``u_slice2``                       197.4 um         4
-split to ``u_slice3``                       216.3 um         4
-split to ``u_slice0``                       224.6 um         4
-port to slice pin, shortest and longest     267.5, 370.5 um  6
+trunk, port to the split at (284.8, 142.0)  144.6 um         2
+split to ``u_slice1``                       162.7 um         4
+split to ``u_slice2``                       212.6 um         3
+split to ``u_slice3``                       223.9 um         3
+split to ``u_slice0``                       235.8 um         4
+port to slice pin, shortest and longest     307.3, 380.4 um  5 or 6
 ==========================================  ===============  =======
 
-The trunk is one buffer at the port and one net of 138.2 um up the channel.
-The split buffer drives two branches along the band's south side, one toward
-slices 0 and 1 and one toward slices 2 and 3, and each slice pin ends in two
-buffers that set its latency. The slice's tree is built in the slice. Its
-clock pin on the north edge feeds a trunk of 48.2 um to the root buffer, and
-branches of 40.1 to 76.4 um reach the four macros' clock pins. The top's tree builder balances each slice
-by the latest sink of the slice's timing view, but most of the slice's
-registers are clocked about 30 ps sooner. After the tree is built, buffers at
-each slice's clock pin therefore bring the slice's median register latency,
-which the slice's view step writes for each corner, to the median of the top's
-registers. The skew limit is 100 ps across the hierarchy, measured flat. The macros' clock pins are moved onto the
-register tree after the tree is built. ``aclk`` branches from the divider's
-gate at the band's south centre, and ``jtag_tck`` has a small separate tree
-for the TAP there. The measured skew and insertion delays are given in the run
-records.
+The trunk is one buffer at the port and one net of 137.8 um up the channel. The
+split buffer drives two branches along the band's south side, one toward slices
+0 and 1 and one toward slices 2 and 3, and each slice pin ends in one or two
+buffers that set its latency (two for slices 0 and 1 in R15). The slice's tree
+is built in the slice. Its clock pin on the north edge feeds a trunk of 48.2 um
+to the root buffer, and branches of 40.1 to 76.4 um reach the four macros'
+clock pins. The top's tree builder balances each slice by the latest sink of
+the slice's timing view, but most of the slice's registers are clocked about 30
+ps sooner. After the tree is built, buffers at each slice's clock pin therefore
+bring the slice's median register latency, which the slice's view step writes
+for each corner, to the median of the top's registers. The skew limit is 100 ps
+across the hierarchy, measured flat. The macros' clock pins are moved onto the
+register tree after the tree is built: each register file clock pin gets a
+buffer of its own on the tap of the tree that leaves the least error once
+padded, and pad buffers of about 15 ps then bring it to 5 ps ahead of the
+median of the top's registers in the flow's estimate. ``aclk`` branches from
+the divider's gate at the band's south centre, and ``jtag_tck`` has a small
+separate tree for the TAP there. The measured skew and insertion delays are
+given in the run records.
 
 11 Power Grid and IR Drop
 =========================
@@ -856,7 +860,8 @@ Review, finding S3).
 ----------------
 
 The straps are set by the flow's settings of each level and measured in the
-final layouts of run R10. They are listed in the following table, with the
+final layouts of run R10, and again, with the same figures, in those of run
+R15. They are listed in the following table, with the
 pitch between two straps of one net. VDD and VSS straps of a layer run side by
 side.
 
@@ -963,13 +968,13 @@ MBIST length, idle to done            5,130 ``clk`` cycles        MBIST unit tes
 ``req_ready`` held low by one test    5,136 ``clk`` cycles        ``test=tap``
 ``cells``, slice                      10,796 at depth 4,          synthesis, run record R01 (depth 4)
                                       13,278 at depth 6
-``cells``, top's own logic            32,134                      synthesis of the top, R10 to R13
+``cells``, top's own logic            32,134                      synthesis of the top, R10 to R15
 slice outline                         128.736 x 128.790 um        fixed at RTL freeze
 top outline                           565.000 x 282.500 um        fixed at RTL freeze
 slice setup and hold slack            +42.8 ps and +3.1 ps        sign-off, R08
-top setup and hold slack              +43.3 ps and +7.9 ps        sign-off, R13
-flat setup and hold slack             +45.6 ps and +3.8 ps        project flat timing on R13
-clock skew across the hierarchy       80.0 ps SS, 34.4 ps FF      project flat timing on R13
+top setup and hold slack              +80.3 ps and +8.7 ps        sign-off, R15
+flat setup and hold slack             +81.7 ps and +4.8 ps        project flat timing on R15
+clock skew across the hierarchy       59.1 ps SS, 31.5 ps FF      project flat timing on R15
 slice ``ir_drop_pct``                 0.205                       sign-off, R08
-top ``ir_drop_pct``                   1.35 VDD, 1.39 VSS          sign-off, R13
+top ``ir_drop_pct``                   1.35 VDD, 1.39 VSS          sign-off, R15
 ====================================  ==========================  ======================================

@@ -25,6 +25,7 @@ R11    both        release PASS       +30.8 ps    0         +9.6 ps    not read 
 R12    both        release PASS       +30.8 ps    0         +9.6 ps    not read  0      159,613    52,815
 R13    both        release PASS       +43.3 ps    0         +7.9 ps    not read  0      159,613    52,501
 R14    both        release PASS       +43.3 ps    0         +7.9 ps    not read  0      159,613    52,501
+R15    both        release PASS       +80.3 ps    0         +8.7 ps    not read  0      159,613    52,491
 =====  ==========  =================  ==========  ========  =========  ========  =====  =========  =======
 
 Area is the die area; cells are the placed or final count of the layout
@@ -37,4 +38,6 @@ equal R08's. R11 and R12 are make signoff on clean clones with the release
 bars. R10's figures are before the input hold margin of its record, which
 moved the top's figures to those of R11. R13 and R14 are make signoff on clean
 clones with the release bars after the setup margin of their record, and
-their slice figures equal R08's.
+their slice figures equal R08's. R15 is make signoff on a clean clone with
+the release bars after the register file clock aim of its record, and its
+slice figures equal R08's.

@@ -13,8 +13,8 @@ netlist with the four routed slice netlists inside, on the kit's cell models
 and the bench's macro models, under the top bench. It first ran on the flow
 results of commit 2540a7a, with the fault walk and the single faults without
 delays. Since run R13 every test runs with delays at both corners. The
-results below are those of R13, ``make signoff`` on a clean clone of commit
-18368ee.
+results below are those of R15, ``make signoff`` on a clean clone of commit
+b569862 (release 1.2); R13 and R14 gave 602 misses where R15 gives 698.
 
 1 Method
 ========
@@ -46,72 +46,76 @@ delays. Eight runs go side by side.
 2 Results
 =========
 
-Each run of R13 is given in the following table with its verdict and its
+Each run of R15 is given in the following table with its verdict and its
 count of setup and hold check misses.
 
 ====================  ========  =========  ============  ========  ========
 Run                   Corner    Cycles     Verdict       Misses    Time
 ====================  ========  =========  ============  ========  ========
-tap                   slow      163,774    BENCH PASS    6         925 s
-mbist_fault_13        slow      133,858    BENCH PASS    295       363 s
-mbist_fault_5         slow      45,858     BENCH PASS    8         292 s
-fault_walk_0          slow      133,854    BENCH PASS    10        1551 s
-fault_walk_16         slow      133,854    BENCH PASS    10        1518 s
-fault_walk_32         slow      133,854    BENCH PASS    10        1540 s
-fault_walk_48         slow      133,854    BENCH PASS    10        1506 s
-tap                   fast      163,774    BENCH PASS    0         997 s
-mbist_fault_13        fast      133,858    BENCH PASS    253       543 s
-mbist_fault_5         fast      45,858     BENCH PASS    0         455 s
-fault_walk_0          fast      133,854    BENCH PASS    0         1545 s
-fault_walk_16         fast      133,854    BENCH PASS    0         1593 s
-fault_walk_32         fast      133,854    BENCH PASS    0         1553 s
-fault_walk_48         fast      133,854    BENCH PASS    0         1534 s
-fault_walk            none      395,240    BENCH PASS    --        42 s
+tap                   slow      163,774    BENCH PASS    84        624 s
+mbist_fault_13        slow      133,858    BENCH PASS    361       278 s
+mbist_fault_5         slow      45,858     BENCH PASS    4         234 s
+fault_walk_0          slow      133,854    BENCH PASS    6         1051 s
+fault_walk_16         slow      133,854    BENCH PASS    6         1021 s
+fault_walk_32         slow      133,854    BENCH PASS    6         1063 s
+fault_walk_48         slow      133,854    BENCH PASS    6         1083 s
+tap                   fast      163,774    BENCH PASS    0         654 s
+mbist_fault_13        fast      133,858    BENCH PASS    225       281 s
+mbist_fault_5         fast      45,858     BENCH PASS    0         236 s
+fault_walk_0          fast      133,854    BENCH PASS    0         1101 s
+fault_walk_16         fast      133,854    BENCH PASS    0         1098 s
+fault_walk_32         fast      133,854    BENCH PASS    0         1115 s
+fault_walk_48         fast      133,854    BENCH PASS    0         1076 s
+fault_walk            none      395,240    BENCH PASS    --        49 s
 ====================  ========  =========  ============  ========  ========
 
 The check printed these lines.
 
 ::
 
-   GATESIM PASS tap slow: BENCH PASS, 163774 cycles, delays at slow, 6 timing-check violations, 925 s
-   GATESIM PASS mbist_fault_13 slow: BENCH PASS, 133858 cycles, delays at slow, 295 timing-check violations, 363 s
-   GATESIM PASS mbist_fault_5 slow: BENCH PASS, 45858 cycles, delays at slow, 8 timing-check violations, 292 s
-   GATESIM PASS fault_walk_0 slow: BENCH PASS, 133854 cycles, delays at slow, 10 timing-check violations, 1551 s
-   GATESIM PASS fault_walk_16 slow: BENCH PASS, 133854 cycles, delays at slow, 10 timing-check violations, 1518 s
-   GATESIM PASS fault_walk_32 slow: BENCH PASS, 133854 cycles, delays at slow, 10 timing-check violations, 1540 s
-   GATESIM PASS fault_walk_48 slow: BENCH PASS, 133854 cycles, delays at slow, 10 timing-check violations, 1506 s
-   GATESIM PASS tap fast: BENCH PASS, 163774 cycles, delays at fast, 0 timing-check violations, 997 s
-   GATESIM PASS mbist_fault_13 fast: BENCH PASS, 133858 cycles, delays at fast, 253 timing-check violations, 543 s
-   GATESIM PASS mbist_fault_5 fast: BENCH PASS, 45858 cycles, delays at fast, 0 timing-check violations, 455 s
-   GATESIM PASS fault_walk_0 fast: BENCH PASS, 133854 cycles, delays at fast, 0 timing-check violations, 1545 s
-   GATESIM PASS fault_walk_16 fast: BENCH PASS, 133854 cycles, delays at fast, 0 timing-check violations, 1593 s
-   GATESIM PASS fault_walk_32 fast: BENCH PASS, 133854 cycles, delays at fast, 0 timing-check violations, 1553 s
-   GATESIM PASS fault_walk_48 fast: BENCH PASS, 133854 cycles, delays at fast, 0 timing-check violations, 1534 s
-   GATESIM PASS fault_walk none: BENCH PASS, 395240 cycles, no delays, 42 s
+   GATESIM PASS tap slow: BENCH PASS, 163774 cycles, delays at slow, 84 timing-check violations, 624 s
+   GATESIM PASS mbist_fault_13 slow: BENCH PASS, 133858 cycles, delays at slow, 361 timing-check violations, 278 s
+   GATESIM PASS mbist_fault_5 slow: BENCH PASS, 45858 cycles, delays at slow, 4 timing-check violations, 234 s
+   GATESIM PASS fault_walk_0 slow: BENCH PASS, 133854 cycles, delays at slow, 6 timing-check violations, 1051 s
+   GATESIM PASS fault_walk_16 slow: BENCH PASS, 133854 cycles, delays at slow, 6 timing-check violations, 1021 s
+   GATESIM PASS fault_walk_32 slow: BENCH PASS, 133854 cycles, delays at slow, 6 timing-check violations, 1063 s
+   GATESIM PASS fault_walk_48 slow: BENCH PASS, 133854 cycles, delays at slow, 6 timing-check violations, 1083 s
+   GATESIM PASS tap fast: BENCH PASS, 163774 cycles, delays at fast, 0 timing-check violations, 654 s
+   GATESIM PASS mbist_fault_13 fast: BENCH PASS, 133858 cycles, delays at fast, 225 timing-check violations, 281 s
+   GATESIM PASS mbist_fault_5 fast: BENCH PASS, 45858 cycles, delays at fast, 0 timing-check violations, 236 s
+   GATESIM PASS fault_walk_0 fast: BENCH PASS, 133854 cycles, delays at fast, 0 timing-check violations, 1101 s
+   GATESIM PASS fault_walk_16 fast: BENCH PASS, 133854 cycles, delays at fast, 0 timing-check violations, 1098 s
+   GATESIM PASS fault_walk_32 fast: BENCH PASS, 133854 cycles, delays at fast, 0 timing-check violations, 1115 s
+   GATESIM PASS fault_walk_48 fast: BENCH PASS, 133854 cycles, delays at fast, 0 timing-check violations, 1076 s
+   GATESIM PASS fault_walk none: BENCH PASS, 395240 cycles, no delays, 49 s
    GATESIM PASS: 15 runs of jubbah_miu_tb on the final netlists
 
-Each of the 602 timing-check misses of R13 lies at one of two kinds of
+Each of the 698 timing-check misses of R15 lies at one of two kinds of
 event. The first is an assertion of ``rst_core_n``, which the bench makes at
 a point of its own choosing in a ``clk`` cycle. The registers that take the
 reset synchronously then see it change inside their setup or hold window at
 the next edge, as the interface allows (Jubbah-MIU Interface, section 7.1).
-An RTL run of each test with the falls of ``rst_core_n`` printed places every
-such miss within 1.2 ns after a fall (to the nanosecond that the print
-gives). The 38 resets of the single sub-bank fault's status captures give
-most of them (295 at SS, 253 at FF). In each walk run and the fault in macro
-5 at SS, ``port_write[6]`` and ``port_write[7]`` of the request crossbar miss
-setup by 8 to 16 ps after the two core resets of the start-in-reset case.
-The second is the first stage of the MBIST start synchronizer,
-``u_mbist_top.u_start_sync.stage1_q``, which samples the ``jtag_tck``
-domain's start bit at any phase by design (9 misses). The check reports
-such misses and does not fail on them. The printed lines include these.
+Each of the 14 runs with delays was run again on R15's netlists with a copy
+of the bench that prints every fall of ``rst_core_n`` (not committed), and
+688 misses lie from 0 to 0.72 ns after a fall. The 38 resets of the single
+sub-bank fault's status captures give most of them (361 at SS, 225 at FF),
+and one reset of the TAP test at SS gives 80, on the reorder lanes'
+``valid_q`` registers. In each walk run and the fault in macro 5 at SS,
+``port_write`` registers of the request crossbar miss setup after the core
+resets of the start-in-reset case. The second is the first
+stage of a synchronizer, which samples an asynchronous input at any phase by
+design: ``u_mbist_top.u_start_sync.stage1_q``, which samples the
+``jtag_tck`` domain's start bit (9 misses), and
+``u_reset_ctrl.u_trst_sync.stage1_q``, which samples ``jtag_trst_n`` (1 miss,
+in the TAP test at SS). The check reports such misses and does not fail on
+them. The printed lines include these.
 
 ::
 
-   tap slow: $setup violated at jubbah_miu_tb.dut.u_routed.u_mbist_top.u_start_sync.stage1_q$_DFF_P_
-   tap slow: $setup violated at jubbah_miu_tb.dut.u_routed.u_reorder0.valid_q[34]$_SDFFE_PP0P_
-   fault_walk_0 slow: $setup violated at jubbah_miu_tb.dut.u_routed.u_req_xbar.port_write[6]$_SDFF_PP0_
-   mbist_fault_13 fast: $hold violated at jubbah_miu_tb.dut.u_routed.u_axil_regs.region_base_q[0]$_DFFE_PP_
+   fault_walk_0 slow: $setup violated at jubbah_miu_tb.dut.u_routed.u_mbist_top.u_start_sync.stage1_q$_DFF_P_
+   fault_walk_0 slow: $setup violated at jubbah_miu_tb.dut.u_routed.u_req_xbar.port_write[7]$_SDFF_PP0_
+   mbist_fault_13 fast: $setup violated at jubbah_miu_tb.dut.u_routed.status_idle_q$_SDFF_PP0_
+   mbist_fault_13 slow: $hold violated at jubbah_miu_tb.dut.u_routed.u_axil_regs.region_base_q[0]$_DFFE_PP_
 
 3 Failing case
 ==============
@@ -119,7 +123,7 @@ such misses and does not fail on them. The printed lines include these.
 ``make check-gatesim-fail`` ties the D input of sub-bank 1's MBIST mismatch
 register (``u_mbist.mismatch_q[1]``) to 0 in a copy of the slice netlist and
 runs the single fault in macro 13 (sub-bank 1 of slice 1) without delays. The
-bench must report the fault missing, and did in R13.
+bench must report the fault missing, and did in R15.
 
 ::
 

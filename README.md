@@ -9,33 +9,31 @@ XOR-hashed or coarse 4 KB striping, and reads return in tensor order through
 four reorder lanes. It is built in ASAP7 at 1.1 GHz (909 ps) with 24 SRAM
 macros, full scan, clock gating, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Floorplan of the top level, run R13](doc/images/jubbah_miu_floorplan.png)
+![Floorplan of the top level, run R15](doc/images/jubbah_miu_floorplan.png)
 
-The floorplan of run R13 (565.0 x 282.5 um), drawn from the final DEFs by
-`scripts/draw_floorplan.py` (`make image-floorplan RUN=R13`): the four slices
+The floorplan of run R15 (565.0 x 282.5 um), drawn from the final DEFs by
+`scripts/draw_floorplan.py` (`make image-floorplan RUN=R15`): the four slices
 along the south edge with their sixteen 256x128 SRAMs, the top's logic as cell
 density under the north edge where the 1,102 cluster pins pull it, the eight
 128x64 register files of the reorder lanes, and the M8 and M9 straps in light
 grey. `doc/images/jubbah_miu_routed.png` shows the metal of R08's top GDS.
 
-**Status: release 1.1, both levels signed off.** Release 1.1 is the commit
+**Status: release 1.2, both levels signed off.** Release 1.2 is the commit
 that carries this line. Its design, scripts and settings are those of commit
-740b52f, on a clean clone of which run R14 ran `make signoff` with the
+b569862, on a clean clone of which run R15 ran `make signoff` with the
 release bars, and it gave SIGNOFF PASS at both levels with the record
 compared, passed every project check and built every hand-off view, in
-91 minutes on 15 cores. The figures below come from R13, the same target on
-a clean clone of 18368ee, and R14 repeats every one of them; R13 gave SIGNOFF
-PASS at both levels with the record compared and every project check
-passing, and stopped only in the hand-off on a pin order document drawn from
-a working build, which c045d30 draws again (`runs/r13_release_1_1.rst`).
+85 minutes on 15 cores (`runs/r15_release_1_2.rst`). The figures below come
+from R15.
 
-Release 1.0 (commit f2cfdf3, runs R11 and R12) had the same RTL. Release 1.1
-raises the top's setup slack from +30.8 to +43.3 ps, which the input hold
-margin of R10 had cut, at its cause: the flow timed `scan_en` into the slices
-at the core clock, and that path kept every repair from building margin. It also
-runs every final-netlist MBIST and TAP test with delays at both corners,
-which found three bench checks stricter than the interface, and keys each
-layout stage on the constraints that it reads.
+Release 1.2 has the RTL, constraints and slice layout of release 1.1 (commit
+4e3bce5, runs R13 and R14), whose RTL is that of release 1.0 (commit f2cfdf3,
+runs R11 and R12). It changes only how the top's flow clocks the eight register files:
+their clock pins took the tap of the tree nearest their aim, which left them
+from 24 ps early to 46 ps late, and the earliest set the clock skew across
+the levels at 80.0 ps. Each pin is now padded to its aim, which brings the
+skew to 59.1 ps and the top's setup slack from +43.3 to +80.3 ps, since the
+register files capture the worst paths.
 
 ## RTL freeze and outlines
 
@@ -61,22 +59,21 @@ design, and its rebuilt layout gives R08's figures exactly.
 
 ## Targets and measured results
 
-Figures come from runs R13 and R14, `make signoff` with the release bars on
-clean clones of commits 18368ee and 740b52f, which agree in every figure
-(record `runs/r13_release_1_1.rst`), unless the last column names another
-run. Setup is at SS 0.63 V 100 C with 5% OCV and 27 ps
+Figures come from run R15, `make signoff` with the release bars on a clean
+clone of commit b569862 (record `runs/r15_release_1_2.rst`), unless the last
+column names another run. Setup is at SS 0.63 V 100 C with 5% OCV and 27 ps
 uncertainty, hold at SS and FF with 8 ps.
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
 | Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | sign-off |
-| Setup slack | >= 0 | +42.8 ps | +43.3 ps | sign-off |
-| Hold slack | >= 0 | +3.1 ps | +7.9 ps | sign-off |
-| Flat timing across both levels, all corners and modes | >= 0 | | setup +45.6 ps, hold +3.8 ps (FF, shift), +16.1 ps (SS) | project flat timing |
-| Clock skew across the hierarchy | 100 ps | 26.3 ps (slice alone, R08) | 80.0 ps SS, 34.4 ps FF | project flat timing |
+| Setup slack | >= 0 | +42.8 ps | +80.3 ps | sign-off |
+| Hold slack | >= 0 | +3.1 ps | +8.7 ps | sign-off |
+| Flat timing across both levels, all corners and modes | >= 0 | | setup +81.7 ps, hold +4.8 ps (FF, shift), +16.1 ps (SS) | project flat timing |
+| Clock skew across the hierarchy | 100 ps | 26.3 ps (slice alone, R08) | 59.1 ps SS, 31.5 ps FF | project flat timing |
 | Static IR drop at 1.25x virus power | 3% per rail (0.5% slice, 2.5% top) | 0.256% VDD, 0.241% VSS | 1.69% VDD, 1.74% VSS | project IR maps |
-| Top current balance | within 2% | | 167.8 mA = 4 x 26.8 + 36.9 + 23.6 mA | project check |
-| SLVT share of cells | 35% | 0.27% | 8.70% (3.40% over the design) | project check |
+| Top current balance | within 2% | | 167.9 mA = 4 x 26.8 + 37.0 + 23.6 mA | project check |
+| SLVT share of cells | 35% | 0.27% | 11.42% (4.41% over the design) | project check |
 | Partition utilization | 54% | 55.8% placed, 59.2% final | | R03 |
 | Channels | <= 12 um | | 10 um | R04 |
 | Routing layers | slice M6, top M7, M8 and M9 power | M6 | M7, M8 and M9 power | sign-off routing |
@@ -104,8 +101,8 @@ Closed:
 - both levels from RTL to GDS with scan chains (the top's reordered by clock
   leaf after the tree), clock trees, timing views, the power grid with bump
   feed points written from the layout, and SIGNOFF PASS of each with the
-  release bars from a clean clone (R13, R14);
-- the project's own checks on R13, each seen to fail on a bad input: flat
+  release bars from a clean clone (R15);
+- the project's own checks on R15, each seen to fail on a bad input: flat
   timing and skew across the levels, scan shift through all 20 chains, the
   SLVT share, IR maps of both rails at both levels, the top's current balance,
   the four-state reset check, the macro power check, the held pin order, and
@@ -126,14 +123,13 @@ Open, or weak:
   first stage of the AXI4-Lite handshake gates' reset synchronizer left
   without reset (`top_mutant_21`), which changes the ports only for an
   `rst_axil_n` pulse shorter than the specified minimum.
-- The top's setup slack, +43.3 ps, is still under R10's +48.0 ps before the
-  input hold margin and R08's +61.9 ps; the repair keeps 20 ps in hand in the
-  flow's own view, and a larger setup margin was not tried.
-- The clock skew across the levels at SS is 80.0 ps in R13 (55.0 ps in
-  R11), against 100 ps. The register files' read clocks arrive up to 41 ps
-  before the median of the top's registers, where the flow aims them 5 ps
-  ahead by its placement estimate.
-- The flat hold slack at FF in shift mode is +3.8 ps, and the slice's own
+- The clock skew across the levels at SS is 59.1 ps in R15, against 100 ps.
+  It runs from the earliest register file read clock (403.3 ps, 19 ps before
+  the median of the top's registers, where the flow aims 5 ps ahead) to the
+  latest SRAM clock pin of slice 1; the slices' own spread is 45 ps. A larger
+  setup margin in the flow (35 ps against 20) was tried in a working build
+  and gave less setup at sign-off (R15 record).
+- The flat hold slack at FF in shift mode is +4.8 ps, and the slice's own
   hold margin is thin (+3.1 ps), on paths from its input ports; the slice's
   chains are left as stitched (R10 record).
 - Sign-off holds `scan_en` constant in both modes, so no check times its
@@ -146,8 +142,10 @@ Open, or weak:
   cycles, since the documents give no tolerance; the final netlists with
   delays gave 5,135 and 5,136.
 - The final-netlist simulation lists timing-check misses without failing on
-  them. In R13 they fall at the bench's core resets, which come at random
-  points of a clock cycle (`runs/check_gatesim.rst`).
+  them. In R15, 688 of its 698 misses lie within 0.72 ns after one of the
+  bench's core resets, which come at random points of a clock cycle, and 10
+  at the first stages of two synchronizers (`runs/check_gatesim.rst`); the
+  runs that placed them used an uncommitted copy of the bench.
 - The hand-off read-back times every view in the layout tool, which gives the
   slice 16.2 ps of setup at SS against sign-off's 42.8 ps, since it takes the
   latency of an output delay's reference pin with the early derate. OpenSTA
@@ -161,7 +159,7 @@ Open, or weak:
   conservative in some respects and not in others (Jubbah-MIU Integration
   Notes, section 6.3); the latter are not quantified.
 
-Not run for release 1.1: the bench's traffic, AXI4-Lite, reset and power
+Not run for release 1.2: the bench's traffic, AXI4-Lite, reset and power
 tests on the final netlists (only the TAP and MBIST tests run there); DRC on
 every window of the die (sign-off samples windows; the counts are in
 `runs/excerpts/`); LVS with extracted devices (ASAP7 has no LVS deck here, so
@@ -191,7 +189,7 @@ module serve only the IR maps and the picture, which CI does not draw.
 | `make unit` | unit benches of the slice, TAP and MBIST |
 | `make model` | the Murphi models of the ordering and credit protocol |
 | `make slice-place`, `make top-place` | a level from RTL to placement |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, the project's checks with their failing cases, the held pin order and the hand-off views, with the release bars (91 minutes on 15 cores in R14, beside other runs) |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, the project's checks with their failing cases, the held pin order and the hand-off views, with the release bars (85 minutes on 15 cores in R15) |
 | `make handoff` | the hand-off views of each level from its final database and sign-off run, in `build/handoff/LEVEL/`: GDS (the top's with the slices merged), abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode, the IR map data of both rails and, for the top, the pin table, each read back by the tool that takes it and listed in `manifest.txt` (46 seconds after sign-off, plus 28 seconds the first time for the top's views) |
 | `make pin-order-doc` | `doc/pin_order.rst` from the top's final DEF |
 
