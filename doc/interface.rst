@@ -309,9 +309,11 @@ The registers are listed in the following table, where ``n`` runs from 0 to
 ===============  ==============  ======  ===========  =====================================
 Offset           Name            Access  Reset        Cleared by
 ===============  ==============  ======  ===========  =====================================
-0x000            ID              RO      0x4D49_0100
+0x000            ID              RO      0x4D49_0101
 0x004            CTRL            RW      0x0000_0000  ``rst_axil_n``, ``rst_core_n``
 0x008            STATUS          RO      0x0000_0001  bit by bit, as listed below
+                                 W1C
+                                 bit 2
 0x00C            BLOCK_MODE      RO      0x0000_0000  ``rst_axil_n``, ``rst_core_n``
 0x010            MBIST_FAIL      RO      0x0000_0000  ``jtag_trst_n``, start of a test
 0x100 + 4n       REGIONn         RW      0x0000_0000  ``rst_axil_n``, ``rst_core_n``
@@ -320,12 +322,15 @@ Offset           Name            Access  Reset        Cleared by
 4.3 Fields
 ----------
 
-The fields of CTRL, BLOCK_MODE and MBIST_FAIL are given in the following
+The fields of ID, CTRL, BLOCK_MODE and MBIST_FAIL are given in the following
 table.
 
 ==========  ======  ================  ====================================================
 Register    Bits    Field             Meaning
 ==========  ======  ================  ====================================================
+ID          31:16   ``part``          0x4D49
+ID          15:0    ``revision``      0x0101 from release 1.3; 0x0100 in releases 1.0 to
+                                      1.2
 CTRL        0       ``default_mode``  mode of blocks that no enabled region covers,
                                       0 fine, 1 coarse
 BLOCK_MODE  15:0    ``block_mode``    bit ``b`` is the mode of 4 KB block ``b``
@@ -342,7 +347,8 @@ Bit   Field              Meaning                                                
                          no beat in the reorder banks or the read output, and no
                          write beat held
 1     ``alias``          two blocks of one 16 KB group have different modes          live, from BLOCK_MODE
-2     ``wr_last_error``  a write beat had a wrong ``wr_last`` (sticky)               ``rst_core_n``
+2     ``wr_last_error``  a write beat had a wrong ``wr_last`` (sticky)               ``rst_core_n``, a
+                                                                                     write of 1
 3     ``mbist_busy``     a test is pending or running                                live
 4     ``mbist_done``     the last test has finished                                  ``jtag_trst_n``,
                                                                                      start of a test
@@ -362,6 +368,42 @@ Bits    Field       Meaning
 The mode of block ``b`` is the mode of the lowest-numbered enabled region with
 ``base <= b <= limit``, or ``default_mode`` where there is none. A region with
 ``base`` above ``limit`` covers no block.
+
+4.4 Clearing wr_last_error
+--------------------------
+
+A write to STATUS with ``axil_wstrb[0]`` = 1 and data bit 2 = 1 clears
+``STATUS.wr_last_error``. A write to STATUS with data bit 2 = 0 or with
+``axil_wstrb[0]`` = 0 changes nothing. Every write to STATUS gets OKAY, and
+the other STATUS bits stay read-only.
+
+The clear takes effect at one rising edge of ``clk``, the clear edge. It is
+the ``aclk`` rising edge that ends the ``aclk`` cycle of the register write,
+one ``aclk`` cycle (two ``clk`` edges) before the ``aclk`` edge at which
+``axil_bvalid`` rises for the write. The ``clk`` edge in the middle of that
+``aclk`` cycle does not clear. The ``aclk_en`` phase decides only which
+``clk`` edges are ``aclk`` edges, so the clear edge is always an even number
+of ``clk`` edges from any other ``aclk`` edge.
+
+A wrong ``wr_last`` sets the flag at its check edge (section 8.4). The
+outcome of a clear and a wrong ``wr_last`` is given in the following table.
+
+=====================================  ======================================
+Check edge of the wrong ``wr_last``    Flag after the clear edge
+=====================================  ======================================
+before the clear edge                  0, the error is cleared
+the clear edge                         1, the set wins
+after the clear edge                   1 from the check edge on
+=====================================  ======================================
+
+A read of STATUS whose address is accepted at the clear edge or earlier
+returns the flag as it was before the clear. A read whose address is accepted
+at the ``aclk`` edge at which ``axil_bvalid`` rises for the write, or later,
+returns 0 unless a wrong ``wr_last`` was checked at or after the clear edge.
+
+``rst_core_n`` clears the flag as before. ``rst_axil_n`` alone leaves it as it
+is. A clearing write that is in progress when ``rst_axil_n`` falls may or
+may not take effect.
 
 5 TAP and MBIST
 ===============
@@ -709,7 +751,14 @@ The block counts B beats for each write descriptor and does not use
 ``wr_last`` to find the end. A beat with ``wr_last`` = 1 that is not the last,
 or a last beat with ``wr_last`` = 0, sets ``STATUS.wr_last_error``. The beats
 are still assigned by the count, so the data path is the same as with a
-correct ``wr_last``. The bit stays set until a core reset.
+correct ``wr_last``. The bit stays set until a core reset or a write that
+clears it (section 4.4).
+
+The block checks a beat's ``wr_last`` at the ``clk`` edge at which it takes
+the beat from its write buffer, the check edge, and the flag is 1 after that
+edge. With the beat's write descriptor accepted at least two ``clk`` edges
+before the beat's transfer and the block otherwise idle, the check edge is
+the first ``clk`` edge after the transfer.
 
 8.5 Read Backpressure
 ---------------------
