@@ -13,18 +13,20 @@ export TMPDIR ?= /tmp
 SIGNOFF      = signoff
 SLICE_CONFIG = signoff/miu_slice.toml
 TOP_CONFIG   = signoff/jubbah_miu.toml
+ECO_CONFIG   = signoff/jubbah_miu_eco.toml
 
 LEVEL_FLOW   = $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: all ci lock bench unit unit-slice unit-tap unit-mbist model-test model \
         slice-place slice-equiv slice-early slice-checks slice-views top-synth top-early top-place \
-        signoff clean
+        eco-bench signoff signoff-tops signoff-frozen-top signoff-eco-top clean
 
 all: ci
 
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/images.mk
+include scripts/eco.mk
 
 # ----------------------------------------------------------------------
 # Landing checks
@@ -42,7 +44,7 @@ ci: ci-tools
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
 
 ci-function:
-	$(CI_LINE) lock model-test unit check-xprop check-xprop-fail bench
+	$(CI_LINE) lock model-test unit check-xprop check-xprop-fail bench eco-bench
 
 # The top's chain comes first, since it is the longer. The placed top
 # keeps the held pin order.
@@ -67,6 +69,10 @@ lock:
 bench:
 	$(SIGNOFF) run $(SLICE_CONFIG) -j $(THREADS) --only lock,design --out $(BUILD)/signoff/ci_slice_design
 	$(SIGNOFF) run $(TOP_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_bench
+
+# The top after its ECO, on the patched RTL and bench
+eco-bench: eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_eco_bench
 
 # ----------------------------------------------------------------------
 # Unit benches
@@ -162,15 +168,35 @@ top-place:
 # Sign-off of both levels, slice first, then the hand-off views
 # ----------------------------------------------------------------------
 
+# The frozen top of release 1.2 and the top after the ECO are signed off
+# side by side, each on half the cores. The project's checks and the
+# top's hand-off views take the ECO's database, which is the release's.
+ECO_SIGNOFF = $(BUILD)/signoff/jubbah_miu_eco
+ECO_CHECKS  = TOP_SIGNOFF=$(ECO_SIGNOFF) TOP_RESULTS=$(ECO_RESULTS) CHECKS_SOURCES=$(ECO_SOURCES) \
+              TOP_SIGNOFF_CONFIG=$(REPO)/$(ECO_CONFIG) HANDOFF_RESULTS_jubbah_miu=$(ECO_RESULTS) \
+              HANDOFF_VIEWS_jubbah_miu=$(ECO_HOME)/views HANDOFF_TOP_VIEWS='$(MAKE) --no-print-directory eco-views'
+SIGNOFF_JOBS ?= 7
+
 signoff:
 	$(LEVEL_FLOW) LEVEL=miu_slice views macro-power-views
 	$(SIGNOFF) run $(SLICE_CONFIG) --release --out $(BUILD)/signoff/miu_slice
 	$(LEVEL_FLOW) LEVEL=miu_slice check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/miu_slice
 	$(LEVEL_FLOW) LEVEL=jubbah_miu finish macro-power-views
-	$(SIGNOFF) run $(TOP_CONFIG) --release --out $(BUILD)/signoff/jubbah_miu
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-tops
+	$(MAKE) checks checks-fail check-pin-order check-pin-order-fail $(ECO_CHECKS)
+	$(MAKE) handoff handoff-fail $(ECO_CHECKS)
+
+signoff-tops: signoff-frozen-top signoff-eco-top
+
+signoff-frozen-top:
+	$(SIGNOFF) run $(TOP_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/jubbah_miu
 	$(LEVEL_FLOW) LEVEL=jubbah_miu check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/jubbah_miu
-	$(MAKE) checks checks-fail check-pin-order check-pin-order-fail
-	$(MAKE) handoff handoff-fail
+
+signoff-eco-top:
+	$(SIGNOFF) run $(ECO_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF)
+	$(LEVEL_FLOW) LEVEL=jubbah_miu check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/jubbah_miu_eco \
+	    SIGNOFF_CONFIG=$(ECO_CONFIG)
 
 clean:
-	rm -rf $(BUILD)/unit $(BUILD)/signoff $(BUILD)/miu_slice $(BUILD)/jubbah_miu
+	rm -rf $(BUILD)/unit $(BUILD)/signoff $(BUILD)/miu_slice $(BUILD)/jubbah_miu $(BUILD)/jubbah_miu_eco $(BUILD)/eco

@@ -978,3 +978,68 @@ clock skew across the hierarchy       59.1 ps SS, 31.5 ps FF      project flat t
 slice ``ir_drop_pct``                 0.205                       sign-off, R08
 top ``ir_drop_pct``                   1.35 VDD, 1.39 VSS          sign-off, R15
 ====================================  ==========================  ======================================
+
+13 ECO of Release 1.3
+=====================
+
+Release 1.3 is the routed top of release 1.2 with one functional ECO, which
+lets software clear ``STATUS.wr_last_error`` and gives the ID register a
+revision field (Jubbah-MIU Interface, sections 4.3 and 4.4). The slice keeps
+its release 1.2 database. The frozen RTL, constraints and flow still rebuild
+both databases of release 1.2. The RTL, reference model and testbench
+changes are patches that make applies to a copy, and the layout change is a
+script on the routed top.
+
+13.1 Logic
+----------
+
+The change is made of the parts in the following table. Every term of the
+clear comes from a register output, so the patch does not depend on how
+synthesis shaped the logic around it.
+
+=============================  ============================================================
+Part                           Function
+=============================  ============================================================
+``write_clear_q``              new register in the AXI4-Lite domain, write data bit 2,
+                               loaded with the other write data bits
+clear                          a write commits (both halves held, no response out, no
+                               commit pending), to word 2, with strobe 0 and bit 2 set,
+                               and the divider's phase flop shows an ``aclk`` edge next
+``wr_last_error_q`` next       reset, set by a wrong ``wr_last``, else the kept value
+state                          gated by the clear, so a set wins
+``rdata_q[0]``                 1 for an accepted read of word 0, the ID's bit 0
+=============================  ============================================================
+
+The new register is needed because write data bit 2 was held nowhere. The
+write data register keeps only the bits of CTRL and REGIONn, and the address
+of an AXI4-Lite write may come after its data, so the bit must be held until
+the write commits. The register joins the clock leaf and the scan chain of
+write data bit 0, behind it. The clear runs from ``aclk`` registers to a
+``clk`` register in one ``clk`` period, as the block-mode vector does.
+
+13.2 Targets
+------------
+
+The ECO is held to the locked limits of the top, unchanged, and to the
+bounds in the following table on the figures of the frozen check, which
+compares the changed layout with the release 1.2 database. The bounds come
+from the two synthesized netlists, which ``make eco-netlist-diff`` compares:
+the patched RTL maps to 32,180 cells against 32,146 (macros and slices
+included), 34 more, one of them a register, and a cell of the patched
+netlist has 4.19 signal pins on average. Synthesis maps the flat top afresh,
+so about 600 cells change type between the two netlists far from the
+change, and only the growth measures it.
+
+=================  =======  ================================================================
+Figure             Bound    Basis
+=================  =======  ================================================================
+``cells_added``    34       the growth of the synthesized netlist
+``cells_removed``  0        the change removes no function, so every cell keeps its loads
+``cells_resized``  0        no cell of release 1.2 changes its drive
+``cells_moved``    0        new cells go into free sites, and the placement is held
+``nets_rerouted``  142      34 cells of 4.19 signal pins, each pin on a net of its own
+=================  =======  ================================================================
+
+The frozen check also holds the ports, pin shapes, pin order, outline, clock
+tree and placement of release 1.2. The clock tree's only allowed change is
+the new register on its leaf.
