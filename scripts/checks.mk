@@ -35,6 +35,11 @@ checks-fail: check-scan-fail check-xprop-fail check-vt-fail check-flat-timing-fa
 SLICE_SIGNOFF ?= $(CHECKS_REPO)/build/signoff/miu_slice
 TOP_SIGNOFF   ?= $(CHECKS_REPO)/build/signoff/jubbah_miu
 
+# The top's RTL, benches and sign-off configuration. An ECO gives its
+# patched copy of the rtl and tb folders and its own configuration.
+CHECKS_SOURCES     ?= $(CHECKS_REPO)
+TOP_SIGNOFF_CONFIG ?= $(CHECKS_REPO)/signoff/jubbah_miu.toml
+
 ASAP7_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VT_FLAVORS  = LVT SLVT
 MACRO_LIBS  = $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
@@ -90,9 +95,9 @@ check-scan-fail: $(CELL_MODELS)
 # Known control outputs after reset, four states, RTL
 # ======================================================================
 
-XPROP_RTL     = $(CHECKS_REPO)/rtl/miu_pkg.sv $(filter-out %/miu_pkg.sv,$(sort $(wildcard $(CHECKS_REPO)/rtl/*.sv)))
-XPROP_SOURCES = $(XPROP_RTL) $(CHECKS_REPO)/tb/miu_tb_pkg.sv $(sort $(wildcard $(CHECKS_REPO)/tb/models/*.sv)) \
-                $(CHECKS_REPO)/tb/xprop/miu_xprop_tb.sv
+XPROP_RTL     = $(CHECKS_SOURCES)/rtl/miu_pkg.sv $(filter-out %/miu_pkg.sv,$(sort $(wildcard $(CHECKS_SOURCES)/rtl/*.sv)))
+XPROP_SOURCES = $(XPROP_RTL) $(CHECKS_SOURCES)/tb/miu_tb_pkg.sv $(sort $(wildcard $(CHECKS_SOURCES)/tb/models/*.sv)) \
+                $(CHECKS_SOURCES)/tb/xprop/miu_xprop_tb.sv
 
 XPROP_SIM = $(PYTHON) $(CHECKS_DIR)/xprop_sim.py --simulator '$(SIM_FOUR_STATE)' --top miu_xprop_tb
 
@@ -105,9 +110,9 @@ XPROP_FAULT = $(CHECKS_FAULT)/miu_expander.sv
 
 check-xprop-fail:
 	mkdir -p $(CHECKS_FAULT)
-	sed "/write_done_id_q <= 8'd0;/d" $(CHECKS_REPO)/rtl/miu_expander.sv > $(XPROP_FAULT)
-	! cmp -s $(CHECKS_REPO)/rtl/miu_expander.sv $(XPROP_FAULT)
-	! $(XPROP_SIM) --files $(subst $(CHECKS_REPO)/rtl/miu_expander.sv,$(XPROP_FAULT),$(XPROP_SOURCES)) \
+	sed "/write_done_id_q <= 8'd0;/d" $(CHECKS_SOURCES)/rtl/miu_expander.sv > $(XPROP_FAULT)
+	! cmp -s $(CHECKS_SOURCES)/rtl/miu_expander.sv $(XPROP_FAULT)
+	! $(XPROP_SIM) --files $(subst $(CHECKS_SOURCES)/rtl/miu_expander.sv,$(XPROP_FAULT),$(XPROP_SOURCES)) \
 	    --out $(CHECKS_FAULT)/xprop > $(CHECKS_FAULT)/xprop.log 2>&1
 	grep -m3 "unknown: wrc_id" $(CHECKS_FAULT)/xprop.log
 
@@ -221,7 +226,7 @@ check-ir-fail:
 # Supply current of the top against its slices and own logic
 # ======================================================================
 
-BALANCE = $(PYTHON) $(CHECKS_DIR)/check_current_balance.py --config $(CHECKS_REPO)/signoff/jubbah_miu.toml \
+BALANCE = $(PYTHON) $(CHECKS_DIR)/check_current_balance.py --config $(TOP_SIGNOFF_CONFIG) \
           --root $(CHECKS_REPO) --block miu_slice --count 4
 
 check-current-balance:

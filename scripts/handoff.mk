@@ -42,6 +42,13 @@ HANDOFF_RESULTS_jubbah_miu = $(CHECKS_REPO)/build/jubbah_miu/results/asap7/jubba
 HANDOFF_VIEWS_miu_slice    = $(CHECKS_REPO)/build/miu_slice/views
 HANDOFF_VIEWS_jubbah_miu   = $(CHECKS_REPO)/build/jubbah_miu/views
 
+# Each level's views come from its flow. An ECO of the top gives its own
+# command, which builds them from the changed database.
+HANDOFF_SLICE_VIEWS ?= $(HANDOFF_FLOW) LEVEL=miu_slice views
+HANDOFF_TOP_VIEWS   ?= $(HANDOFF_FLOW) LEVEL=jubbah_miu views
+HANDOFF_VIEWS_TARGET_miu_slice  = $(HANDOFF_SLICE_VIEWS)
+HANDOFF_VIEWS_TARGET_jubbah_miu = $(HANDOFF_TOP_VIEWS)
+
 # The top's load links its netlist against the slice's hand-off views
 # and the register files' LEF that its layout read.
 HANDOFF_LEFS_miu_slice     = $(KIT_LEFS) $(ASAP7_DIR)/lef/fakeram_256x128.lef
@@ -164,7 +171,7 @@ endef
 
 # $(call handoff-level,LEVEL,IR_TARGET)
 define handoff-level
-	$(HANDOFF_FLOW) LEVEL=$(1) views
+	$(HANDOFF_VIEWS_TARGET_$(1))
 	$(call handoff-views,$(1))
 	$(foreach mode,$(HANDOFF_MODES),
 	$(call handoff-sdc,$(1),$(mode)))
