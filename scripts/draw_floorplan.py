@@ -17,6 +17,7 @@ REGISTER_FILE = (196, 60, 40)
 LOGIC         = (232, 140, 30)
 STRAP         = (150, 150, 150)
 PIN           = (40, 40, 40)
+CHANGED       = (200, 0, 120)
 TEXT          = (20, 20, 20)
 
 
@@ -29,6 +30,7 @@ def main():
     parser.add_argument("--run", required=True, help="run name written into the picture")
     parser.add_argument("--strap-layers", nargs="+", default=["M8", "M9"])
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--changes", help="change record whose 'cell NAME' lines give cells to mark")
     parser.add_argument("--png", required=True)
     args = parser.parse_args()
 
@@ -95,6 +97,24 @@ def main():
     canvas.frames(file_boxes, (120, 30, 20), thickness=1.0)
     canvas.frames([die], (60, 60, 60), thickness=1.0)
 
+    # Changed cells as marks of at least 5 pixels, so that one cell shows
+    changed = []
+    if args.changes:
+        names = [line.split()[1] for line in open(args.changes) if line.startswith("cell ")]
+        if not names:
+            fail(f"no cell lines in {args.changes}")
+        by_name = {one["name"].replace("\\", ""): one for one in cells}
+        missing = [name for name in names if name not in by_name]
+        if missing:
+            fail(f"{len(missing)} changed cells are not in {args.def_file}, such as {missing[0]}")
+        half = 2.5 / scale
+        for name in names:
+            x0, y0, x1, y1 = place_box(by_name[name], size(by_name[name]["master"]),
+                                       (0, 0, *size(by_name[name]["master"])))
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            changed.append((x - half, y - half, x + half, y + half))
+        canvas.boxes(changed, CHANGED)
+
     # Labels
     for index, box in enumerate(sorted(slice_boxes)):
         column, row = canvas.pixel((box[0] + box[2]) / 2, box[3])
@@ -117,9 +137,12 @@ def main():
     # Legend
     row = canvas.top + canvas.plot_height + 52
     column = 12
-    for colour, alpha, words in ((SLICE_FILL, 1.0, "slice"), (SRAM, 1.0, "SRAM 256x128"),
-                                 (REGISTER_FILE, 1.0, "register file 128x64"), (LOGIC, 0.9, "top cell density"),
-                                 (STRAP, 0.35, "M8, M9 power straps")):
+    entries = [(SLICE_FILL, 1.0, "slice"), (SRAM, 1.0, "SRAM 256x128"),
+               (REGISTER_FILE, 1.0, "register file 128x64"), (LOGIC, 0.9, "top cell density"),
+               (STRAP, 0.35, "M8, M9 power straps")]
+    if changed:
+        entries.append((CHANGED, 1.0, f"{len(changed)} ECO cells"))
+    for colour, alpha, words in entries:
         canvas.rectangle(column, row - 11, 14, 12, colour, alpha)
         column += 20 + canvas.text(words, column + 20, row, 12, TEXT) + 18
 

@@ -9,7 +9,7 @@ FIGURES_OUT  ?= $(IMAGES_REPO)/build/figures
 PYTHON       ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 
-.PHONY: images images-fail image-floorplan image-ir image-ir-top image-ir-slice layout-figures image-run
+.PHONY: images images-fail image-floorplan image-eco image-ir image-ir-top image-ir-slice layout-figures image-run
 
 images: image-floorplan image-ir
 
@@ -41,6 +41,15 @@ image-floorplan: image-run
 	$(PYTHON) $(IMAGES_DIR)/draw_floorplan.py --run $(RUN) \
 	    --def $(IMAGES_TOP_SIGNOFF)/layout/final.def --slice-def $(IMAGES_SLICE_SIGNOFF)/layout/final.def \
 	    --lef $(CELL_LEFS) $(SRAM_LEF) $(FILE_LEF) $(IMAGES_SLICE_LEF) --png $(IMAGES_DOC)/jubbah_miu_floorplan.png
+
+# The ECO's cells marked on the top after its change
+IMAGES_ECO_SIGNOFF ?= $(IMAGES_REPO)/build/signoff/jubbah_miu_eco
+IMAGES_ECO_CHANGES ?= $(IMAGES_REPO)/build/jubbah_miu_eco/reports/asap7/jubbah_miu/base/eco_changes.rpt
+
+image-eco: image-run
+	$(PYTHON) $(IMAGES_DIR)/draw_floorplan.py --run $(RUN) --changes $(IMAGES_ECO_CHANGES) --width 760 \
+	    --def $(IMAGES_ECO_SIGNOFF)/layout/final.def --slice-def $(IMAGES_SLICE_SIGNOFF)/layout/final.def \
+	    --lef $(CELL_LEFS) $(SRAM_LEF) $(FILE_LEF) $(IMAGES_SLICE_LEF) --png $(IMAGES_DOC)/jubbah_miu_eco.png
 
 # ======================================================================
 # IR drop pictures of both rails at both levels
