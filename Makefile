@@ -174,7 +174,8 @@ top-place:
 ECO_SIGNOFF = $(BUILD)/signoff/jubbah_miu_eco
 ECO_CHECKS  = TOP_SIGNOFF=$(ECO_SIGNOFF) TOP_RESULTS=$(ECO_RESULTS) CHECKS_SOURCES=$(ECO_SOURCES) \
               TOP_SIGNOFF_CONFIG=$(REPO)/$(ECO_CONFIG) HANDOFF_RESULTS_jubbah_miu=$(ECO_RESULTS) \
-              HANDOFF_VIEWS_jubbah_miu=$(ECO_HOME)/views HANDOFF_TOP_VIEWS='$(MAKE) --no-print-directory eco-views'
+              HANDOFF_VIEWS_jubbah_miu=$(ECO_HOME)/views HANDOFF_TOP_VIEWS='$(MAKE) --no-print-directory eco-views' \
+              HANDOFF_ORIGIN_jubbah_miu='release 1.3, the ECO of flow/jubbah_miu/eco_status_clear.tcl on the release 1.2 database'
 SIGNOFF_JOBS ?= 7
 
 signoff:

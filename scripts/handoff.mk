@@ -162,7 +162,7 @@ define handoff-manifest
 	cat $(HANDOFF_DIR)/$(1)/ir/$(1)_ir.txt
 	$(HANDOFF) manifest --level $(1) --dir $(HANDOFF_DIR)/$(1) --root $(CHECKS_REPO) \
 	    --database $(HANDOFF_RESULTS_$(1))/6_final.odb --report $(HANDOFF_SIGNOFF_$(1))/report.json \
-	    --item $(call handoff-items,$(1))
+	    $(if $(HANDOFF_ORIGIN_$(1)),--origin '$(HANDOFF_ORIGIN_$(1))') --item $(call handoff-items,$(1))
 endef
 
 # ----------------------------------------------------------------------

@@ -102,6 +102,7 @@ def manifest(args):
     lines = [f"Hand-off views of {args.level}",
              f"Commit    {revision}",
              f"Database  {relative(database, args.root)}  sha256 {sha256(database)}",
+             *([f"Origin    {args.origin}"] if args.origin else []),
              f"Sign-off  {verdict(args.report)} in {relative(args.report, args.root)}",
              "",
              "  ".join(cell.ljust(width) for cell, width in zip(headings, widths + [0])).rstrip()]
@@ -150,6 +151,7 @@ def main():
     listing.add_argument("--root", required=True)
     listing.add_argument("--database", required=True)
     listing.add_argument("--report", required=True, help="sign-off's report.json")
+    listing.add_argument("--origin", help="how the database was made, where not by the level's flow alone")
     listing.add_argument("--item", nargs="+", required=True, metavar="FILE=SOURCE")
 
     reading = commands.add_parser("logs", help="read-back logs free of errors")
