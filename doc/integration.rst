@@ -31,6 +31,14 @@ File                           Content
 ``readback.txt``               each view read back by the tools that use it
 =============================  ==========================================================
 
+The top of release 1.3 is the routed top of release 1.2 with one functional
+ECO. Software can clear ``STATUS.wr_last_error`` by a write, and the ID
+register reads 0x4D49_0101, whose low half is the revision (Jubbah-MIU
+Interface, sections 4.3 and 4.4). The ECO adds 19 cells and moves none, so
+the outline, pins, pin order, clock tree and placement of release 1.2 hold,
+and the slice is unchanged. The top's views are those of the ECO's database,
+and the manifest says so.
+
 The figures in these notes come from the sign-off runs named beside them. Run
 R08 signed off both levels, and R10 carries the top's reset change and its
 reordered scan chains on the same slice.

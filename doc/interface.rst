@@ -396,14 +396,18 @@ the clear edge                         1, the set wins
 after the clear edge                   1 from the check edge on
 =====================================  ======================================
 
-A read of STATUS whose address is accepted at the clear edge or earlier
-returns the flag as it was before the clear. A read whose address is accepted
+A read of STATUS returns the flag as it stood after the last ``clk`` edge
+before the edge at which the read's address is accepted. A read accepted at
+the clear edge or earlier therefore does not see the clear. A read accepted
 at the ``aclk`` edge at which ``axil_bvalid`` rises for the write, or later,
-returns 0 unless a wrong ``wr_last`` was checked at or after the clear edge.
+sees it, and returns 1 only if a wrong ``wr_last`` was checked from the clear
+edge up to the ``clk`` edge before the read's acceptance.
 
 ``rst_core_n`` clears the flag as before. ``rst_axil_n`` alone leaves it as it
-is. A clearing write that is in progress when ``rst_axil_n`` falls may or
-may not take effect.
+is. A clearing write whose address and data were both accepted before
+``rst_axil_n`` fell still clears the flag, even where the fall cuts off its
+response. One whose later half is accepted at the edge of the fall may or
+may not clear it. The clear is specified with ``test_mode`` at 0.
 
 5 TAP and MBIST
 ===============
@@ -756,9 +760,12 @@ clears it (section 4.4).
 
 The block checks a beat's ``wr_last`` at the ``clk`` edge at which it takes
 the beat from its write buffer, the check edge, and the flag is 1 after that
-edge. With the beat's write descriptor accepted at least two ``clk`` edges
-before the beat's transfer and the block otherwise idle, the check edge is
-the first ``clk`` edge after the transfer.
+edge. With the block otherwise idle, the check edge of a descriptor's first
+beat is the later of the first ``clk`` edge after the beat's transfer and the
+second ``clk`` edge after the descriptor's transfer. With the descriptor
+accepted at least two edges before the beat, it is therefore the first edge
+after the beat's transfer. Under other traffic the check edge comes later,
+by a number of cycles that the interface leaves free.
 
 8.5 Read Backpressure
 ---------------------

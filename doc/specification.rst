@@ -1003,8 +1003,9 @@ Part                           Function
 ``write_clear_q``              new register in the AXI4-Lite domain, write data bit 2,
                                loaded with the other write data bits
 clear                          a write commits (both halves held, no response out, no
-                               commit pending), to word 2, with strobe 0 and bit 2 set,
-                               and the divider's phase flop shows an ``aclk`` edge next
+                               commit pending), to word 2, with ``axil_wstrb[0]`` = 1 and
+                               bit 2 set, and the divider's phase flop shows an ``aclk``
+                               edge next
 ``wr_last_error_q`` next       reset, set by a wrong ``wr_last``, else the kept value
 state                          gated by the clear, so a set wins
 ``rdata_q[0]``                 1 for an accepted read of word 0, the ID's bit 0
