@@ -72,6 +72,7 @@ bench:
 
 # The top after its ECO, on the patched RTL and bench
 eco-bench: eco-sources
+	$(PYTHON) $(ECO_SOURCES)/tests/test_model.py
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_eco_bench
 
 # ----------------------------------------------------------------------

@@ -76,7 +76,7 @@
       "+test=random +seed=1",
       "+test=random +seed=7 +phases=16",
       "+test=directed",
-      "+test=axil",
+      "+test=axil +test=status_clear",
       "+test=resets",
       "+test=tap",
       "+test=mbist_fault +mbist_fault=13",

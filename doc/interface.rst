@@ -298,7 +298,8 @@ rules below.
    write by one ``aclk`` cycle, in which the block-mode vector is compiled.
 8. The order between a read and a write that are outstanding at the same
    time is free. A read of a register that such a write changes returns the
-   old or the new value.
+   old or the new value. The STATUS clear is the exception, with the exact
+   outcome that section 4.4 gives.
 
 4.2 Registers
 -------------
