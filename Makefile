@@ -198,7 +198,7 @@ signoff-frozen-top:
 signoff-eco-top:
 	$(SIGNOFF) run $(ECO_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF)
 	$(LEVEL_FLOW) LEVEL=jubbah_miu check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/jubbah_miu_eco \
-	    SIGNOFF_CONFIG=$(ECO_CONFIG)
+	    SIGNOFF_CONFIG=$(ECO_CONFIG) BAD_POWER=$(BUILD)/flow_scratch/jubbah_miu_eco_instances_kit_power.tsv
 
 clean:
 	rm -rf $(BUILD)/unit $(BUILD)/signoff $(BUILD)/miu_slice $(BUILD)/jubbah_miu $(BUILD)/jubbah_miu_eco $(BUILD)/eco
