@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// jubbah_miu.sv    Routed top with its clock latency taken out
+// jubbah_miu.sv    Routed top, clock latency taken out, reset edges printed
 // ----------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -84,6 +84,18 @@ module jubbah_miu (
   initial tck_at_pin = 1'b0;
   always @(clk) clk_at_pin <= #(clk_delay_ns) clk;
   always @(jtag_tck) tck_at_pin <= #(tck_delay_ns) jtag_tck;
+
+  // Reset edges at the ports, on +print_resets
+  function automatic longint now_ps();
+    return longint'($realtime / 1ps);
+  endfunction
+
+  always @(posedge rst_core_n) if ($test$plusargs("print_resets")) $display("RESET EDGE rst_core_n rise %0d ps", now_ps());
+  always @(negedge rst_core_n) if ($test$plusargs("print_resets")) $display("RESET EDGE rst_core_n fall %0d ps", now_ps());
+  always @(posedge rst_axil_n) if ($test$plusargs("print_resets")) $display("RESET EDGE rst_axil_n rise %0d ps", now_ps());
+  always @(negedge rst_axil_n) if ($test$plusargs("print_resets")) $display("RESET EDGE rst_axil_n fall %0d ps", now_ps());
+  always @(posedge jtag_trst_n) if ($test$plusargs("print_resets")) $display("RESET EDGE jtag_trst_n rise %0d ps", now_ps());
+  always @(negedge jtag_trst_n) if ($test$plusargs("print_resets")) $display("RESET EDGE jtag_trst_n fall %0d ps", now_ps());
 
   jubbah_miu_routed u_routed (
     .clk      (clk_at_pin),
