@@ -125,7 +125,7 @@ def simulate(args, files, run, delays, out):
     report = out / f"{name}.{corner}.violations"
     report.unlink(missing_ok=True)
     command = fill(args.simulator, files=files, top=args.bench_top, cache=out / "cache")
-    plusargs = plusargs + [f"+period_ns={args.period_ns}"]
+    plusargs = plusargs + [f"+period_ns={args.period_ns}", "+print_resets"]
     if corner == "none":
         command += shlex.split(args.no_delays)
     else:
@@ -203,6 +203,7 @@ def main():
 
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
+    (out / "runs.txt").unlink(missing_ok=True)
     args.blocks = {}
     for item in args.block:
         module, _, paths = item.partition("=")
@@ -236,6 +237,11 @@ def main():
     order = sorted(runs, key=lambda run: run[1] == "none")
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda run: simulate(args, files, run, delays, out), order))
+
+    # Runs with delays, for the sort of their misses
+    manifest = out / "runs.txt"
+    manifest.write_text("".join(f"{name} {corner} {log} {out / f'{name}.{corner}.violations'}\n"
+                                for name, corner, _, _, _, _, log in results if corner != "none"))
 
     failed = 0
     for name, corner, problems, cycles, violations, seconds, log in results:
