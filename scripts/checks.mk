@@ -264,7 +264,7 @@ GATESIM_MODELS = $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_VERILOG)/as
                  $(KIT_VERILOG)/asap7sc7p5t_OA_RVT_TT_201020.v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                  $(KIT_VERILOG)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(CHECKS_REPO)/tb/miu_tb_pkg.sv \
                  $(CHECKS_REPO)/tb/models/fakeram_256x128.sv $(CHECKS_REPO)/tb/models/fakeregfile_128x64.sv
-GATESIM_BENCH  = $(CHECKS_REPO)/tb/gatesim/jubbah_miu.sv $(CHECKS_REPO)/tb/jubbah_miu_tb.sv
+GATESIM_BENCH ?= $(CHECKS_REPO)/tb/gatesim/jubbah_miu.sv $(CHECKS_REPO)/tb/jubbah_miu_tb.sv
 
 # Outputs settle within the cluster budget, 909 ps less the 364 ps
 # output delay of the specification.
