@@ -271,13 +271,15 @@ GATESIM_BENCH ?= $(CHECKS_REPO)/tb/gatesim/jubbah_miu.sv $(CHECKS_REPO)/tb/jubba
 GATESIM_SETTLE_PS = 545
 GATESIM_JOBS     ?= 8
 
+GATESIM_SCOPE     = jubbah_miu_tb.dut.u_routed
+
 GATE_SIM = $(PYTHON) $(CHECKS_DIR)/gate_sim.py --root $(CHECKS_REPO) --top jubbah_miu \
            --netlist $(TOP_RESULTS)/6_final.v --spef $(TOP_RESULTS)/6_final.spef \
            --corner slow max $(call kit-libs,SS,$(TIMING_LIB_DIR)) $(MACRO_LIBS) \
            --corner fast min $(call kit-libs,FF,$(TIMING_LIB_DIR)) $(MACRO_LIBS) \
            --cell-map '_ASAP7_75t_S?L\b' '_ASAP7_75t_R' --models $(GATESIM_MODELS) \
            --macros fakeram_256x128 fakeregfile_128x64 --bench $(GATESIM_BENCH) \
-           --bench-top jubbah_miu_tb --scope jubbah_miu_tb.dut.u_routed \
+           --bench-top jubbah_miu_tb --scope $(GATESIM_SCOPE) \
            --simulator '$(SIM_GATES)' --delays='$(SIM_GATES_DELAYS)' --no-delays='$(SIM_GATES_NO_DELAYS)' \
            --annotation-check '$(SIM_GATES_ANNOTATED)' --sdf-tool '$(PNR_SCRIPT)' \
            --sdf-script $(CHECKS_DIR)/gatesim_sdf.tcl --period-ns 0.909 --settle-ps $(GATESIM_SETTLE_PS) \
@@ -297,9 +299,15 @@ GATESIM_RUNS     = $(foreach corner,slow fast,--run tap $(corner) +test=tap \
                            +fault_walk=$(lastword $(subst :, ,$(quarter))))) \
                    --run fault_walk none $(GATESIM_WALK) +fault_walk=64
 
+# Every timing-check miss must lie within a window after a reset edge at
+# the ports, or at a synchronizer first stage, as the list allows.
+GATESIM_ALLOWED = $(CHECKS_REPO)/tb/gatesim/allowed_misses.txt
+GATESIM_MISSES  = $(PYTHON) $(CHECKS_DIR)/gatesim_misses.py --allowed $(GATESIM_ALLOWED) --scope $(GATESIM_SCOPE)
+
 check-gatesim: $(TIMING_LIBS)
 	$(GATE_SIM) --block miu_slice=$(SLICE_RESULTS)/6_final.v:$(SLICE_RESULTS)/6_final.spef $(GATESIM_RUNS) \
 	    --out $(CHECKS_BUILD)/gatesim
+	$(GATESIM_MISSES) --runs $(CHECKS_BUILD)/gatesim/runs.txt
 
 # The check must fail on a slice netlist whose sub-bank 1 mismatch
 # register has its input tied low, so that no compare of that macro
