@@ -314,7 +314,7 @@ check-gatesim: $(TIMING_LIBS)
 # reaches the fail flags.
 GATESIM_FAULT = $(CHECKS_FAULT)/miu_slice_mismatch_tied.v
 
-check-gatesim-fail: $(TIMING_LIBS)
+check-gatesim-fail: $(TIMING_LIBS) check-gatesim-misses-fail
 	mkdir -p $(CHECKS_FAULT)
 	awk '/^ *SDFH[^ ]* \\u_mbist\.mismatch_q\[1\]\$$/ { flop = 1 } \
 	    flop && !done && sub(/\.D\([^)]*\)/, ".D(1'\''b0)") { done = 1 } { print } END { if (!done) exit 1 }' \
@@ -324,3 +324,25 @@ check-gatesim-fail: $(TIMING_LIBS)
 	    --run mbist_fault_13 none +test=mbist_fault +mbist_fault=13 --out $(CHECKS_FAULT)/gatesim \
 	    > $(CHECKS_FAULT)/gatesim.log 2>&1
 	grep "GATESIM FAIL mbist_fault_13 none: BENCH ERROR .*MBIST fail bits 000000, expected 002000" $(CHECKS_FAULT)/gatesim.log
+
+# The sort must fail on the TAP run at the slow corner with its first miss
+# outside the synchronizers moved 200 ns past the run's last reset edge,
+# where no reset explains it. It reads the outputs of check-gatesim.
+.PHONY: check-gatesim-misses-fail
+
+GATESIM_MISS_FAULT = $(CHECKS_FAULT)/gatesim_misses
+GATESIM_MISS_RUN   = $(CHECKS_BUILD)/gatesim/tap.slow
+
+check-gatesim-misses-fail:
+	rm -rf $(GATESIM_MISS_FAULT)
+	mkdir -p $(GATESIM_MISS_FAULT)
+	last=$$(awk '$$1 == "RESET" && $$2 == "EDGE" { time = $$5 } END { if (time == "") exit 1; print time }' \
+	    $(GATESIM_MISS_RUN).log) && \
+	awk -F'\t' -v OFS='\t' -v time=$$((last + 200000)) 'NR > 1 && !done && $$2 !~ /stage1_q/ { $$1 = time; done = 1 } \
+	    { print } END { if (!done) exit 1 }' \
+	    $(GATESIM_MISS_RUN).violations > $(GATESIM_MISS_FAULT)/tap.slow.violations
+	! cmp -s $(GATESIM_MISS_RUN).violations $(GATESIM_MISS_FAULT)/tap.slow.violations
+	echo "tap slow $(GATESIM_MISS_RUN).log $(GATESIM_MISS_FAULT)/tap.slow.violations" > $(GATESIM_MISS_FAULT)/runs.txt
+	! $(GATESIM_MISSES) --runs $(GATESIM_MISS_FAULT)/runs.txt > $(GATESIM_MISS_FAULT).log
+	grep "MISSES FAIL: 1 of [0-9]* misses" $(GATESIM_MISS_FAULT).log
+	grep "outside: tap slow: .* 200000 ps after" $(GATESIM_MISS_FAULT).log
