@@ -12,9 +12,12 @@ netlists had never run together. ``make check-gatesim`` runs the top's routed
 netlist with the four routed slice netlists inside, on the kit's cell models
 and the bench's macro models, under the top bench. It first ran on the flow
 results of commit 2540a7a, with the fault walk and the single faults without
-delays. Since run R13 every test runs with delays at both corners. The
-results below are those of R15, ``make signoff`` on a clean clone of commit
-b569862 (release 1.2); R13 and R14 gave 602 misses where R15 gives 698.
+delays. Since run R13 every test runs with delays at both corners. R15,
+``make signoff`` on a clean clone of commit b569862 (release 1.2), gave 698
+timing-check misses, where R13 and R14 gave 602. The results below are those
+of ``make check-gatesim`` at commit 55e7985 on the final netlists of R15,
+which also sorts the misses against the reset edges. It gave the same
+verdicts and the same 698 misses as R15.
 
 1 Method
 ========
@@ -43,97 +46,142 @@ top, and the fault walk over all 24 macros, each at SS and at FF. The walk is
 split into four runs of 16 steps, and the whole walk runs once more without
 delays. Eight runs go side by side.
 
+The wrapper prints every rise and fall of ``rst_core_n``, ``rst_axil_n`` and
+``jtag_trst_n`` at the ports with its time (``+print_resets``, which every
+run gets). After the runs, ``gatesim_misses.py`` places each timing-check
+miss of each run with delays against the reset edges that the same run
+printed. A miss is allowed in the two cases below, which
+``tb/gatesim/allowed_misses.txt`` lists with their reasons.
+
+- It lies within 909 ps (one ``clk`` period) after a fall of ``rst_core_n``.
+  The bench asserts that reset at a point of its own choosing in a ``clk``
+  cycle, and the registers that take it synchronously see it arrive at any
+  phase of ``clk``.
+- It lies at the first stage of a synchronizer, which samples a clock
+  crossing or a reset port at any phase by design. The nine first stages of
+  the top are listed.
+
+The check fails on any other miss, and on a missing log or report, a log
+without reset edges, or a line that it can't read.
+
 2 Results
 =========
 
-Each run of R15 is given in the following table with its verdict and its
-count of setup and hold check misses.
+Each run is given in the following table with its verdict and its count
+of setup and hold check misses.
 
 ====================  ========  =========  ============  ========  ========
 Run                   Corner    Cycles     Verdict       Misses    Time
 ====================  ========  =========  ============  ========  ========
-tap                   slow      163,774    BENCH PASS    84        624 s
-mbist_fault_13        slow      133,858    BENCH PASS    361       278 s
-mbist_fault_5         slow      45,858     BENCH PASS    4         234 s
-fault_walk_0          slow      133,854    BENCH PASS    6         1051 s
-fault_walk_16         slow      133,854    BENCH PASS    6         1021 s
-fault_walk_32         slow      133,854    BENCH PASS    6         1063 s
-fault_walk_48         slow      133,854    BENCH PASS    6         1083 s
-tap                   fast      163,774    BENCH PASS    0         654 s
-mbist_fault_13        fast      133,858    BENCH PASS    225       281 s
-mbist_fault_5         fast      45,858     BENCH PASS    0         236 s
-fault_walk_0          fast      133,854    BENCH PASS    0         1101 s
-fault_walk_16         fast      133,854    BENCH PASS    0         1098 s
-fault_walk_32         fast      133,854    BENCH PASS    0         1115 s
-fault_walk_48         fast      133,854    BENCH PASS    0         1076 s
-fault_walk            none      395,240    BENCH PASS    --        49 s
+tap                   slow      163,774    BENCH PASS    84        736 s
+mbist_fault_13        slow      133,858    BENCH PASS    361       370 s
+mbist_fault_5         slow      45,858     BENCH PASS    4         332 s
+fault_walk_0          slow      133,854    BENCH PASS    6         1158 s
+fault_walk_16         slow      133,854    BENCH PASS    6         1146 s
+fault_walk_32         slow      133,854    BENCH PASS    6         1133 s
+fault_walk_48         slow      133,854    BENCH PASS    6         1168 s
+tap                   fast      163,774    BENCH PASS    0         787 s
+mbist_fault_13        fast      133,858    BENCH PASS    225       293 s
+mbist_fault_5         fast      45,858     BENCH PASS    0         250 s
+fault_walk_0          fast      133,854    BENCH PASS    0         1115 s
+fault_walk_16         fast      133,854    BENCH PASS    0         1105 s
+fault_walk_32         fast      133,854    BENCH PASS    0         1078 s
+fault_walk_48         fast      133,854    BENCH PASS    0         1069 s
+fault_walk            none      395,240    BENCH PASS    --        36 s
 ====================  ========  =========  ============  ========  ========
 
-The check printed these lines.
+The whole check took 31 minutes at eight runs side by side, on a machine
+shared with other work. The simulation printed these lines.
 
 ::
 
-   GATESIM PASS tap slow: BENCH PASS, 163774 cycles, delays at slow, 84 timing-check violations, 624 s
-   GATESIM PASS mbist_fault_13 slow: BENCH PASS, 133858 cycles, delays at slow, 361 timing-check violations, 278 s
-   GATESIM PASS mbist_fault_5 slow: BENCH PASS, 45858 cycles, delays at slow, 4 timing-check violations, 234 s
-   GATESIM PASS fault_walk_0 slow: BENCH PASS, 133854 cycles, delays at slow, 6 timing-check violations, 1051 s
-   GATESIM PASS fault_walk_16 slow: BENCH PASS, 133854 cycles, delays at slow, 6 timing-check violations, 1021 s
-   GATESIM PASS fault_walk_32 slow: BENCH PASS, 133854 cycles, delays at slow, 6 timing-check violations, 1063 s
-   GATESIM PASS fault_walk_48 slow: BENCH PASS, 133854 cycles, delays at slow, 6 timing-check violations, 1083 s
-   GATESIM PASS tap fast: BENCH PASS, 163774 cycles, delays at fast, 0 timing-check violations, 654 s
-   GATESIM PASS mbist_fault_13 fast: BENCH PASS, 133858 cycles, delays at fast, 225 timing-check violations, 281 s
-   GATESIM PASS mbist_fault_5 fast: BENCH PASS, 45858 cycles, delays at fast, 0 timing-check violations, 236 s
-   GATESIM PASS fault_walk_0 fast: BENCH PASS, 133854 cycles, delays at fast, 0 timing-check violations, 1101 s
-   GATESIM PASS fault_walk_16 fast: BENCH PASS, 133854 cycles, delays at fast, 0 timing-check violations, 1098 s
-   GATESIM PASS fault_walk_32 fast: BENCH PASS, 133854 cycles, delays at fast, 0 timing-check violations, 1115 s
-   GATESIM PASS fault_walk_48 fast: BENCH PASS, 133854 cycles, delays at fast, 0 timing-check violations, 1076 s
-   GATESIM PASS fault_walk none: BENCH PASS, 395240 cycles, no delays, 49 s
+   GATESIM PASS tap slow: BENCH PASS, 163774 cycles, delays at slow, 84 timing-check violations, 736 s
+   GATESIM PASS mbist_fault_13 slow: BENCH PASS, 133858 cycles, delays at slow, 361 timing-check violations, 370 s
+   GATESIM PASS mbist_fault_5 slow: BENCH PASS, 45858 cycles, delays at slow, 4 timing-check violations, 332 s
+   GATESIM PASS fault_walk_0 slow: BENCH PASS, 133854 cycles, delays at slow, 6 timing-check violations, 1158 s
+   GATESIM PASS fault_walk_16 slow: BENCH PASS, 133854 cycles, delays at slow, 6 timing-check violations, 1146 s
+   GATESIM PASS fault_walk_32 slow: BENCH PASS, 133854 cycles, delays at slow, 6 timing-check violations, 1133 s
+   GATESIM PASS fault_walk_48 slow: BENCH PASS, 133854 cycles, delays at slow, 6 timing-check violations, 1168 s
+   GATESIM PASS tap fast: BENCH PASS, 163774 cycles, delays at fast, 0 timing-check violations, 787 s
+   GATESIM PASS mbist_fault_13 fast: BENCH PASS, 133858 cycles, delays at fast, 225 timing-check violations, 293 s
+   GATESIM PASS mbist_fault_5 fast: BENCH PASS, 45858 cycles, delays at fast, 0 timing-check violations, 250 s
+   GATESIM PASS fault_walk_0 fast: BENCH PASS, 133854 cycles, delays at fast, 0 timing-check violations, 1115 s
+   GATESIM PASS fault_walk_16 fast: BENCH PASS, 133854 cycles, delays at fast, 0 timing-check violations, 1105 s
+   GATESIM PASS fault_walk_32 fast: BENCH PASS, 133854 cycles, delays at fast, 0 timing-check violations, 1078 s
+   GATESIM PASS fault_walk_48 fast: BENCH PASS, 133854 cycles, delays at fast, 0 timing-check violations, 1069 s
+   GATESIM PASS fault_walk none: BENCH PASS, 395240 cycles, no delays, 36 s
    GATESIM PASS: 15 runs of jubbah_miu_tb on the final netlists
 
-Each of the 698 timing-check misses of R15 lies at one of two kinds of
-event. The first is an assertion of ``rst_core_n``, which the bench makes at
-a point of its own choosing in a ``clk`` cycle. The registers that take the
-reset synchronously then see it change inside their setup or hold window at
-the next edge, as the interface allows (Jubbah-MIU Interface, section 7.1).
-Each of the 14 runs with delays was run again on R15's netlists with a copy
-of the bench that prints every fall of ``rst_core_n`` (not committed), and
-688 misses lie from 0 to 0.72 ns after a fall. The 38 resets of the single
-sub-bank fault's status captures give most of them (361 at SS, 225 at FF),
-and one reset of the TAP test at SS gives 80, on the reorder lanes'
-``valid_q`` registers. In each walk run and the fault in macro 5 at SS,
-``port_write`` registers of the request crossbar miss setup after the core
-resets of the start-in-reset case. The second is the first
-stage of a synchronizer, which samples an asynchronous input at any phase by
-design: ``u_mbist_top.u_start_sync.stage1_q``, which samples the
-``jtag_tck`` domain's start bit (9 misses), and
-``u_reset_ctrl.u_trst_sync.stage1_q``, which samples ``jtag_trst_n`` (1 miss,
-in the TAP test at SS). The check reports such misses and does not fail on
-them. The printed lines include these.
+The sort placed 688 of the 698 misses within the window after a fall of
+``rst_core_n``, from 167 to 721 ps after it, and the other 10 at two
+synchronizer first stages. No miss followed another reset edge or lay
+outside both. It printed these lines, among others.
 
 ::
 
-   fault_walk_0 slow: $setup violated at jubbah_miu_tb.dut.u_routed.u_mbist_top.u_start_sync.stage1_q$_DFF_P_
-   fault_walk_0 slow: $setup violated at jubbah_miu_tb.dut.u_routed.u_req_xbar.port_write[7]$_SDFF_PP0_
-   mbist_fault_13 fast: $setup violated at jubbah_miu_tb.dut.u_routed.status_idle_q$_SDFF_PP0_
-   mbist_fault_13 slow: $hold violated at jubbah_miu_tb.dut.u_routed.u_axil_regs.region_base_q[0]$_DFFE_PP_
+   After                    Window  Misses  Runs  Delay from the edge
+   rst_core_n fall          909 ps     688     8      167 to  721 ps
+         422  u_rd_out.g_lane[*].data_q[*]
+          59  u_axil_regs.region_base_q[*]
+          54  u_req_xbar.port_write[*]
+          32  u_reorder2.valid_q[*]
+          30  u_rd_out.g_lane[*].u_data_gate.u_icg
+          17  u_reorder0.valid_q[*]
+          16  u_reorder1.valid_q[*]
+          15  u_reorder3.valid_q[*]
 
-3 Failing case
-==============
+   First stage                                  Run                  Check    Misses
+   u_mbist_top.u_start_sync.stage1_q            fault_walk_0 slow    $setup        2
+   u_mbist_top.u_start_sync.stage1_q            fault_walk_16 slow   $setup        2
+   u_mbist_top.u_start_sync.stage1_q            fault_walk_32 slow   $setup        2
+   u_mbist_top.u_start_sync.stage1_q            fault_walk_48 slow   $setup        2
+   u_mbist_top.u_start_sync.stage1_q            tap slow             $hold         1
+   u_reset_ctrl.u_trst_sync.stage1_q            tap slow             $setup        1
+
+   MISSES PASS: 698 misses in 14 runs, 688 within a window after a reset edge, 10 at synchronizer first stages
+
+The misses after a core reset fall lie at the registers that take the reset
+synchronously, as the interface allows (Jubbah-MIU Interface, section 7.1).
+The reset arrives there up to 721 ps after the fall at SS and up to 319 ps
+at FF. The single sub-bank fault gives most of them (361 at SS after 15 of
+its 43 core reset falls, 225 at FF after 9), on the read lanes' data registers and clock
+gates, the region table and the request crossbar. One core reset of the TAP
+test at SS gives 80 on the reorder lanes' ``valid_q`` registers. In each walk
+run and the fault in macro 5 at SS, ``port_write`` registers of the request
+crossbar miss setup after the core resets of the start-in-reset case. Some
+misses stand twice in the report (698 lines, 506 distinct), and the counts
+are of lines. The first stages are ``u_mbist_top.u_start_sync.stage1_q``,
+which samples the ``jtag_tck`` domain's start bit (9 misses), and
+``u_reset_ctrl.u_trst_sync.stage1_q``, which samples ``jtag_trst_n`` (1 miss).
+
+3 Failing cases
+===============
 
 ``make check-gatesim-fail`` ties the D input of sub-bank 1's MBIST mismatch
 register (``u_mbist.mismatch_q[1]``) to 0 in a copy of the slice netlist and
 runs the single fault in macro 13 (sub-bank 1 of slice 1) without delays. The
-bench must report the fault missing, and did in R15.
+bench must report the fault missing, and did in R15 and at commit 55e7985.
 
 ::
 
    GATESIM FAIL mbist_fault_13 none: BENCH ERROR at 9407.300 ns, cycle 10346: MBIST fail bits 000000, expected 002000; no BENCH PASS line
-   GATESIM FAIL: 1 of 1 runs
+
+It first runs ``check-gatesim-misses-fail``, which copies the report of the
+TAP run at SS with its first miss outside the synchronizers moved to 200 ns
+after the run's last reset edge. The sort must fail on that miss alone, and
+did at commit 55e7985.
+
+::
+
+   outside: tap slow: $setup at u_req_xbar.port_write[7]$_SDFF_PP0_, 148558000 ps, 200000 ps after jtag_trst_n rise
+   MISSES FAIL: 1 of 84 misses in 1 runs neither within a window after a reset edge nor at a listed synchronizer first stage
 
 4 Not checked
 =============
 
 The other bench tests (traffic, AXI4-Lite, resets, power workload) do not
 run on the final netlists here. The macros are the bench's behavioural
-models, timed at their pins from the macro libraries. Timing-check misses are
-listed and are not a verdict.
+models, timed at their pins from the macro libraries. A miss within 909 ps of
+a core reset fall is allowed without a look at its path, so a miss of another
+cause in that window would pass. The misses at first stages are allowed by
+register, whatever their number.
