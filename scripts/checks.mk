@@ -269,12 +269,14 @@ GATESIM_MODELS = $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_VERILOG)/as
                  $(KIT_VERILOG)/asap7sc7p5t_OA_RVT_TT_201020.v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                  $(KIT_VERILOG)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(CHECKS_REPO)/tb/miu_tb_pkg.sv \
                  $(CHECKS_REPO)/tb/models/fakeram_256x128.sv $(CHECKS_REPO)/tb/models/fakeregfile_128x64.sv
-GATESIM_BENCH  = $(CHECKS_REPO)/tb/gatesim/jubbah_miu.sv $(CHECKS_REPO)/tb/jubbah_miu_tb.sv
+GATESIM_BENCH ?= $(CHECKS_REPO)/tb/gatesim/jubbah_miu.sv $(CHECKS_REPO)/tb/jubbah_miu_tb.sv
 
 # Outputs settle within the cluster budget, 909 ps less the 364 ps
 # output delay of the specification.
 GATESIM_SETTLE_PS = 545
 GATESIM_JOBS     ?= 8
+
+GATESIM_SCOPE     = jubbah_miu_tb.dut.u_routed
 
 GATE_SIM = $(PYTHON) $(CHECKS_DIR)/gate_sim.py --root $(CHECKS_REPO) --top jubbah_miu \
            --netlist $(TOP_RESULTS)/6_final.v --spef $(TOP_RESULTS)/6_final.spef \
@@ -282,7 +284,7 @@ GATE_SIM = $(PYTHON) $(CHECKS_DIR)/gate_sim.py --root $(CHECKS_REPO) --top jubba
            --corner fast min $(call kit-libs,FF,$(TIMING_LIB_DIR)) $(MACRO_LIBS) \
            --cell-map '_ASAP7_75t_S?L\b' '_ASAP7_75t_R' --models $(GATESIM_MODELS) \
            --macros fakeram_256x128 fakeregfile_128x64 --bench $(GATESIM_BENCH) \
-           --bench-top jubbah_miu_tb --scope jubbah_miu_tb.dut.u_routed \
+           --bench-top jubbah_miu_tb --scope $(GATESIM_SCOPE) \
            --simulator '$(SIM_GATES)' --delays='$(SIM_GATES_DELAYS)' --no-delays='$(SIM_GATES_NO_DELAYS)' \
            --annotation-check '$(SIM_GATES_ANNOTATED)' --sdf-tool '$(PNR_SCRIPT)' \
            --sdf-script $(CHECKS_DIR)/gatesim_sdf.tcl --period-ns 0.909 --settle-ps $(GATESIM_SETTLE_PS) \
@@ -302,16 +304,22 @@ GATESIM_RUNS     = $(foreach corner,slow fast,--run tap $(corner) +test=tap \
                            +fault_walk=$(lastword $(subst :, ,$(quarter))))) \
                    --run fault_walk none $(GATESIM_WALK) +fault_walk=64
 
+# Every timing-check miss must lie within a window after a reset edge at
+# the ports, or at a synchronizer first stage, as the list allows.
+GATESIM_ALLOWED = $(CHECKS_REPO)/tb/gatesim/allowed_misses.txt
+GATESIM_MISSES  = $(PYTHON) $(CHECKS_DIR)/gatesim_misses.py --allowed $(GATESIM_ALLOWED) --scope $(GATESIM_SCOPE)
+
 check-gatesim: $(TIMING_LIBS)
 	$(GATE_SIM) --block miu_slice=$(SLICE_RESULTS)/6_final.v:$(SLICE_RESULTS)/6_final.spef $(GATESIM_RUNS) \
 	    --out $(CHECKS_BUILD)/gatesim
+	$(GATESIM_MISSES) --runs $(CHECKS_BUILD)/gatesim/runs.txt
 
 # The check must fail on a slice netlist whose sub-bank 1 mismatch
 # register has its input tied low, so that no compare of that macro
 # reaches the fail flags.
 GATESIM_FAULT = $(CHECKS_FAULT)/miu_slice_mismatch_tied.v
 
-check-gatesim-fail: $(TIMING_LIBS)
+check-gatesim-fail: $(TIMING_LIBS) check-gatesim-misses-fail
 	mkdir -p $(CHECKS_FAULT)
 	awk '/^ *SDFH[^ ]* \\u_mbist\.mismatch_q\[1\]\$$/ { flop = 1 } \
 	    flop && !done && sub(/\.D\([^)]*\)/, ".D(1'\''b0)") { done = 1 } { print } END { if (!done) exit 1 }' \
@@ -321,3 +329,25 @@ check-gatesim-fail: $(TIMING_LIBS)
 	    --run mbist_fault_13 none +test=mbist_fault +mbist_fault=13 --out $(CHECKS_FAULT)/gatesim \
 	    > $(CHECKS_FAULT)/gatesim.log 2>&1
 	grep "GATESIM FAIL mbist_fault_13 none: BENCH ERROR .*MBIST fail bits 000000, expected 002000" $(CHECKS_FAULT)/gatesim.log
+
+# The sort must fail on the TAP run at the slow corner with its first miss
+# outside the synchronizers moved 200 ns past the run's last reset edge,
+# where no reset explains it. It reads the outputs of check-gatesim.
+.PHONY: check-gatesim-misses-fail
+
+GATESIM_MISS_FAULT = $(CHECKS_FAULT)/gatesim_misses
+GATESIM_MISS_RUN   = $(CHECKS_BUILD)/gatesim/tap.slow
+
+check-gatesim-misses-fail:
+	rm -rf $(GATESIM_MISS_FAULT)
+	mkdir -p $(GATESIM_MISS_FAULT)
+	last=$$(awk '$$1 == "RESET" && $$2 == "EDGE" { time = $$5 } END { if (time == "") exit 1; print time }' \
+	    $(GATESIM_MISS_RUN).log) && \
+	awk -F'\t' -v OFS='\t' -v time=$$((last + 200000)) 'NR > 1 && !done && $$2 !~ /stage1_q/ { $$1 = time; done = 1 } \
+	    { print } END { if (!done) exit 1 }' \
+	    $(GATESIM_MISS_RUN).violations > $(GATESIM_MISS_FAULT)/tap.slow.violations
+	! cmp -s $(GATESIM_MISS_RUN).violations $(GATESIM_MISS_FAULT)/tap.slow.violations
+	echo "tap slow $(GATESIM_MISS_RUN).log $(GATESIM_MISS_FAULT)/tap.slow.violations" > $(GATESIM_MISS_FAULT)/runs.txt
+	! $(GATESIM_MISSES) --runs $(GATESIM_MISS_FAULT)/runs.txt > $(GATESIM_MISS_FAULT).log
+	grep "MISSES FAIL: 1 of [0-9]* misses" $(GATESIM_MISS_FAULT).log
+	grep "outside: tap slow: .* 200000 ps after" $(GATESIM_MISS_FAULT).log
