@@ -25,6 +25,12 @@ PNR_SCRIPT    = $(PNR_EXE) -no_init -threads $(TOOL_THREADS) -exit
 # timing model (pins that switch together, tied pins)
 PNR_READBACK_WARNINGS = STA-9701 STA-3792 STA-3793
 
+# Global-route overflow in the layout tool's log: the summary line of a
+# route and its repairs, and the total row of the congestion table that
+# an incremental route prints
+PNR_OVERFLOW_LINE    = GRT-9010\] (?P<edges>[0-9]+) gcell edges exceed the adjusted capacity by (?P<tracks>[0-9]+) tracks
+PNR_CONGESTION_TOTAL = ^Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ / +[0-9]+ / +(?P<tracks>[0-9]+)$$
+
 # Four-state run of a file list; the caller fills in the fields
 SIM_FOUR_STATE = $(SIM_EXE) sim -f {files} --top {top} --seed {seed}
 
