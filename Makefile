@@ -186,7 +186,7 @@ signoff:
 	$(LEVEL_FLOW) LEVEL=jubbah_miu finish macro-power-views
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-tops
-	$(MAKE) checks checks-fail check-pin-order check-pin-order-fail $(ECO_CHECKS)
+	$(MAKE) checks checks-fail check-pin-order check-pin-order-fail route-overflow $(ECO_CHECKS)
 	$(MAKE) handoff handoff-fail $(ECO_CHECKS)
 
 signoff-tops: signoff-frozen-top signoff-eco-top

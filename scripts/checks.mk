@@ -17,7 +17,7 @@ endif
         check-scan-slice check-scan-top check-scan-fail check-xprop check-xprop-fail \
         check-vt-slice check-vt check-vt-fail check-flat-timing check-flat-timing-fail \
         check-ir-slice check-ir-top check-ir-fail check-current-balance check-current-balance-fail \
-        check-gatesim check-gatesim-fail
+        check-gatesim check-gatesim-fail route-overflow
 
 checks: checks-slice checks-top
 
@@ -254,6 +254,20 @@ check-current-balance-fail:
 	grep "BALANCE FAIL VDD $(BALANCE_FAULT_SLICE) " $(BALANCE_FAULT).log
 
 # ======================================================================
+# Global-route overflow of each level and of the ECO's route
+# ======================================================================
+
+# Read from the logs: the flow's last summary of each level, and the
+# congestion table of the ECO's incremental route.
+ROUTE_OVERFLOW = $(PYTHON) $(CHECKS_DIR)/route_overflow.py
+ECO_ROUTE_LOG ?= $(CHECKS_REPO)/build/jubbah_miu_eco/logs/asap7/jubbah_miu/base/6_0_eco.log
+
+route-overflow:
+	$(ROUTE_OVERFLOW) --logs $(CHECKS_REPO)/build/miu_slice/logs --line '$(PNR_OVERFLOW_LINE)' --label miu_slice
+	$(ROUTE_OVERFLOW) --logs $(CHECKS_REPO)/build/jubbah_miu/logs --line '$(PNR_OVERFLOW_LINE)' --label jubbah_miu
+	$(ROUTE_OVERFLOW) --log $(ECO_ROUTE_LOG) --line '$(PNR_CONGESTION_TOTAL)' --label jubbah_miu_eco
+
+# ======================================================================
 # Top bench on the final netlists of both levels
 # ======================================================================
 
@@ -267,9 +281,9 @@ SLICE_RESULTS ?= $(CHECKS_REPO)/build/miu_slice/results/asap7/miu_slice/base
 KIT_VERILOG    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GATESIM_MODELS = $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_VERILOG)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
                  $(KIT_VERILOG)/asap7sc7p5t_OA_RVT_TT_201020.v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-                 $(KIT_VERILOG)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(CHECKS_REPO)/tb/miu_tb_pkg.sv \
+                 $(KIT_VERILOG)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(CHECKS_SOURCES)/tb/miu_tb_pkg.sv \
                  $(CHECKS_REPO)/tb/models/fakeram_256x128.sv $(CHECKS_REPO)/tb/models/fakeregfile_128x64.sv
-GATESIM_BENCH ?= $(CHECKS_REPO)/tb/gatesim/jubbah_miu.sv $(CHECKS_REPO)/tb/jubbah_miu_tb.sv
+GATESIM_BENCH ?= $(CHECKS_SOURCES)/tb/gatesim/jubbah_miu.sv $(CHECKS_SOURCES)/tb/jubbah_miu_tb.sv
 
 # Outputs settle within the cluster budget, 909 ps less the 364 ps
 # output delay of the specification.

@@ -28,8 +28,11 @@ def main():
         line_pattern = re.compile(args.line)
     except re.error as error:
         fail(f"--line is no regular expression: {error}")
-    if not {"edges", "tracks"} <= set(line_pattern.groupindex):
-        fail("--line lacks the groups (?P<edges>...) and (?P<tracks>...)")
+    # The summary line of a route gives tracks and edges, the total row of
+    # a congestion table tracks alone
+    if "tracks" not in line_pattern.groupindex:
+        fail("--line lacks the group (?P<tracks>...)")
+    with_edges = "edges" in line_pattern.groupindex
 
     # Log of the level's global route
     if args.logs:
@@ -51,16 +54,19 @@ def main():
     for number, line in enumerate(log.read_text(errors="replace").splitlines(), 1):
         match = line_pattern.search(line)
         if match:
-            counts.append((number, int(match.group("tracks")), int(match.group("edges"))))
+            counts.append((number, int(match.group("tracks")), int(match.group("edges")) if with_edges else None))
     if not counts:
         fail(f"no overflow line in {log}")
 
     label = args.label or log.parent.name
+    def amount(tracks, edges):
+        return f"{tracks} tracks" + (f" on {edges} gcell edges" if edges is not None else "")
+
     number, tracks, edges = counts[-1]
-    summary = f"OVERFLOW {label}: {tracks} tracks on {edges} gcell edges, line {number} of {log}"
+    summary = f"OVERFLOW {label}: {amount(tracks, edges)}, line {number} of {log}"
     if len(counts) > 1:
         first_number, first_tracks, first_edges = counts[0]
-        summary += f" ({first_tracks} tracks on {first_edges} edges at line {first_number}, {len(counts)} lines)"
+        summary += f" ({amount(first_tracks, first_edges)} at line {first_number}, {len(counts)} lines)"
     print(summary)
 
 

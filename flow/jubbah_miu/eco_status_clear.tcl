@@ -360,7 +360,7 @@ foreach net $reroute {
 }
 
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -verbose -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 check_antennas -report_file $reports/eco_antennas.log
