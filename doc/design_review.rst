@@ -338,3 +338,67 @@ the case failed, and the fix and the test that cover it.
        back with all of memory. The cancel by ``rst_core_n`` reads memory
        back too. The write case fails on the RTL before the change.
      - held, closed
+
+4 Review of the ECO of Release 1.3
+==================================
+
+The ECO of release 1.3 (Jubbah-MIU Specification, section 13) was reviewed in
+the same way, from the requirements, the interface, the specification and the
+RTL patch alone, with cases run on the patched RTL. The review worked the
+clear edge against the check edge in every order for both ``aclk_en`` phases,
+the three orders of a write's address and data, back-to-back clears, writes
+that must not clear, each reset at each cycle of a clearing write, reads at
+each edge around the clear, ``test_mode``, and the new paths between clocks.
+It found no fault in the logic. The table gives the points where the text was
+not exact enough to verify from, and how each was closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 20 15
+
+   * - ID
+     - Case
+     - Result and fix
+     - Covered by
+     - Status
+   * - E1
+     - A wrong ``wr_last`` checked between a read's acceptance and the clear
+       edge, with the read accepted first
+     - The read returns the flag as it stood before its own edge, not as it
+       was before the clear. Interface section 4.4 now gives the read's value
+       by that rule.
+     - ``test=status_clear``, reads at the clear edge and after, every check
+       edge from -3 to +3
+     - fixed text, closed
+   * - E2
+     - A read at or after the ``axil_bvalid`` edge with the check edge at or
+       after the read's edge
+     - The text gave no bound, so it read as 1 for any later check. The rule
+       of E1 bounds it.
+     - ``test=status_clear``
+     - fixed text, closed
+   * - E3
+     - The check edge with the beat ahead of its descriptor
+     - Measured on an idle block, it is the later of the first edge after the
+       beat and the second after the descriptor. Interface section 8.4 now
+       says so, and leaves it free under other traffic.
+     - ``test=status_clear``, beats two edges behind their descriptors
+     - fixed text, closed
+   * - E4
+     - ``rst_axil_n`` falling during a clearing write
+     - A write whose halves were both accepted before the fall clears the
+       flag even without a response. The text said only "in progress";
+       section 4.4 now gives the case.
+     - ``test=status_clear``, ``rst_axil_n`` in each of 12 cycles of a write
+     - fixed text, closed
+   * - E5
+     - ``test_mode`` at 1, with the clock gate held open
+     - A write may then not clear. Section 4.4 now specifies the clear with
+       ``test_mode`` at 0, as every mission-mode rule is.
+     - none needed
+     - fixed text, closed
+   * - E6
+     - The specification's "strobe 0" for ``axil_wstrb[0]`` = 1
+     - Reworded in section 13.1.
+     - none needed
+     - fixed text, closed
