@@ -224,7 +224,8 @@ set kept [logic_driver [pin_net $flag_next B2]]
 if {![string match INV* [master_of $kept]] || [pin_net $kept A] ne [pin_net $flag QN]} {
     eco_fail "B2 of the flag's next state is not its kept value"
 }
-# The flag sits about 175 um from the AXI registers, so the clear is
+
+# The flag sits about 240 um from the AXI registers, so the clear is
 # buffered half way.
 set clear_far  [add_cell eco_clear_buffer BUFx4f_ASAP7_75t_L [list A $clear_n]]
 set kept_clear [add_cell eco_flag_kept AND2x2_ASAP7_75t_L [list A [pin_net $flag_next B2] B $clear_far]]
