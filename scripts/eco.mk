@@ -30,18 +30,16 @@ ECO_TREES   = rtl tb model tests
 # Patched sources
 # ----------------------------------------------------------------------
 
-# The frozen trees are copied and patched afresh each time, and the copy
-# replaces the last one only where its content differs, so that stages
-# keyed on these files are not redone for nothing.
+# The frozen trees are copied and patched afresh each time. Stages that
+# read the copy are keyed on its content, so they are not redone for
+# nothing.
 eco-sources:
 	rm -rf $(ECO_BUILD)/src.new && mkdir -p $(ECO_BUILD)/src.new
 	cd $(ECO_REPO) && cp -r $(ECO_TREES) $(ECO_BUILD)/src.new/
 	for patch in $(ECO_PATCHES); do \
 	    patch -p1 -s -N -d $(ECO_BUILD)/src.new < $$patch || { echo "ECO FAIL: $$patch does not apply"; exit 1; }; \
 	done
-	mkdir -p $(ECO_SOURCES)
-	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SOURCES)/
-	rm -rf $(ECO_BUILD)/src.new
+	rm -rf $(ECO_SOURCES) && mv $(ECO_BUILD)/src.new $(ECO_SOURCES)
 
 # ----------------------------------------------------------------------
 # Patched RTL, synthesized as the reference for equivalence
