@@ -367,8 +367,9 @@ not exact enough to verify from, and how each was closed.
      - The read returns the flag as it stood before its own edge, not as it
        was before the clear. Interface section 4.4 now gives the read's value
        by that rule.
-     - ``test=status_clear``, reads at the clear edge and after, every check
-       edge from -3 to +3
+     - ``test=status_clear``, reads at the clear edge, the ``axil_bvalid``
+       edge and after, every check edge from -3 to +3, address and data
+       together, and in either order at -1, 0 and +1
      - fixed text, closed
    * - E2
      - A read at or after the ``axil_bvalid`` edge with the check edge at or
@@ -382,7 +383,8 @@ not exact enough to verify from, and how each was closed.
      - Measured on an idle block, it is the later of the first edge after the
        beat and the second after the descriptor. Interface section 8.4 now
        says so, and leaves it free under other traffic.
-     - ``test=status_clear``, beats two edges behind their descriptors
+     - ``test=status_clear``, which places every check edge by that rule on
+       an idle block
      - fixed text, closed
    * - E4
      - ``rst_axil_n`` falling during a clearing write

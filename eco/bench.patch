@@ -12,7 +12,7 @@ index ec8cc0e..8839213 100644
  +test=tap
  +test=mbist_fault +mbist_fault=13
 diff --git a/tb/jubbah_miu_tb.sv b/tb/jubbah_miu_tb.sv
-index 1b7ba3d..b02ec38 100644
+index 1b7ba3d..479ac12 100644
 --- a/tb/jubbah_miu_tb.sv
 +++ b/tb/jubbah_miu_tb.sv
 @@ -206,6 +206,8 @@ module jubbah_miu_tb #(
@@ -72,7 +72,7 @@ index 1b7ba3d..b02ec38 100644
    endtask
  
    // ----------------------------------------------------------------------
-@@ -1399,10 +1409,12 @@ module jubbah_miu_tb #(
+@@ -1399,14 +1409,24 @@ module jubbah_miu_tb #(
    always @(axil_awready or axil_wready or axil_bvalid or axil_bresp or axil_arready or axil_rvalid or axil_rdata
             or axil_rresp) begin
      longint t;
@@ -86,8 +86,92 @@ index 1b7ba3d..b02ec38 100644
 +      fail($sformatf("AXI4-Lite output changed %0d ps after a fabric rising edge", since_edge));
    end
  
++  // Order 0 sends address and data together, 1 the address first and 2 the data first. The later half
++  // follows by gap fabric cycles, or by 1 to 3 at random where gap is 0.
++  function automatic int half_delay(int order, int late_order, int gap);
++    if (order != late_order) return 0;
++    if (gap > 0) return gap;
++    return 1 + random_below(3);
++  endfunction
++
    task automatic axil_write_body(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-@@ -1600,7 +1612,9 @@ module jubbah_miu_tb #(
+-                                 input int order, output logic [1:0] response, output bit aborted);
++                                 input int order, input int gap, output logic [1:0] response, output bit aborted);
+     int  aw_delay;
+     int  w_delay;
+     int  b_delay;
+@@ -1416,8 +1436,8 @@ module jubbah_miu_tb #(
+     bit  w_done;
+     bit  b_done;
+ 
+-    aw_delay = (order == 2) ? 1 + random_below(3) : 0;
+-    w_delay = (order == 1) ? 1 + random_below(3) : 0;
++    aw_delay = half_delay(order, 2, gap);
++    w_delay = half_delay(order, 1, gap);
+     b_delay = random_below(4);
+     b_seen = 0;
+     timeout = 0;
+@@ -1518,6 +1538,7 @@ module jubbah_miu_tb #(
+   logic [31:0] axil_write_data;
+   logic [3:0]  axil_write_strobe;
+   int          axil_write_order;
++  int          axil_write_gap;
+   logic [1:0]  axil_write_response;
+   bit          axil_write_aborted;
+   int          axil_read_requests;
+@@ -1527,32 +1548,37 @@ module jubbah_miu_tb #(
+   logic [1:0]  axil_read_response;
+   bit          axil_read_aborted;
+ 
++  // Writes and reads are served by two processes of their own rather than two branches of a fork,
++  // because the simulator lost the fork's join handle when it split the longer process under line
++  // coverage.
+   initial begin
+     axil_write_requests = 0;
+     axil_write_served = 0;
++    forever begin
++      wait (axil_write_requests != axil_write_served);
++      axil_write_body(axil_write_address, axil_write_data, axil_write_strobe, axil_write_order, axil_write_gap,
++                      axil_write_response, axil_write_aborted);
++      axil_write_served = axil_write_served + 1;
++    end
++  end
++
++  initial begin
+     axil_read_requests = 0;
+     axil_read_served = 0;
+-    fork
+-      forever begin
+-        wait (axil_write_requests != axil_write_served);
+-        axil_write_body(axil_write_address, axil_write_data, axil_write_strobe, axil_write_order, axil_write_response,
+-                        axil_write_aborted);
+-        axil_write_served = axil_write_served + 1;
+-      end
+-      forever begin
+-        wait (axil_read_requests != axil_read_served);
+-        axil_read_body(axil_read_address, axil_read_data, axil_read_response, axil_read_aborted);
+-        axil_read_served = axil_read_served + 1;
+-      end
+-    join
++    forever begin
++      wait (axil_read_requests != axil_read_served);
++      axil_read_body(axil_read_address, axil_read_data, axil_read_response, axil_read_aborted);
++      axil_read_served = axil_read_served + 1;
++    end
+   end
+ 
+   task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+-                            input int order, output logic [1:0] response, output bit aborted);
++                            input int order, output logic [1:0] response, output bit aborted, input int gap = 0);
+     axil_write_address = address;
+     axil_write_data = data;
+     axil_write_strobe = strobe;
+     axil_write_order = order;
++    axil_write_gap = gap;
+     axil_write_requests = axil_write_requests + 1;
+     wait (axil_write_served == axil_write_requests);
+     response = axil_write_response;
+@@ -1600,7 +1626,9 @@ module jubbah_miu_tb #(
    function automatic void model_register_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
      logic [31:0] merged;
      address[1:0] = 2'b00;
@@ -98,7 +182,7 @@ index 1b7ba3d..b02ec38 100644
        if (strobe[0]) model_default_mode = data[0];
      end else if (address >= REG_REGION && address < REG_REGION + 12'h020 && address[1:0] == 2'b00) begin
        merged = model_regions[(address - REG_REGION) >> 2];
-@@ -1994,7 +2008,7 @@ module jubbah_miu_tb #(
+@@ -1994,7 +2022,7 @@ module jubbah_miu_tb #(
          default: write_store[write_store_next] = random_beat();
        endcase
        beat_queue.push_back(write_store_next);
@@ -107,7 +191,7 @@ index 1b7ba3d..b02ec38 100644
        beat_mask_queue.push_back(beat_mask(d, b));
        write_store_next = (write_store_next + 1) % WSTORE;
      end
-@@ -2268,9 +2282,9 @@ module jubbah_miu_tb #(
+@@ -2268,9 +2296,9 @@ module jubbah_miu_tb #(
      logic [63:0] op;
      descriptor_t d;
      int          index;
@@ -120,7 +204,7 @@ index 1b7ba3d..b02ec38 100644
      vector_checking = 1'b1;
      vector_read_index = 0;
      vector_write_index = 0;
-@@ -2518,7 +2532,7 @@ module jubbah_miu_tb #(
+@@ -2518,7 +2546,7 @@ module jubbah_miu_tb #(
      longint      cooperate;
      descriptor_t d;
  
@@ -129,7 +213,7 @@ index 1b7ba3d..b02ec38 100644
      program_table('0, 1'b1);
      preload();
      index = 0;
-@@ -2749,7 +2763,7 @@ module jubbah_miu_tb #(
+@@ -2749,7 +2777,7 @@ module jubbah_miu_tb #(
      check_all_registers();
  
      // Compiled table against the model's vectors
@@ -138,7 +222,7 @@ index 1b7ba3d..b02ec38 100644
      for (int t = 0; t < 32; t++) begin
        for (int n = 0; n < 8; n++) regions[n] = table_vectors[t][64 + 32 * n +: 32];
        program_table(regions, table_vectors[t][320]);
-@@ -2779,6 +2793,320 @@ module jubbah_miu_tb #(
+@@ -2779,6 +2807,359 @@ module jubbah_miu_tb #(
      check_all_registers();
    endtask
  
@@ -149,12 +233,12 @@ index 1b7ba3d..b02ec38 100644
 +  // Edges of the last read address and of the last write beat
 +  longint axil_ar_edge;
 +  longint beat_edge;
-+  longint clear_delay;
++  longint clear_delay [3];
 +  int     clear_points;
 +  initial begin
 +    axil_ar_edge = -1;
 +    beat_edge = -1;
-+    clear_delay = 0;
++    clear_delay = '{0, 0, 0};
 +    clear_points = 0;
 +  end
 +
@@ -186,6 +270,23 @@ index 1b7ba3d..b02ec38 100644
 +    beat_edge = -1;
 +  endfunction
 +
++  // Flag after clk edge e, from its value before the clear and the edges of the clear and of one wrong
++  // wr_last. A check at the clear edge wins over the clear.
++  function automatic bit flag_after_edge(longint e, longint clear_edge, longint check_edge, bit flag_before);
++    if (e < clear_edge) return flag_before || check_edge <= e;
++    return check_edge >= clear_edge && check_edge <= e;
++  endfunction
++
++  // Edges at which the address and the data of a clearing write are taken, in the given order, with the
++  // later half at later_edge
++  function automatic longint planned_aw_edge(int order, int gap, longint later_edge);
++    return (order == 1) ? later_edge - 2 * longint'(gap) : later_edge;
++  endfunction
++
++  function automatic longint planned_w_edge(int order, int gap, longint later_edge);
++    return (order == 2) ? later_edge - 2 * longint'(gap) : later_edge;
++  endfunction
++
 +  // Two beats, each with a wrong wr_last
 +  task automatic set_wr_last_error();
 +    queue_descriptor(make_descriptor(1'b1, 12'h240, 12'h0, 8'h0, 8'h7), 0, 1'b1);
@@ -213,31 +314,41 @@ index 1b7ba3d..b02ec38 100644
 +    wait_cycles(8);
 +  endtask
 +
-+  // Clear edge against the edge at which a clearing write is taken, with address and data together
-+  task automatic measure_clear_delay();
++  // Clear edge against the edge at which the later half of a clearing write is taken, with the halves
++  // in the given order and gap fabric cycles apart
++  task automatic measure_clear_delay(input int order, input int gap, output longint delay);
 +    logic [1:0] response;
 +    bit         aborted;
-+    longint     write_edge;
++    longint     later_edge;
 +
 +    set_wr_last_error();
 +    forget_edges();
-+    write_edge = fabric_edge_after(8);
-+    wait_edge(write_edge - 4);
++    later_edge = fabric_edge_after(8 + 2 * gap);
++    wait_edge(later_edge - 2 * longint'(gap) - 4);
 +    #(AXI_DRIVE_NS);
-+    axil_write(REG_STATUS, 32'h4, 4'h1, 0, response, aborted);
++    axil_write(REG_STATUS, 32'h4, 4'h1, order, response, aborted, gap);
 +    model_register_write(REG_STATUS, 32'h4, 4'h1);
 +    if (aborted || response !== RESP_OKAY) fail($sformatf("clearing write: bresp %b, aborted %0d", response, aborted));
-+    if (axil_aw_edge != write_edge || axil_w_edge != write_edge)
-+      fail($sformatf("clearing write taken at edges %0d and %0d, planned %0d", axil_aw_edge, axil_w_edge, write_edge));
-+    clear_delay = axil_b_edge - 2 - write_edge;
-+    $display("status_clear: clear edge %0d clk edges after the write is taken, phase %0d", clear_delay, fabric_phase);
++    if (axil_aw_edge != planned_aw_edge(order, gap, later_edge) || axil_w_edge != planned_w_edge(order, gap, later_edge))
++      fail($sformatf("clearing write of order %0d taken at edges %0d and %0d, planned %0d and %0d", order,
++                     axil_aw_edge, axil_w_edge, planned_aw_edge(order, gap, later_edge),
++                     planned_w_edge(order, gap, later_edge)));
++    delay = axil_b_edge - 2 - later_edge;
++    $display("status_clear: order %0d, gap %0d: clear edge %0d clk edges after the later half, phase %0d", order, gap,
++             delay, fabric_phase);
++
++    // The write is done only once both halves are taken, so the clear comes at a later aclk edge
++    if (delay < 2 || delay % 2 != 0)
++      fail($sformatf("clear edge %0d clk edges after the later half of the write, expected a later aclk edge", delay));
 +    status_check(1'b0);
 +  endtask
 +
-+  // A clearing write, a one-beat write whose wrong wr_last is checked offset edges from the clear edge,
-+  // and a STATUS read taken read_slot fabric edges after the clear edge (1 is the rise of axil_bvalid).
-+  // The edges are planned from clear_delay, and every outcome is judged from the edges seen.
-+  task automatic clear_against_check(input int offset, input bit flag_before, input int read_slot);
++  // A clearing write of the given order and gap, a one-beat write whose wrong wr_last is checked offset
++  // edges from the clear edge, and a STATUS read taken read_slot fabric edges after the clear edge (1 is
++  // the rise of axil_bvalid). The edges are planned from the measured delay of the order, and every
++  // outcome is judged from the edges seen.
++  task automatic clear_against_check(input int order, input int gap, input int offset, input bit flag_before,
++                                     input int read_slot);
 +    logic [31:0] data;
 +    logic [31:0] others;
 +    logic [1:0]  write_response;
@@ -248,13 +359,9 @@ index 1b7ba3d..b02ec38 100644
 +    longint      clear_edge;
 +    longint      read_edge;
 +    longint      check_edge;
-+    longint      seen_write;
 +    longint      seen_clear;
 +    longint      seen_check;
-+    longint      seen_offset;
-+    bit          judged;
 +    bit          expected;
-+    string       note;
 +
 +    // Flag before the clear
 +    if (flag_before && !model_wr_last_error) set_wr_last_error();
@@ -271,16 +378,16 @@ index 1b7ba3d..b02ec38 100644
 +    wait_cycles(2);
 +
 +    // Write, beat and read at their planned edges
-+    write_edge = fabric_edge_after(8);
-+    clear_edge = write_edge + clear_delay;
++    write_edge = fabric_edge_after(8 + 2 * gap);
++    clear_edge = write_edge + clear_delay[order];
 +    read_edge = clear_edge + 2 * longint'(read_slot);
 +    check_edge = clear_edge + longint'(offset);
 +    forget_edges();
 +    fork
 +      begin
-+        wait_edge(write_edge - 4);
++        wait_edge(write_edge - 2 * longint'(gap) - 4);
 +        #(AXI_DRIVE_NS);
-+        axil_write(REG_STATUS, 32'h4, 4'h1, 0, write_response, write_aborted);
++        axil_write(REG_STATUS, 32'h4, 4'h1, order, write_response, write_aborted, gap);
 +      end
 +      begin
 +        wait_edge(read_edge - 4);
@@ -294,44 +401,37 @@ index 1b7ba3d..b02ec38 100644
 +    join
 +
 +    // Edges seen
-+    seen_write = (axil_aw_edge > axil_w_edge) ? axil_aw_edge : axil_w_edge;
 +    seen_clear = axil_b_edge - 2;
 +    seen_check = beat_edge + 1;
-+    seen_offset = seen_check - seen_clear;
-+    if (seen_write != write_edge || seen_clear != clear_edge || axil_ar_edge != read_edge || seen_check != check_edge)
-+      fail($sformatf("status_clear: planned write, clear, read and check at %0d %0d %0d %0d, seen at %0d %0d %0d %0d",
-+                     write_edge, clear_edge, read_edge, check_edge, seen_write, seen_clear, axil_ar_edge, seen_check));
++    if (axil_aw_edge != planned_aw_edge(order, gap, write_edge) || axil_w_edge != planned_w_edge(order, gap, write_edge)
++        || seen_clear != clear_edge || axil_ar_edge != read_edge || seen_check != check_edge)
++      fail($sformatf("status_clear: address, data, clear, read and check planned at %0d %0d %0d %0d %0d, seen at %0d %0d %0d %0d %0d",
++                     planned_aw_edge(order, gap, write_edge), planned_w_edge(order, gap, write_edge), clear_edge, read_edge,
++                     check_edge, axil_aw_edge, axil_w_edge, seen_clear, axil_ar_edge, seen_check));
 +    if (write_aborted || write_response !== RESP_OKAY)
 +      fail($sformatf("clearing write: bresp %b, aborted %0d", write_response, write_aborted));
 +    if (read_aborted || read_response !== RESP_OKAY)
 +      fail($sformatf("STATUS read: rresp %b, aborted %0d", read_response, read_aborted));
 +
-+    // A read taken at the clear edge shows the flag before the clear, and one taken from the response on
-+    // shows 0 unless the check came at or after the clear edge. The text gives no outcome for a check at
-+    // the read's own edge or later, so those reads are printed and not judged.
-+    judged = 1'b1;
-+    expected = 1'b0;
-+    if (axil_ar_edge == seen_clear) expected = flag_before || seen_offset < 0;
-+    else if (axil_ar_edge >= seen_clear + 2 && seen_check < axil_ar_edge) expected = (seen_offset >= 0);
-+    else judged = 1'b0;
-+    if (judged && data[2] !== expected)
-+      fail($sformatf("STATUS.wr_last_error %b, expected %b: flag %0d before, check and read at %0d and %0d from clear",
-+                     data[2], expected, flag_before, seen_offset, axil_ar_edge - seen_clear));
++    // The read returns the flag as it stood after the clk edge before its address was taken
++    expected = flag_after_edge(axil_ar_edge - 1, seen_clear, seen_check, flag_before);
++    if (data[2] !== expected)
++      fail($sformatf("STATUS.wr_last_error %b, expected %b: order %0d, flag %0d before, check %0d and read %0d from clear",
++                     data[2], expected, order, flag_before, seen_check - seen_clear, axil_ar_edge - seen_clear));
 +    others = {27'h0, model_mbist_done, 3'b000, alias_flag(compile_block_mode(model_regions, model_default_mode)), 1'b0};
 +    if ((data & 32'hFFFF_FFFA) !== others)
 +      fail($sformatf("STATUS reads %08h, expected %08h apart from bits 2 and 0", data, others));
-+    note = "";
-+    if (!judged) note = $sformatf(", not judged, cycle %0d", cycle);
-+    $display("status_clear: phase %0d, flag %0d before, check edge %0d and read %0d edges from the clear edge: %b%s",
-+             fabric_phase, flag_before, seen_offset, axil_ar_edge - seen_clear, data[2], note);
++    $display("status_clear: phase %0d, order %0d, gap %0d, flag %0d before, check %0d and read %0d edges from the clear: %b",
++             fabric_phase, order, gap, flag_before, seen_check - seen_clear, axil_ar_edge - seen_clear, data[2]);
 +
 +    // Flag after the clear edge
-+    model_wr_last_error = (seen_offset >= 0);
++    model_wr_last_error = (seen_check >= seen_clear);
 +    drain();
 +  endtask
 +
-+  // rst_axil_n while a clearing write is in flight. A write taken and answered before the fall has
-+  // cleared the flag, one not taken has not, and one in between may do either.
++  // rst_axil_n while a clearing write is in flight. The fall comes RESET_NS after a clk edge, so no half
++  // is taken at the edge of the fall. A write whose halves were both taken before it has cleared the
++  // flag, even with its response cut off, and one not taken has not.
 +  task automatic clear_against_axil_reset(int offset);
 +    logic [31:0] data;
 +    logic [1:0]  response;
@@ -361,8 +461,9 @@ index 1b7ba3d..b02ec38 100644
 +    answered = axil_b_edge >= 0 && axil_b_edge <= fall_edge;
 +    if (aborted || response !== RESP_OKAY)
 +      fail($sformatf("STATUS read after rst_axil_n: rresp %b, aborted %0d", response, aborted));
-+    else if (answered && data[2] !== 1'b0)
-+      fail("STATUS.wr_last_error still set by a clearing write answered before rst_axil_n fell");
++    else if (taken && data[2] !== 1'b0)
++      fail($sformatf("STATUS.wr_last_error still set by a clearing write taken before rst_axil_n fell, answered %0d",
++                     answered));
 +    else if (!taken && data[2] !== 1'b1)
 +      fail("STATUS.wr_last_error cleared by a write not taken before rst_axil_n fell");
 +    $display("status_clear: rst_axil_n after edge %0d of a clearing write, taken %0d, answered %0d: flag %b",
@@ -375,6 +476,7 @@ index 1b7ba3d..b02ec38 100644
 +    logic [7:0][31:0] regions;
 +    logic [1:0]       response;
 +    bit               aborted;
++    longint           delay;
 +
 +    // Identification with the new revision
 +    reg_check(REG_ID, ID_VALUE);
@@ -426,10 +528,31 @@ index 1b7ba3d..b02ec38 100644
 +    // Clear against a wrong wr_last at each edge around the clear edge, in both aclk_en phases
 +    for (int phase = 0; phase < 2; phase++) begin
 +      restart_at_phase(phase == 1, phase);
-+      measure_clear_delay();
++
++      // Clear edge of each order, after the later half by the same delay
++      measure_clear_delay(0, 0, clear_delay[0]);
++      for (int order = 1; order < 3; order++) begin
++        measure_clear_delay(order, 1, clear_delay[order]);
++        measure_clear_delay(order, 2, delay);
++        if (clear_delay[order] != clear_delay[0] || delay != clear_delay[0])
++          fail($sformatf("clear edge of order %0d %0d and %0d clk edges after the later half, %0d with both together",
++                         order, clear_delay[order], delay, clear_delay[0]));
++      end
++
++      // Address and data together
 +      for (int flag_before = 0; flag_before < 2; flag_before++) begin
 +        for (int offset = -3; offset <= 3; offset++) begin
-+          for (int read_slot = 0; read_slot < 3; read_slot++) clear_against_check(offset, flag_before, read_slot);
++          for (int read_slot = 0; read_slot < 3; read_slot++) clear_against_check(0, 0, offset, flag_before, read_slot);
++        end
++      end
++
++      // Address first and data first, one or two fabric cycles apart
++      for (int order = 1; order < 3; order++) begin
++        for (int flag_before = 0; flag_before < 2; flag_before++) begin
++          for (int offset = -1; offset <= 1; offset++) begin
++            for (int read_slot = 0; read_slot < 3; read_slot++)
++              clear_against_check(order, 1 + read_slot % 2, offset, flag_before, read_slot);
++          end
 +        end
 +      end
 +
@@ -439,7 +562,7 @@ index 1b7ba3d..b02ec38 100644
 +    end
 +
 +    // rst_axil_n in each cycle of a clearing write
-+    for (int offset = 0; offset < 2 * int'(clear_delay) + 8; offset++) clear_against_axil_reset(offset);
++    for (int offset = 0; offset < 2 * int'(clear_delay[0]) + 8; offset++) clear_against_axil_reset(offset);
 +
 +    // rst_core_n while a clearing write is in flight
 +    set_wr_last_error();
@@ -459,7 +582,7 @@ index 1b7ba3d..b02ec38 100644
    // ----------------------------------------------------------------------
    // Test: resets
    // ----------------------------------------------------------------------
-@@ -3571,7 +3899,7 @@ module jubbah_miu_tb #(
+@@ -3571,7 +3952,7 @@ module jubbah_miu_tb #(
    logic [23:0] address_vectors [0:4095];
  
    task automatic check_address_map();
@@ -468,7 +591,7 @@ index 1b7ba3d..b02ec38 100644
      for (int s = 0; s < SECTORS; s++) begin
        if (address_vectors[s] !== {fine_index(12'(s)), coarse_index(12'(s))})
          fail($sformatf("bench address map differs from the model at sector %03h", s));
-@@ -3596,8 +3924,12 @@ module jubbah_miu_tb #(
+@@ -3596,8 +3977,12 @@ module jubbah_miu_tb #(
        "resets":         test_resets();
        "tap":            test_tap();
        "mbist_fault":    test_mbist_fault();
