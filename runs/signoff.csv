@@ -17,6 +17,24 @@ jubbah_miu,setup_slack_ns,0.080338
 jubbah_miu,synth_cells,32134
 jubbah_miu,timed_endpoints,47540
 jubbah_miu,wire_length_um,912039
+jubbah_miu_eco,bench_power_window_end_ns,5194
+jubbah_miu_eco,bench_power_window_start_ns,1460
+jubbah_miu_eco,bench_read_latency_cycles,12
+jubbah_miu_eco,bench_tile_2d_pct,99
+jubbah_miu_eco,bench_unit_stride_pct,99
+jubbah_miu_eco,cell_area_um2,7753.64
+jubbah_miu_eco,core_area_um2,157727
+jubbah_miu_eco,die_area_um2,159612
+jubbah_miu_eco,excepted_endpoints,156
+jubbah_miu_eco,exceptions,15
+jubbah_miu_eco,hold_slack_ns,0.007709
+jubbah_miu_eco,max_delays_ns,0.909
+jubbah_miu_eco,period_ns,0.909
+jubbah_miu_eco,power_mw,117.534
+jubbah_miu_eco,setup_slack_ns,0.08
+jubbah_miu_eco,synth_cells,32168
+jubbah_miu_eco,timed_endpoints,47544
+jubbah_miu_eco,wire_length_um,923434
 miu_slice,bench_power_window_end_ns,5194
 miu_slice,bench_power_window_start_ns,1460
 miu_slice,bench_read_latency_cycles,12
