@@ -140,8 +140,6 @@ def main():
     entries = [(SLICE_FILL, 1.0, "slice"), (SRAM, 1.0, "SRAM 256x128"),
                (REGISTER_FILE, 1.0, "register file 128x64"), (LOGIC, 0.9, "top cell density"),
                (STRAP, 0.35, "M8, M9 power straps")]
-    if changed:
-        entries.append((CHANGED, 1.0, f"{len(changed)} ECO cells"))
     for colour, alpha, words in entries:
         canvas.rectangle(column, row - 11, 14, 12, colour, alpha)
         column += 20 + canvas.text(words, column + 20, row, 12, TEXT) + 18
@@ -153,7 +151,11 @@ def main():
     column = 12 + length + 8 + canvas.text("50 um", 12 + length + 8, row, 12, TEXT) + 30
     for offset in range(0, 14, 3):
         canvas.rectangle(column + offset, row - 11, 1, 12, PIN, alpha=0.5)
-    canvas.text(f"pins: {len(north):,} north (cluster channels), {len(south)} south", column + 20, row, 12, TEXT)
+    column += 20 + canvas.text(f"pins: {len(north):,} north (cluster channels), {len(south)} south",
+                               column + 20, row, 12, TEXT) + 30
+    if changed:
+        canvas.rectangle(column, row - 11, 14, 12, CHANGED)
+        canvas.text(f"{len(changed)} ECO cells", column + 20, row, 12, TEXT)
     canvas.save(args.png)
     print(f"floorplan picture: {len(slices)} slices, {len(sram_boxes)} SRAMs, {len(file_boxes)} register files, "
           f"{len(cells)} top cells, {len(straps)} strap pieces; {args.png} ({canvas.width} x {canvas.height})")

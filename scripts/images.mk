@@ -47,7 +47,7 @@ IMAGES_ECO_SIGNOFF ?= $(IMAGES_REPO)/build/signoff/jubbah_miu_eco
 IMAGES_ECO_CHANGES ?= $(IMAGES_REPO)/build/jubbah_miu_eco/reports/asap7/jubbah_miu/base/eco_changes.rpt
 
 image-eco: image-run
-	$(PYTHON) $(IMAGES_DIR)/draw_floorplan.py --run $(RUN) --changes $(IMAGES_ECO_CHANGES) --width 760 \
+	$(PYTHON) $(IMAGES_DIR)/draw_floorplan.py --run $(RUN) --changes $(IMAGES_ECO_CHANGES) \
 	    --def $(IMAGES_ECO_SIGNOFF)/layout/final.def --slice-def $(IMAGES_SLICE_SIGNOFF)/layout/final.def \
 	    --lef $(CELL_LEFS) $(SRAM_LEF) $(FILE_LEF) $(IMAGES_SLICE_LEF) --png $(IMAGES_DOC)/jubbah_miu_eco.png
 
