@@ -41,7 +41,10 @@ and the manifest says so.
 
 The figures in these notes come from the sign-off runs named beside them. Run
 R08 signed off both levels, and R10 carries the top's reset change and its
-reordered scan chains on the same slice.
+reordered scan chains on the same slice. Run R18, the release run of release
+1.3, gave the same skew, IR drop and current balance on the ECO's database
+as R15 on release 1.2's, and power within 0.01%, so the figures named after
+R15 hold for the released top.
 
 2 Outline and Pins
 ==================
@@ -335,7 +338,7 @@ four slices' power and the top's own, and fails when they differ by more than
 
 The maps of both rails at both levels are shown below. Each names its run,
 its scale and its worst point, and each is drawn from the sign-off data by
-``scripts/ir_picture.py`` (``make images RUN=R15``).
+``scripts/ir_picture.py`` (``make images RUN=R18``, on the ECO's top of release 1.3).
 
 .. image:: images/jubbah_miu_ir_vdd.png
 
@@ -422,7 +425,7 @@ The limits below apply to every figure of these notes and of the views.
    169 and 331 of the top's 1,653. The windows not sampled were not checked.
 3. DRC markers of the rule classes that a stock block of the kit also breaks
    are not judged. The slice has 17,969 markers in 11 such rules (R08) and the
-   top 227,387 in 17 (R15). Only markers outside these classes fail sign-off,
+   top 227,393 in 17 (R18; 227,387 in R15). Only markers outside these classes fail sign-off,
    and there were none.
 4. The IR drop is static (section 6.3). Metal fill was not inserted.
 5. Flat timing across both levels is a check of the project's own, on

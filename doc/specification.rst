@@ -968,15 +968,18 @@ MBIST length, idle to done            5,130 ``clk`` cycles        MBIST unit tes
 ``req_ready`` held low by one test    5,136 ``clk`` cycles        ``test=tap``
 ``cells``, slice                      10,796 at depth 4,          synthesis, run record R01 (depth 4)
                                       13,278 at depth 6
-``cells``, top's own logic            32,134                      synthesis of the top, R10 to R15
+``cells``, top's own logic            32,134, and 32,168 with     synthesis of the top, R10 to R18
+                                      the ECO's patch
 slice outline                         128.736 x 128.790 um        fixed at RTL freeze
 top outline                           565.000 x 282.500 um        fixed at RTL freeze
 slice setup and hold slack            +42.8 ps and +3.1 ps        sign-off, R08
-top setup and hold slack              +80.3 ps and +8.7 ps        sign-off, R15
-flat setup and hold slack             +81.7 ps and +4.8 ps        project flat timing on R15
-clock skew across the hierarchy       59.1 ps SS, 31.5 ps FF      project flat timing on R15
+top setup and hold slack              +80.3 ps and +8.7 ps        sign-off, R15 (release 1.2)
+top setup and hold slack, after the   +80.0 ps and +7.7 ps        sign-off, R18 (release 1.3)
+ECO
+flat setup and hold slack             +81.6 ps and +4.0 ps        project flat timing on R18
+clock skew across the hierarchy       59.1 ps SS, 31.5 ps FF      project flat timing on R15 and R18
 slice ``ir_drop_pct``                 0.205                       sign-off, R08
-top ``ir_drop_pct``                   1.35 VDD, 1.39 VSS          sign-off, R15
+top ``ir_drop_pct``                   1.35 VDD, 1.39 VSS          sign-off, R15 and R18
 ====================================  ==========================  ======================================
 
 13 ECO of Release 1.3
@@ -1044,3 +1047,23 @@ Figure             Bound    Basis
 The frozen check also holds the ports, pin shapes, pin order, outline, clock
 tree and placement of release 1.2. The clock tree's only allowed change is
 the new register on its leaf.
+
+13.3 Measured Figures
+---------------------
+
+The ECO's figures are given in the following table, from the release run
+R18 (``make signoff`` on a clean clone), which gave SIGNOFF PASS for the
+ECO's top with the release bars and the ``[frozen]`` table.
+
+=======================================  ==============  ==============
+Figure                                   Bound           R18
+=======================================  ==============  ==============
+``cells_added``                          34              19
+``cells_removed``                        0               0
+``cells_resized``                        0               0
+``cells_moved``                          0               0
+``nets_rerouted``                        142             67
+setup slack, SS                          0               +80.0 ps
+hold slack, worst                        0               +7.7 ps
+overflow of the ECO's global route                       0 tracks
+=======================================  ==============  ==============

@@ -25,7 +25,10 @@ R11    both        release PASS       +30.8 ps    0         +9.6 ps    not read 
 R12    both        release PASS       +30.8 ps    0         +9.6 ps    not read  0      159,613    52,815
 R13    both        release PASS       +43.3 ps    0         +7.9 ps    not read  0      159,613    52,501
 R14    both        release PASS       +43.3 ps    0         +7.9 ps    not read  0      159,613    52,501
-R15    both        release PASS       +80.3 ps    0         +8.7 ps    not read  0      159,613    52,491
+R15    both        release PASS       +80.3 ps    0         +8.7 ps    39        0      159,613    52,491
+R16    jubbah_miu  ECO, partial       +80.0 ps    0         +7.7 ps    0         --     159,613    52,510
+R17    jubbah_miu  ECO, sign-off PASS +80.0 ps    0         +7.7 ps    0         0      159,613    52,510
+R18    all three   release PASS       +80.0 ps    0         +7.7 ps    0         0      159,613    52,510
 =====  ==========  =================  ==========  ========  =========  ========  =====  =========  =======
 
 Area is the die area; cells are the placed or final count of the layout
@@ -41,3 +44,15 @@ clones with the release bars after the setup margin of their record, and
 their slice figures equal R08's. R15 is make signoff on a clean clone with
 the release bars after the register file clock aim of its record, and its
 slice figures equal R08's.
+
+Overflow is read from the flow's global-route log by
+``scripts/route_overflow.py`` (``make route-overflow``), as the tracks over
+capacity that the last route summary gives; R15's comes from the log of its
+clean clone (the slice's is 3 tracks). The logs of R10 to R14 were not kept,
+so their overflow stays unread. R16 to R18 give the ECO's top: their overflow
+is that of the ECO's incremental route, read from the total row of its
+congestion table, and the frozen top's route keeps R15's 39 tracks. R16's
+sign-off was partial (R16 record) and ran no DRC. R17 is the ECO's first
+whole sign-off, with the record, and R18 is make signoff on a clean clone
+with the release bars over the slice, the frozen top and the ECO's top, whose
+figures the row gives; its slice and frozen top figures equal R15's.

@@ -154,6 +154,24 @@ are of lines. The first stages are ``u_mbist_top.u_start_sync.stage1_q``,
 which samples the ``jtag_tck`` domain's start bit (9 misses), and
 ``u_reset_ctrl.u_trst_sync.stage1_q``, which samples ``jtag_trst_n`` (1 miss).
 
+2.1 Release 1.3
+---------------
+
+R18, ``make signoff`` on a clean clone of commit 9382cea, ran the same runs on
+the ECO's top netlist with the slices of release 1.2, under the patched bench
+of the ECO (which reads the new ID). All 15 passed. The misses of each run
+equal those of the table above except in ``mbist_fault_13``, which gave 359 at
+SS and 226 at FF. The sort printed the following lines.
+
+::
+
+   After                    Window  Misses  Runs  Delay from the edge
+   rst_core_n fall          909 ps     687     8      169 to  721 ps
+   MISSES PASS: 697 misses in 14 runs, 687 within a window after a reset edge, 10 at synchronizer first stages
+
+The ten first-stage misses are those of the table in section 2, by instance,
+run and check.
+
 3 Failing cases
 ===============
 
