@@ -1,0 +1,443 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# spare_mapping.py    A metal-only change mapped onto a level's spares
+# ----------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+import numpy as np
+
+from check_spares import TIE_MASTER, ParseError, cell_centre, read_def, read_lef, read_list
+
+# ----------------------------------------------------------------------
+# Equivalent spares for masters that no cluster holds
+# ----------------------------------------------------------------------
+
+# master: (spare master, extra spare inputs tied low, statement)
+EQUIVALENT = {
+    "OR4x1_ASAP7_75t_L": ("OR5x1_ASAP7_75t_L", ["E"], "OR4x1 is an OR5x1 with input E on the cluster's tie-low net"),
+    "HB3xp67_ASAP7_75t_L": ("HB4xp67_ASAP7_75t_L", [], "HB3xp67 is an HB4xp67, a hold buffer of longer delay"),
+    "HB2xp67_ASAP7_75t_L": ("HB4xp67_ASAP7_75t_L", [], "HB2xp67 is an HB4xp67, a hold buffer of longer delay"),
+    "AND4x1_ASAP7_75t_L": ("AND5x1_ASAP7_75t_L", ["E"], "AND4x1 is an AND5x1 with input E on the cluster's tie-high net"),
+    "DFFHQNx1_ASAP7_75t_L": ("SDFHx1_ASAP7_75t_L", ["SE", "SI"], "DFFHQNx1 is an SDFHx1 with SE and SI on the tie-low net"),
+}
+TIE_HIGH_EXTRA = {"AND4x1_ASAP7_75t_L"}
+
+# ----------------------------------------------------------------------
+# Stated change of the slice: sub-bank 2 queue-full flag
+# ----------------------------------------------------------------------
+
+SLICE_SCOPE = "g_subbank[2].u_subbank."
+SLICE_STATEMENT = [
+    "Sub-bank 2 of the slice gets a registered queue-full flag. The new gates read the six",
+    "entry_valid_q registers and the six write_pointer_q and read_pointer_q registers, and set",
+    "the flag when every entry is valid and the two pointers meet. The new register full_q holds",
+    "the flag for one cycle, is clocked from the leaf of macro_we_q, and joins the scan chain",
+    "there. Through a new NOR2 it feeds the D input of macro_we_q, so that the macro write",
+    "enable is held low in the cycle after the queue was full.",
+]
+
+# name, master, {input pin: source}, existing pins that the output takes over
+# A source is ("q", register) for its output net, ("net", register, pin)
+# for the net on that pin, or ("new", cell) for a new cell's output.
+SLICE_CHANGE = [
+    ("eco_full_low", "AND5x1_ASAP7_75t_L",
+     {"A": ("q", "entry_valid_q[0]"), "B": ("q", "entry_valid_q[1]"), "C": ("q", "entry_valid_q[2]"),
+      "D": ("q", "entry_valid_q[3]"), "E": ("q", "entry_valid_q[4]")}, []),
+    ("eco_full", "AND2x2_ASAP7_75t_L", {"A": ("new", "eco_full_low"), "B": ("q", "entry_valid_q[5]")}, []),
+    ("eco_meet_low", "AO22x1_ASAP7_75t_L",
+     {"A1": ("q", "write_pointer_q[0]"), "A2": ("q", "read_pointer_q[0]"),
+      "B1": ("q", "write_pointer_q[1]"), "B2": ("q", "read_pointer_q[1]")}, []),
+    ("eco_meet_mid", "AO22x1_ASAP7_75t_L",
+     {"A1": ("q", "write_pointer_q[2]"), "A2": ("q", "read_pointer_q[2]"),
+      "B1": ("q", "write_pointer_q[3]"), "B2": ("q", "read_pointer_q[3]")}, []),
+    ("eco_meet_high", "AO22x1_ASAP7_75t_L",
+     {"A1": ("q", "write_pointer_q[4]"), "A2": ("q", "read_pointer_q[4]"),
+      "B1": ("q", "write_pointer_q[5]"), "B2": ("q", "read_pointer_q[5]")}, []),
+    ("eco_meet", "OR3x1_ASAP7_75t_L",
+     {"A": ("new", "eco_meet_low"), "B": ("new", "eco_meet_mid"), "C": ("new", "eco_meet_high")}, []),
+    ("eco_full_set", "NAND2x1_ASAP7_75t_L", {"A": ("new", "eco_full"), "B": ("new", "eco_meet")}, []),
+    ("eco_full_set_n", "INVx1_ASAP7_75t_L", {"A": ("new", "eco_full_set")}, []),
+    ("eco_full_hold", "HB1xp67_ASAP7_75t_L", {"A": ("new", "eco_full_set_n")}, []),
+    ("eco_full_q", "SDFHx1_ASAP7_75t_L",
+     {"D": ("new", "eco_full_hold"), "CLK": ("net", "macro_we_q", "CLK"),
+      "SE": ("net", "macro_we_q", "SE"), "SI": ("net", "macro_we_q", "SI")}, []),
+    ("eco_write_hold", "NOR2x1_ASAP7_75t_L",
+     {"A": ("new", "eco_full_q"), "B": ("net", "macro_we_q", "D")}, [("macro_we_q", "D")]),
+]
+
+
+def fail(message):
+    print(f"MAPPING FAIL: {message}")
+    sys.exit(1)
+
+
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def slice_register(design, register):
+    stem = escaped(SLICE_SCOPE + register) + "$"
+    found = [name for name in design.components if name.startswith(stem)]
+    if len(found) != 1:
+        raise ParseError(f"register {SLICE_SCOPE}{register} matches {len(found)} cells")
+    return found[0]
+
+
+def output_pin(masters, master):
+    outputs = [pin for pin, direction in masters[master].pins.items() if direction == "OUTPUT"]
+    if len(outputs) != 1:
+        raise ParseError(f"{master} has {len(outputs)} outputs")
+    return outputs[0]
+
+
+def build_slice_change(design, masters):
+    cells = {}
+    nets = defaultdict(list)
+    for name, master, inputs, takes in SLICE_CHANGE:
+        if master not in masters:
+            raise ParseError(f"no LEF for {master}")
+        output = output_pin(masters, master)
+        pins = {output: f"{name}_y"}
+        nets[f"{name}_y"].append((name, output))
+        for pin, source in inputs.items():
+            if source[0] == "new":
+                net = f"{source[1]}_y"
+            else:
+                register = slice_register(design, source[1])
+                pin_name = output_pin(masters, design.components[register][0]) if source[0] == "q" else source[2]
+                net = design.pin_nets.get((register, pin_name))
+                if net is None:
+                    raise ParseError(f"{register}/{pin_name} is on no net")
+                if net not in nets:
+                    nets[net] = list(design.nets[net])
+            pins[pin] = net
+            nets[net].append((name, pin))
+        for register, pin in takes:
+            instance = slice_register(design, register)
+            old = design.pin_nets[(instance, pin)]
+            if old not in nets:
+                nets[old] = list(design.nets[old])
+            nets[old].remove((instance, pin))
+            nets[f"{name}_y"].append((instance, pin))
+        cells[name] = (master, pins)
+    return cells, nets
+
+
+def read_eco_change(report, design):
+    if not Path(report).is_file():
+        raise ParseError(f"missing change list {report}")
+    cells = {}
+    nets = {}
+    for number, line in enumerate(Path(report).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0] != "cell":
+            continue
+        if len(fields) != 6 or fields[3] != "at":
+            raise ParseError(f"{report}:{number}: unparsed cell line: {line}")
+        name = escaped(fields[1])
+        if name not in design.components:
+            raise ParseError(f"change cell {fields[1]} is not in the change's DEF")
+        if design.components[name][0] != fields[2]:
+            raise ParseError(f"change cell {fields[1]} is {design.components[name][0]} in the DEF")
+        pins = {pin: net for (instance, pin), net in design.pin_nets.items() if instance == name}
+        cells[name] = (fields[2], pins)
+        for net in pins.values():
+            nets[net] = design.nets[net]
+    if not cells:
+        raise ParseError(f"{report}: no cells")
+    return cells, nets
+
+
+# ----------------------------------------------------------------------
+# Places of existing pins
+# ----------------------------------------------------------------------
+
+def place_of(design, masters, instance, pin):
+    if instance == "PIN":
+        location = design.ports.get(pin, (None, None))[1]
+        if location is None:
+            raise ParseError(f"port {pin} has no place")
+        return location
+    if instance not in design.components:
+        raise ParseError(f"{instance} is not in the DEF")
+    master_name, x, y, orient = design.components[instance]
+    master = masters.get(master_name)
+    if master is None:
+        raise ParseError(f"no LEF for {master_name} of {instance}")
+    if master.name.endswith(("_ASAP7_75t_L", "_ASAP7_75t_SL", "_ASAP7_75t_R")):
+        return cell_centre(design, masters, instance)
+    if pin not in master.pin_places:
+        raise ParseError(f"no place for pin {pin} of {master_name}")
+    width, height = master.size
+    local_x, local_y = master.pin_places[pin]
+    flips = {"N": (local_x, local_y), "S": (width - local_x, height - local_y),
+             "FN": (width - local_x, local_y), "FS": (local_x, height - local_y)}
+    if orient not in flips:
+        raise ParseError(f"{instance} has orientation {orient}")
+    return x + flips[orient][0], y + flips[orient][1]
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+# ----------------------------------------------------------------------
+# Assignment: exact per type, then single moves with links between
+# new cells
+# ----------------------------------------------------------------------
+
+def hungarian(cost):
+    rows, columns = cost.shape
+    potential_row = np.zeros(rows + 1)
+    potential_column = np.zeros(columns + 1)
+    owner = np.zeros(columns + 1, dtype=int)
+    way = np.zeros(columns + 1, dtype=int)
+    for row in range(1, rows + 1):
+        owner[0] = row
+        column = 0
+        least = np.full(columns + 1, np.inf)
+        used = np.zeros(columns + 1, dtype=bool)
+        while True:
+            used[column] = True
+            current = owner[column]
+            step = np.inf
+            chosen = 0
+            for other in range(1, columns + 1):
+                if used[other]:
+                    continue
+                value = cost[current - 1, other - 1] - potential_row[current] - potential_column[other]
+                if value < least[other]:
+                    least[other] = value
+                    way[other] = column
+                if least[other] < step:
+                    step = least[other]
+                    chosen = other
+            for other in range(columns + 1):
+                if used[other]:
+                    potential_row[owner[other]] += step
+                    potential_column[other] -= step
+                else:
+                    least[other] -= step
+            column = chosen
+            if owner[column] == 0:
+                break
+        while column:
+            previous = way[column]
+            owner[column] = owner[previous]
+            column = previous
+    result = [0] * rows
+    for column in range(1, columns + 1):
+        if owner[column]:
+            result[owner[column] - 1] = column - 1
+    return result
+
+
+class Mapping:
+    def __init__(self, design, masters, cells, nets, spares, spare_design):
+        self.design = design
+        self.masters = masters
+        self.cells = cells
+        self.nets = nets
+        self.spares = spares
+        self.spare_design = spare_design
+        self.assigned = {}
+
+    def pin_wires(self, name, place):
+        master, pins = self.cells[name]
+        wires = []
+        for pin, net in sorted(pins.items()):
+            direction = self.masters[master].pins.get(pin)
+            targets = []
+            for instance, other_pin in self.nets[net]:
+                if instance == name:
+                    continue
+                if instance in self.cells:
+                    if instance not in self.assigned:
+                        continue
+                    where = self.spares[self.assigned[instance]][1]
+                    drives = self.masters[self.cells[instance][0]].pins.get(other_pin) == "OUTPUT"
+                else:
+                    where = place_of(self.design, self.masters, instance, other_pin)
+                    drives = (instance == "PIN" and self.design.ports[other_pin][0] == "INPUT") or (
+                        instance != "PIN" and self.masters[self.design.components[instance][0]].pins.get(other_pin)
+                        == "OUTPUT")
+                targets.append((instance, other_pin, distance(place, where), drives))
+            if not targets:
+                continue
+            # An output reaches every pin of its net; an input taps the net
+            # at its nearest pin, or runs to a new cell that drives it.
+            if direction == "OUTPUT":
+                wire = max(target[2] for target in targets)
+            else:
+                new_drivers = [target[2] for target in targets if target[0] in self.cells and target[3]]
+                wire = min(new_drivers) if new_drivers else min(target[2] for target in targets)
+            wires.append((pin, net, direction, targets, wire))
+        return wires
+
+    def cost(self, name, place):
+        return sum(wire[4] for wire in self.pin_wires(name, place))
+
+    def total(self):
+        return sum(self.cost(name, self.spares[spare][1]) for name, spare in self.assigned.items())
+
+    def assign(self, types):
+        by_type = defaultdict(list)
+        for name in self.cells:
+            by_type[types[name][0]].append(name)
+        for master, names in sorted(by_type.items()):
+            candidates = [spare for spare, entry in self.spares.items() if entry[0] == master]
+            if len(candidates) < len(names):
+                raise ParseError(f"{len(names)} cells need {master} and the level has {len(candidates)} free")
+            saved = dict(self.assigned)
+            self.assigned = {key: value for key, value in saved.items() if key not in names}
+            cost = np.array([[self.cost(name, self.spares[spare][1]) for spare in candidates] for name in names])
+            self.assigned = saved
+            for name, column in zip(names, hungarian(cost)):
+                self.assigned[name] = candidates[column]
+
+        # Single moves and swaps with the links between new cells counted
+        improved = True
+        while improved:
+            improved = False
+            for name in sorted(self.cells):
+                master = types[name][0]
+                taken = {spare: other for other, spare in self.assigned.items()}
+                for spare, entry in self.spares.items():
+                    if entry[0] != master or spare == self.assigned[name]:
+                        continue
+                    before = self.total()
+                    mine = self.assigned[name]
+                    other = taken.get(spare)
+                    self.assigned[name] = spare
+                    if other:
+                        self.assigned[other] = mine
+                    if self.total() < before - 1e-9:
+                        improved = True
+                        taken = {spare: owner for owner, spare in self.assigned.items()}
+                    else:
+                        self.assigned[name] = mine
+                        if other:
+                            self.assigned[other] = spare
+
+
+# ----------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=["top", "slice"], required=True)
+    parser.add_argument("--def", dest="def_path", required=True, help="level with spares")
+    parser.add_argument("--list", required=True, help="spare list of the level")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--change", help="cell list of the change (top)")
+    parser.add_argument("--change-def", help="final DEF of the change (top)")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    lines = []
+    try:
+        masters = read_lef(args.lef)
+        spare_design = read_def(args.def_path)
+        listed = read_list(args.list)
+        if args.level == "top":
+            if not args.change or not args.change_def:
+                raise ParseError("the top needs --change and --change-def")
+            design = read_def(args.change_def)
+            cells, nets = read_eco_change(args.change, design)
+        else:
+            design = spare_design
+            cells, nets = build_slice_change(design, masters)
+
+        # Free spares: listed, placed, and driving nothing
+        spares = {}
+        for name, (master, cluster, _, _, role) in listed.items():
+            if role in TIE_MASTER or name not in spare_design.components:
+                continue
+            output = output_pin(masters, master)
+            net = spare_design.pin_nets.get((name, output))
+            if net is not None and len(spare_design.nets[net]) > 1:
+                continue
+            spares[name] = (master, cell_centre(spare_design, masters, name), cluster)
+        ties = {(listed[name][1], listed[name][4]): cell_centre(spare_design, masters, name)
+                for name in listed if listed[name][4] in TIE_MASTER and name in spare_design.components}
+
+        spare_masters = {entry[0] for entry in spares.values()}
+        types = {}
+        notes = set()
+        for name, (master, _) in cells.items():
+            if master in spare_masters:
+                types[name] = (master, [])
+            elif master in EQUIVALENT and EQUIVALENT[master][0] in spare_masters:
+                types[name] = EQUIVALENT[master][:2]
+                notes.add(EQUIVALENT[master][2])
+            else:
+                raise ParseError(f"no cluster holds {master} or an equivalent, for {name}")
+
+        mapping = Mapping(design, masters, cells, nets, spares, spare_design)
+        mapping.assign(types)
+    except (ParseError, OSError, ValueError, KeyError) as error:
+        fail(str(error))
+
+    # Header
+    clusters = sorted({spares[spare][2] for spare in mapping.assigned.values()})
+    lines.append(f"# Spare mapping of the {args.level}: {len(cells)} cells on {len(spares)} free spares")
+    if args.level == "top":
+        lines.append("# Change: the 19 cells of release 1.3's ECO, with their connections in the ECO's database")
+    else:
+        lines += [f"# {text}" for text in SLICE_STATEMENT]
+        lines.append("# The slice's spares serve all four slice instances of the top alike, because each")
+        lines.append("# instance is the same hardened layout.")
+    lines.append("# Types: same master where a cluster holds it, else the equivalents below")
+    for note in sorted(notes):
+        lines.append(f"#   {note}")
+    lines.append("# Method: an exact assignment per type (Hungarian) on the wires to existing cells, then")
+    lines.append("# single moves and swaps while the total with the links between new cells falls.")
+    lines.append("# Wires: Manhattan, centre to centre (um). An output reaches every pin of its net, an input")
+    lines.append("# taps its net at the nearest pin, or runs to the new cell that drives it.")
+    lines.append("")
+
+    # Cells
+    longest = (0.0, "", "")
+    for name in sorted(cells, key=lambda cell: (spares[mapping.assigned[cell]][2], cell)):
+        master, _ = cells[name]
+        spare = mapping.assigned[name]
+        spare_master, place, cluster = spares[spare]
+        lines.append(f"cell {name} {master} -> {spare} {spare_master} cluster {cluster:02d}")
+        cell_longest = 0.0
+        for pin, net, direction, targets, wire in mapping.pin_wires(name, place):
+            shown = sorted(targets, key=lambda target: target[2])
+            text = ", ".join(f"{target[0]}/{target[1]} {target[2]:.2f}" for target in shown[:6])
+            more = f" and {len(shown) - 6} more up to {shown[-1][2]:.2f}" if len(shown) > 6 else ""
+            lines.append(f"    {pin:4s} {direction[:3].lower():3s} {net}: {text}{more}; new wire {wire:.2f} um")
+            cell_longest = max(cell_longest, wire)
+            if wire > longest[0]:
+                longest = (wire, name, pin)
+        for extra in types[name][1]:
+            level = "tiehi" if master in TIE_HIGH_EXTRA else "tielo"
+            tie = ties.get((cluster, level))
+            if tie is None:
+                fail(f"cluster {cluster:02d} has no {level} for {name}/{extra}")
+            wire = distance(place, tie)
+            lines.append(f"    {extra:4s} in  spare_c{cluster:02d}_{level[3:]}: spare_c{cluster:02d}_{level} "
+                         f"{wire:.2f}; new wire {wire:.2f} um")
+            cell_longest = max(cell_longest, wire)
+        lines.append(f"    longest new wire {cell_longest:.2f} um")
+    lines.append("")
+    lines.append(f"longest new wire {longest[0]:.2f} um ({longest[1]}/{longest[2]})")
+    lines.append(f"total new wire {mapping.total():.2f} um")
+    lines.append(f"clusters used {len(clusters)}: {' '.join(f'{cluster:02d}' for cluster in clusters)}")
+
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"MAPPING {args.level}: {len(cells)} cells on {len(clusters)} clusters, "
+          f"longest new wire {longest[0]:.2f} um ({longest[1]}/{longest[2]}), written to {args.out}")
+
+
+if __name__ == "__main__":
+    main()
