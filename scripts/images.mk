@@ -116,3 +116,25 @@ images-fail:
 	    --png $(IMAGES_FAULT)/miu_slice_ir_vdd.png > $(IMAGES_FAULT)/picture.log
 	grep "unparsed line" $(IMAGES_FAULT)/picture.log
 	test ! -e $(IMAGES_FAULT)/miu_slice_ir_vdd.png
+
+# ======================================================================
+# Spare cell clusters of both levels
+# ======================================================================
+
+.PHONY: image-spares
+
+IMAGES_TOP_SPARE_DEF     ?= $(IMAGES_REPO)/build/jubbah_miu_spare/results/asap7/jubbah_miu/base/6_final.def
+IMAGES_TOP_SPARE_LIST    ?= $(IMAGES_REPO)/build/jubbah_miu_spare/reports/asap7/jubbah_miu/base/spare_cells.rpt
+IMAGES_TOP_SPARE_PLAN    ?= $(IMAGES_REPO)/build/jubbah_miu_spare/spare_plan.tsv
+IMAGES_SLICE_SPARE_DEF   ?= $(IMAGES_REPO)/build/miu_slice_spare/results/asap7/miu_slice/base/6_final.def
+IMAGES_SLICE_SPARE_LIST  ?= $(IMAGES_REPO)/build/miu_slice_spare/reports/asap7/miu_slice/base/spare_cells.rpt
+IMAGES_SLICE_SPARE_PLAN  ?= $(IMAGES_REPO)/build/miu_slice_spare/spare_plan.tsv
+IMAGES_SPARE_SLICE_LEF   ?= $(IMAGES_REPO)/build/miu_slice_spare/views/miu_slice.lef
+
+image-spares: image-run
+	$(PYTHON) $(IMAGES_DIR)/draw_spares.py --run $(RUN) --def $(IMAGES_TOP_SPARE_DEF) \
+	    --spares $(IMAGES_TOP_SPARE_LIST) --plan $(IMAGES_TOP_SPARE_PLAN) --bar 50 --width 900 \
+	    --lef $(CELL_LEFS) $(FILE_LEF) $(IMAGES_SPARE_SLICE_LEF) --png $(IMAGES_DOC)/jubbah_miu_spares.png
+	$(PYTHON) $(IMAGES_DIR)/draw_spares.py --run $(RUN) --def $(IMAGES_SLICE_SPARE_DEF) \
+	    --spares $(IMAGES_SLICE_SPARE_LIST) --plan $(IMAGES_SLICE_SPARE_PLAN) --bar 25 --width 600 \
+	    --lef $(CELL_LEFS) $(SRAM_LEF) --png $(IMAGES_DOC)/miu_slice_spares.png
