@@ -19,7 +19,7 @@ LEVEL_FLOW   = $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: all ci lock bench unit unit-slice unit-tap unit-mbist model-test model \
         slice-place slice-equiv slice-early slice-checks slice-views top-synth top-early top-place \
-        eco-bench signoff signoff-tops signoff-frozen-top signoff-eco-top clean
+        eco-bench spare-bench signoff clean
 
 all: ci
 
@@ -27,6 +27,8 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/images.mk
 include scripts/eco.mk
+include scripts/spare.mk
+include scripts/spare_checks.mk
 
 # ----------------------------------------------------------------------
 # Landing checks
@@ -44,7 +46,7 @@ ci: ci-tools
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
 
 ci-function:
-	$(CI_LINE) lock model-test unit check-xprop check-xprop-fail bench eco-bench
+	$(CI_LINE) lock model-test unit check-xprop check-xprop-fail bench eco-bench spare-bench
 
 # The top's chain comes first, since it is the longer. The placed top
 # keeps the held pin order.
@@ -74,6 +76,13 @@ bench:
 eco-bench: eco-sources
 	$(PYTHON) $(ECO_SOURCES)/tests/test_model.py
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_eco_bench
+
+# Release 1.4's configurations: the slice's lock and design, and the
+# top's lock, design and bench on release 1.3's patched sources, which
+# the spares leave as they are
+spare-bench: eco-sources
+	$(SIGNOFF) run signoff/miu_slice_spare.toml -j $(THREADS) --only lock,design --out $(BUILD)/signoff/ci_spare_slice_design
+	$(SIGNOFF) run signoff/jubbah_miu_spare.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_spare_bench
 
 # ----------------------------------------------------------------------
 # Unit benches
@@ -166,39 +175,65 @@ top-place:
 	$(LEVEL_FLOW) LEVEL=jubbah_miu place
 
 # ----------------------------------------------------------------------
-# Sign-off of both levels, slice first, then the hand-off views
+# Sign-off of release 1.4, the two levels with spares
 # ----------------------------------------------------------------------
 
-# The frozen top of release 1.2 and the top after the ECO are signed off
-# side by side, each on half the cores. The project's checks and the
-# top's hand-off views take the ECO's database, which is the release's.
-ECO_SIGNOFF = $(BUILD)/signoff/jubbah_miu_eco
-ECO_CHECKS  = TOP_SIGNOFF=$(ECO_SIGNOFF) TOP_RESULTS=$(ECO_RESULTS) CHECKS_SOURCES=$(ECO_SOURCES) \
-              TOP_SIGNOFF_CONFIG=$(REPO)/$(ECO_CONFIG) HANDOFF_RESULTS_jubbah_miu=$(ECO_RESULTS) \
-              HANDOFF_VIEWS_jubbah_miu=$(ECO_HOME)/views HANDOFF_TOP_VIEWS='$(MAKE) --no-print-directory eco-views' \
-              HANDOFF_ORIGIN_jubbah_miu='release 1.3, the ECO of flow/jubbah_miu/eco_status_clear.tcl on the release 1.2 database'
-SIGNOFF_JOBS ?= 7
+# Release 1.2's databases, release 1.3's ECO of the top and the spare
+# stages of both levels are built in that order. The slice with spares
+# is signed off while the top's flow and ECO run; the top with spares
+# follows on every core. The project's checks and the hand-off views take
+# the two databases with spares. Earlier releases are signed off from
+# their tags.
+SPARE_SLICE_CONFIG  = signoff/miu_slice_spare.toml
+SPARE_TOP_CONFIG    = signoff/jubbah_miu_spare.toml
+SPARE_SLICE_SIGNOFF = $(BUILD)/signoff/miu_slice_spare
+SPARE_TOP_SIGNOFF   = $(BUILD)/signoff/jubbah_miu_spare
+SPARE_ORIGIN        = release 1.4, the spare stage of flow/common/spare_cells.tcl
+SPARE_CHECKS = SLICE_SIGNOFF=$(SPARE_SLICE_SIGNOFF) TOP_SIGNOFF=$(SPARE_TOP_SIGNOFF) \
+               SLICE_RESULTS=$(SPARE_RESULTS_miu_slice) TOP_RESULTS=$(SPARE_RESULTS_jubbah_miu) \
+               CHECKS_SOURCES=$(ECO_SOURCES) TOP_SIGNOFF_CONFIG=$(REPO)/$(SPARE_TOP_CONFIG) \
+               HANDOFF_RESULTS_miu_slice=$(SPARE_RESULTS_miu_slice) HANDOFF_VIEWS_miu_slice=$(SPARE_HOME_miu_slice)/views \
+               HANDOFF_RESULTS_jubbah_miu=$(SPARE_RESULTS_jubbah_miu) HANDOFF_VIEWS_jubbah_miu=$(SPARE_HOME_jubbah_miu)/views \
+               HANDOFF_SLICE_VIEWS='$(MAKE) --no-print-directory spare-views-slice' \
+               HANDOFF_TOP_VIEWS='$(MAKE) --no-print-directory spare-views-top' \
+               HANDOFF_ORIGIN_miu_slice='$(SPARE_ORIGIN) on the release 1.2 database' \
+               HANDOFF_ORIGIN_jubbah_miu='$(SPARE_ORIGIN) on the database of release 1.3 (the ECO of flow/jubbah_miu/eco_status_clear.tcl on release 1.2)'
+SIGNOFF_JOBS ?= 14
+
+.PHONY: signoff-slice-spare signoff-top-start
 
 signoff:
 	$(LEVEL_FLOW) LEVEL=miu_slice views macro-power-views
-	$(SIGNOFF) run $(SLICE_CONFIG) --release --out $(BUILD)/signoff/miu_slice
-	$(LEVEL_FLOW) LEVEL=miu_slice check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/miu_slice
-	$(LEVEL_FLOW) LEVEL=jubbah_miu finish macro-power-views
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-tops
-	$(MAKE) checks checks-fail check-pin-order check-pin-order-fail route-overflow $(ECO_CHECKS)
-	$(MAKE) handoff handoff-fail $(ECO_CHECKS)
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-slice-spare signoff-top-start
+	$(MAKE) --no-print-directory spare-views-top
+	$(SIGNOFF) run $(SPARE_TOP_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SPARE_TOP_SIGNOFF)
+	$(LEVEL_FLOW) LEVEL=jubbah_miu check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/jubbah_miu_spare \
+	    SIGNOFF_CONFIG=$(SPARE_TOP_CONFIG) BAD_POWER=$(BUILD)/flow_scratch/jubbah_miu_spare_instances_kit_power.tsv
+	$(MAKE) checks checks-fail check-pin-order check-pin-order-fail route-overflow \
+	    check-spares check-spares-fail spare-mapping $(SPARE_CHECKS)
+	$(MAKE) handoff handoff-fail $(SPARE_CHECKS)
 
-signoff-tops: signoff-frozen-top signoff-eco-top
+signoff-slice-spare:
+	$(MAKE) --no-print-directory spare-views-slice
+	$(SIGNOFF) run $(SPARE_SLICE_CONFIG) --release -j 6 --out $(SPARE_SLICE_SIGNOFF)
+	$(LEVEL_FLOW) LEVEL=miu_slice check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/miu_slice_spare \
+	    SIGNOFF_CONFIG=$(SPARE_SLICE_CONFIG) BAD_POWER=$(BUILD)/flow_scratch/miu_slice_spare_instances_kit_power.tsv
+
+signoff-top-start:
+	$(LEVEL_FLOW) LEVEL=jubbah_miu finish macro-power-views
+	$(MAKE) --no-print-directory eco-synth eco-layout
+
+# Release 1.2's top and release 1.3's ECO, signed off as those releases
+# were, for a check beside the tags
+.PHONY: signoff-frozen-top signoff-eco-top
+ECO_SIGNOFF = $(BUILD)/signoff/jubbah_miu_eco
 
 signoff-frozen-top:
 	$(SIGNOFF) run $(TOP_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/jubbah_miu
-	$(LEVEL_FLOW) LEVEL=jubbah_miu check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/jubbah_miu
 
 signoff-eco-top:
 	$(SIGNOFF) run $(ECO_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF)
-	$(LEVEL_FLOW) LEVEL=jubbah_miu check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/jubbah_miu_eco \
-	    SIGNOFF_CONFIG=$(ECO_CONFIG) BAD_POWER=$(BUILD)/flow_scratch/jubbah_miu_eco_instances_kit_power.tsv
 
 clean:
-	rm -rf $(BUILD)/unit $(BUILD)/signoff $(BUILD)/miu_slice $(BUILD)/jubbah_miu $(BUILD)/jubbah_miu_eco $(BUILD)/eco
+	rm -rf $(BUILD)/unit $(BUILD)/signoff $(BUILD)/miu_slice $(BUILD)/jubbah_miu $(BUILD)/jubbah_miu_eco $(BUILD)/eco \
+	    $(BUILD)/miu_slice_spare $(BUILD)/jubbah_miu_spare

@@ -61,7 +61,8 @@ CELL_MODELS  = $(CHECKS_BUILD)/models/asap7_cells.v
 SCAN_MODELS  = $(CELL_MODELS) $(CHECKS_REPO)/tb/models/ICGx2_ASAP7_75t_L.sv $(CHECKS_REPO)/tb/miu_tb_pkg.sv \
                $(CHECKS_REPO)/tb/models/fakeram_256x128.sv $(CHECKS_REPO)/tb/models/fakeregfile_128x64.sv
 SCAN_DRIVER  = $(CHECKS_REPO)/tb/scan/miu_scan_driver.sv
-SCAN_SIM     = $(PYTHON) $(CHECKS_DIR)/scan_shift_sim.py --models $(SCAN_MODELS) --threads $(TOOL_THREADS)
+SCAN_SIM     = $(PYTHON) $(CHECKS_DIR)/scan_shift_sim.py --models $(SCAN_MODELS) --threads $(TOOL_THREADS) \
+               --spare-prefix spare_
 
 $(CELL_MODELS):
 	mkdir -p $(dir $@)
@@ -258,14 +259,17 @@ check-current-balance-fail:
 # ======================================================================
 
 # Read from the logs: the flow's last summary of each level, and the
-# congestion table of the ECO's incremental route.
-ROUTE_OVERFLOW = $(PYTHON) $(CHECKS_DIR)/route_overflow.py
-ECO_ROUTE_LOG ?= $(CHECKS_REPO)/build/jubbah_miu_eco/logs/asap7/jubbah_miu/base/6_0_eco.log
+# congestion tables of the ECO's and the spare stages' incremental routes.
+ROUTE_OVERFLOW  = $(PYTHON) $(CHECKS_DIR)/route_overflow.py
+ECO_ROUTE_LOG  ?= $(CHECKS_REPO)/build/jubbah_miu_eco/logs/asap7/jubbah_miu/base/6_0_eco.log
+SPARE_ROUTE_LOG = $(CHECKS_REPO)/build/$(1)_spare/logs/asap7/$(1)/base/6_0_spare.log
 
 route-overflow:
 	$(ROUTE_OVERFLOW) --logs $(CHECKS_REPO)/build/miu_slice/logs --line '$(PNR_OVERFLOW_LINE)' --label miu_slice
 	$(ROUTE_OVERFLOW) --logs $(CHECKS_REPO)/build/jubbah_miu/logs --line '$(PNR_OVERFLOW_LINE)' --label jubbah_miu
 	$(ROUTE_OVERFLOW) --log $(ECO_ROUTE_LOG) --line '$(PNR_CONGESTION_TOTAL)' --label jubbah_miu_eco
+	$(ROUTE_OVERFLOW) --log $(call SPARE_ROUTE_LOG,miu_slice) --line '$(PNR_CONGESTION_TOTAL)' --label miu_slice_spare
+	$(ROUTE_OVERFLOW) --log $(call SPARE_ROUTE_LOG,jubbah_miu) --line '$(PNR_CONGESTION_TOTAL)' --label jubbah_miu_spare
 
 # ======================================================================
 # Top bench on the final netlists of both levels

@@ -10,6 +10,7 @@ import sys
 from pathlib import Path
 
 SCAN_FLOP = re.compile(r"^SDF")
+SPARE_PREFIX = ""
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
@@ -133,7 +134,10 @@ def trace_chain(chain, drivers, flops, blocks):
 def trace_level(path, top, chains, blocks):
     drivers, flops, outputs, scalars = read_netlist(path, top, blocks)
     found = {chain: trace_chain(chain, drivers, flops, blocks) for chain in range(chains)}
-    return found, len(flops), outputs, scalars
+    spares = [name for name in flops if SPARE_PREFIX and name.startswith(SPARE_PREFIX)]
+    if spares:
+        print(f"{top}: {len(spares)} spare registers ({SPARE_PREFIX}*) stay outside the chains")
+    return found, len(flops) - len(spares), outputs, scalars
 
 
 # ----------------------------------------------------------------------
@@ -182,7 +186,10 @@ def main():
     parser.add_argument("--pattern", type=int, default=256, help="bits checked at each chain's output")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--spare-prefix", default="", help="names of spare registers, which no chain holds")
     args = parser.parse_args()
+    global SPARE_PREFIX
+    SPARE_PREFIX = args.spare_prefix
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
