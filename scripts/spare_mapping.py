@@ -186,9 +186,12 @@ def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
 
+# A spare whose cluster lacks the tie cell that the cell needs
+UNUSABLE = 1e9
+
+
 # ----------------------------------------------------------------------
-# Assignment: exact per type, then single moves with links between
-# new cells
+# Assignment: exact per type, then moves, swaps and pair moves
 # ----------------------------------------------------------------------
 
 def hungarian(cost):
@@ -238,91 +241,200 @@ def hungarian(cost):
 
 
 class Mapping:
-    def __init__(self, design, masters, cells, nets, spares, spare_design):
+    def __init__(self, design, masters, cells, nets, spares, types, ties):
         self.design = design
         self.masters = masters
         self.cells = cells
         self.nets = nets
         self.spares = spares
-        self.spare_design = spare_design
+        self.types = types
+        self.ties = ties
         self.assigned = {}
 
-    def pin_wires(self, name, place):
+        # Pins of each new cell, with the existing and new pins on their nets
+        self.pins = {name: self.pin_table(name) for name in cells}
+        self.links = []
+        for name, table in sorted(self.pins.items()):
+            for pin, _, direction, _, new_targets in table:
+                drivers = [target for target in new_targets if target[2]]
+                if direction != "OUTPUT" and drivers:
+                    self.links.append((drivers[0][0], name, pin))
+        self.linked = defaultdict(list)
+        for link in self.links:
+            self.linked[link[0]].append(link)
+            self.linked[link[1]].append(link)
+
+        # Wires to existing pins and ties, for every spare of each cell's type
+        self.candidates = {}
+        self.fixed = {}
+        for name in cells:
+            candidates = sorted(spare for spare, entry in spares.items() if entry[0] == types[name][0])
+            self.candidates[name] = candidates
+            self.fixed[name] = np.array([self.fixed_cost(name, spare) for spare in candidates])
+        self.index = {name: {spare: number for number, spare in enumerate(self.candidates[name])}
+                      for name in cells}
+
+    def pin_table(self, name):
         master, pins = self.cells[name]
-        wires = []
+        table = []
         for pin, net in sorted(pins.items()):
             direction = self.masters[master].pins.get(pin)
-            targets = []
+            existing = []
+            new = []
             for instance, other_pin in self.nets[net]:
                 if instance == name:
                     continue
                 if instance in self.cells:
-                    if instance not in self.assigned:
-                        continue
-                    where = self.spares[self.assigned[instance]][1]
                     drives = self.masters[self.cells[instance][0]].pins.get(other_pin) == "OUTPUT"
+                    new.append((instance, other_pin, drives))
                 else:
-                    where = place_of(self.design, self.masters, instance, other_pin)
-                    drives = (instance == "PIN" and self.design.ports[other_pin][0] == "INPUT") or (
-                        instance != "PIN" and self.masters[self.design.components[instance][0]].pins.get(other_pin)
-                        == "OUTPUT")
-                targets.append((instance, other_pin, distance(place, where), drives))
+                    existing.append((instance, other_pin, place_of(self.design, self.masters, instance, other_pin)))
+            table.append((pin, net, direction, existing, new))
+        return table
+
+    def tie_wires(self, name, spare):
+        _, place, cluster = self.spares[spare]
+        wires = []
+        for extra in self.types[name][1]:
+            level = "tiehi" if self.cells[name][0] in TIE_HIGH_EXTRA else "tielo"
+            tie = self.ties.get((cluster, level))
+            wires.append((extra, level, None if tie is None else distance(place, tie)))
+        return wires
+
+    def fixed_cost(self, name, spare):
+        place = self.spares[spare][1]
+        cost = 0.0
+        for _, _, direction, existing, new in self.pins[name]:
+            if not existing or (direction != "OUTPUT" and any(target[2] for target in new)):
+                continue
+            reach = [distance(place, target[2]) for target in existing]
+            cost += max(reach) if direction == "OUTPUT" else min(reach)
+        for _, _, wire in self.tie_wires(name, spare):
+            cost += UNUSABLE if wire is None else wire
+        return cost
+
+    def place(self, name, spare=None):
+        return self.spares[spare or self.assigned[name]][1]
+
+    def pin_wires(self, name):
+        place = self.place(name)
+        wires = []
+        for pin, net, direction, existing, new in self.pins[name]:
+            targets = [(instance, other_pin, distance(place, where)) for instance, other_pin, where in existing]
+            targets += [(instance, other_pin, distance(place, self.place(instance)))
+                        for instance, other_pin, _ in new if instance in self.assigned]
             if not targets:
                 continue
-            # An output reaches every pin of its net; an input taps the net
-            # at its nearest pin, or runs to a new cell that drives it.
-            if direction == "OUTPUT":
-                wire = max(target[2] for target in targets)
+            # An output reaches every existing pin of its net. An input runs to
+            # the new cell that drives it, or else taps the nearest existing pin.
+            drivers = [distance(place, self.place(instance)) for instance, _, drives in new if drives]
+            reach = [distance(place, where) for _, _, where in existing]
+            if direction != "OUTPUT" and drivers:
+                wire = drivers[0]
+            elif direction == "OUTPUT":
+                wire = max(reach, default=0.0)
             else:
-                new_drivers = [target[2] for target in targets if target[0] in self.cells and target[3]]
-                wire = min(new_drivers) if new_drivers else min(target[2] for target in targets)
+                wire = min(reach)
             wires.append((pin, net, direction, targets, wire))
         return wires
 
-    def cost(self, name, place):
-        return sum(wire[4] for wire in self.pin_wires(name, place))
-
     def total(self):
-        return sum(self.cost(name, self.spares[spare][1]) for name, spare in self.assigned.items())
+        cost = sum(self.fixed[name][self.index[name][spare]] for name, spare in self.assigned.items())
+        cost += sum(distance(self.place(driver), self.place(load)) for driver, load, _ in self.links)
+        return cost
 
-    def assign(self, types):
+    def change(self, moves):
+        # Total after the moves, less the total before, over the touched terms only
+        touched = {link for name in moves for link in self.linked[name]}
+        before = sum(self.fixed[name][self.index[name][self.assigned[name]]] for name in moves)
+        before += sum(distance(self.place(driver), self.place(load)) for driver, load, _ in touched)
+        saved = {name: self.assigned[name] for name in moves}
+        self.assigned.update(moves)
+        after = sum(self.fixed[name][self.index[name][self.assigned[name]]] for name in moves)
+        after += sum(distance(self.place(driver), self.place(load)) for driver, load, _ in touched)
+        self.assigned.update(saved)
+        return after - before
+
+    def assign(self):
+        # Exact assignment per type, with links to the types already placed
         by_type = defaultdict(list)
         for name in self.cells:
-            by_type[types[name][0]].append(name)
+            by_type[self.types[name][0]].append(name)
         for master, names in sorted(by_type.items()):
-            candidates = [spare for spare, entry in self.spares.items() if entry[0] == master]
+            candidates = self.candidates[names[0]]
             if len(candidates) < len(names):
                 raise ParseError(f"{len(names)} cells need {master} and the level has {len(candidates)} free")
-            saved = dict(self.assigned)
-            self.assigned = {key: value for key, value in saved.items() if key not in names}
-            cost = np.array([[self.cost(name, self.spares[spare][1]) for spare in candidates] for name in names])
-            self.assigned = saved
+            cost = np.array([self.fixed[name] for name in names])
+            for row, name in enumerate(names):
+                for driver, load, _ in self.linked[name]:
+                    other = load if driver == name else driver
+                    if other in self.assigned:
+                        where = self.place(other)
+                        cost[row] += [distance(self.spares[spare][1], where) for spare in candidates]
             for name, column in zip(names, hungarian(cost)):
                 self.assigned[name] = candidates[column]
 
-        # Single moves and swaps with the links between new cells counted
+        # Moves, swaps and moves of linked pairs until none shortens the total
         improved = True
         while improved:
-            improved = False
-            for name in sorted(self.cells):
-                master = types[name][0]
-                taken = {spare: other for other, spare in self.assigned.items()}
-                for spare, entry in self.spares.items():
-                    if entry[0] != master or spare == self.assigned[name]:
-                        continue
-                    before = self.total()
-                    mine = self.assigned[name]
-                    other = taken.get(spare)
-                    self.assigned[name] = spare
-                    if other:
-                        self.assigned[other] = mine
-                    if self.total() < before - 1e-9:
-                        improved = True
-                        taken = {spare: owner for owner, spare in self.assigned.items()}
-                    else:
-                        self.assigned[name] = mine
-                        if other:
-                            self.assigned[other] = spare
+            improved = self.single_moves()
+            improved = self.pair_moves() or improved
+        for name, spare in self.assigned.items():
+            if self.fixed[name][self.index[name][spare]] >= UNUSABLE:
+                raise ParseError(f"no spare for {name} has the tie cell that it needs in its cluster")
+
+    def single_moves(self):
+        improved = False
+        for name in sorted(self.cells):
+            taken = {spare: other for other, spare in self.assigned.items()}
+            best = (-1e-9, None)
+            for spare in self.candidates[name]:
+                if spare == self.assigned[name]:
+                    continue
+                moves = {name: spare}
+                if spare in taken:
+                    moves[taken[spare]] = self.assigned[name]
+                gain = self.change(moves)
+                if gain < best[0]:
+                    best = (gain, moves)
+            if best[1]:
+                self.assigned.update(best[1])
+                improved = True
+        return improved
+
+    def pair_moves(self):
+        improved = False
+        pairs = sorted({tuple(sorted((driver, load))) for driver, load, _ in self.links})
+        for first, second in pairs:
+            taken = {spare for other, spare in self.assigned.items() if other not in (first, second)}
+            rows = self.pair_vector(first, second)
+            columns = self.pair_vector(second, first)
+            first_places = np.array([self.spares[spare][1] for spare in self.candidates[first]])
+            second_places = np.array([self.spares[spare][1] for spare in self.candidates[second]])
+            between = np.abs(first_places[:, None, :] - second_places[None, :, :]).sum(axis=2)
+            count = sum(1 for driver, load, _ in self.links if {driver, load} == {first, second})
+            cost = rows[:, None] + columns[None, :] + count * between
+            cost[[spare in taken for spare in self.candidates[first]], :] = np.inf
+            cost[:, [spare in taken for spare in self.candidates[second]]] = np.inf
+            if self.types[first][0] == self.types[second][0]:
+                np.fill_diagonal(cost, np.inf)
+            now = cost[self.index[first][self.assigned[first]], self.index[second][self.assigned[second]]]
+            row, column = np.unravel_index(np.argmin(cost), cost.shape)
+            if cost[row, column] < now - 1e-9:
+                self.assigned[first] = self.candidates[first][row]
+                self.assigned[second] = self.candidates[second][column]
+                improved = True
+        return improved
+
+    def pair_vector(self, name, partner):
+        # Cost of a cell on each of its spares, less the links to its partner
+        places = np.array([self.spares[spare][1] for spare in self.candidates[name]])
+        vector = self.fixed[name].copy()
+        for driver, load, _ in self.linked[name]:
+            other = load if driver == name else driver
+            if other != partner:
+                vector += np.abs(places - np.array(self.place(other))).sum(axis=1)
+        return vector
 
 
 # ----------------------------------------------------------------------
@@ -379,8 +491,8 @@ def main():
             else:
                 raise ParseError(f"no cluster holds {master} or an equivalent, for {name}")
 
-        mapping = Mapping(design, masters, cells, nets, spares, spare_design)
-        mapping.assign(types)
+        mapping = Mapping(design, masters, cells, nets, spares, types, ties)
+        mapping.assign()
     except (ParseError, OSError, ValueError, KeyError) as error:
         fail(str(error))
 
@@ -396,10 +508,13 @@ def main():
     lines.append("# Types: same master where a cluster holds it, else the equivalents below")
     for note in sorted(notes):
         lines.append(f"#   {note}")
-    lines.append("# Method: an exact assignment per type (Hungarian) on the wires to existing cells, then")
-    lines.append("# single moves and swaps while the total with the links between new cells falls.")
-    lines.append("# Wires: Manhattan, centre to centre (um). An output reaches every pin of its net, an input")
-    lines.append("# taps its net at the nearest pin, or runs to the new cell that drives it.")
+    lines.append("# Method: an exact assignment per type (Hungarian) on the wires to existing cells and to the")
+    lines.append("# new cells of the types placed before it. Then each cell is tried on every spare of its type,")
+    lines.append("# moved to a free one or swapped with another new cell, and each pair of linked new cells is")
+    lines.append("# tried on every pair of free spares, until no move, swap or pair move shortens the total.")
+    lines.append("# Wires: Manhattan, centre to centre (um). An output reaches every existing pin of its net.")
+    lines.append("# An input runs to the new cell that drives it, or else taps its net at the nearest existing")
+    lines.append("# pin. A wire between two new cells is counted once, at the input. Tie wires are counted too.")
     lines.append("")
 
     # Cells
@@ -407,27 +522,24 @@ def main():
     for name in sorted(cells, key=lambda cell: (spares[mapping.assigned[cell]][2], cell)):
         master, _ = cells[name]
         spare = mapping.assigned[name]
-        spare_master, place, cluster = spares[spare]
+        spare_master, _, cluster = spares[spare]
         lines.append(f"cell {name} {master} -> {spare} {spare_master} cluster {cluster:02d}")
-        cell_longest = 0.0
-        for pin, net, direction, targets, wire in mapping.pin_wires(name, place):
+        cell_longest = (0.0, "")
+        for pin, net, direction, targets, wire in mapping.pin_wires(name):
             shown = sorted(targets, key=lambda target: target[2])
             text = ", ".join(f"{target[0]}/{target[1]} {target[2]:.2f}" for target in shown[:6])
             more = f" and {len(shown) - 6} more up to {shown[-1][2]:.2f}" if len(shown) > 6 else ""
             lines.append(f"    {pin:4s} {direction[:3].lower():3s} {net}: {text}{more}; new wire {wire:.2f} um")
-            cell_longest = max(cell_longest, wire)
-            if wire > longest[0]:
-                longest = (wire, name, pin)
-        for extra in types[name][1]:
-            level = "tiehi" if master in TIE_HIGH_EXTRA else "tielo"
-            tie = ties.get((cluster, level))
-            if tie is None:
+            cell_longest = max(cell_longest, (wire, pin))
+        for extra, level, wire in mapping.tie_wires(name, spare):
+            if wire is None:
                 fail(f"cluster {cluster:02d} has no {level} for {name}/{extra}")
-            wire = distance(place, tie)
             lines.append(f"    {extra:4s} in  spare_c{cluster:02d}_{level[3:]}: spare_c{cluster:02d}_{level} "
                          f"{wire:.2f}; new wire {wire:.2f} um")
-            cell_longest = max(cell_longest, wire)
-        lines.append(f"    longest new wire {cell_longest:.2f} um")
+            cell_longest = max(cell_longest, (wire, extra))
+        lines.append(f"    longest new wire {cell_longest[0]:.2f} um ({cell_longest[1]})")
+        if cell_longest[0] > longest[0]:
+            longest = (cell_longest[0], name, cell_longest[1])
     lines.append("")
     lines.append(f"longest new wire {longest[0]:.2f} um ({longest[1]}/{longest[2]})")
     lines.append(f"total new wire {mapping.total():.2f} um")
