@@ -223,10 +223,14 @@ signoff-top-start:
 	$(LEVEL_FLOW) LEVEL=jubbah_miu finish macro-power-views
 	$(MAKE) --no-print-directory eco-synth eco-layout
 
-# Release 1.2's top and release 1.3's ECO, signed off as those releases
-# were, for a check beside the tags
-.PHONY: signoff-frozen-top signoff-eco-top
+# Release 1.2's slice and top and release 1.3's ECO, signed off as those
+# releases were, for a check beside the tags. The tops read the slice's
+# run, so signoff-frozen-slice comes first.
+.PHONY: signoff-frozen-slice signoff-frozen-top signoff-eco-top
 ECO_SIGNOFF = $(BUILD)/signoff/jubbah_miu_eco
+
+signoff-frozen-slice:
+	$(SIGNOFF) run $(SLICE_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/miu_slice
 
 signoff-frozen-top:
 	$(SIGNOFF) run $(TOP_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/jubbah_miu
