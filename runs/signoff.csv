@@ -35,6 +35,24 @@ jubbah_miu_eco,setup_slack_ns,0.08
 jubbah_miu_eco,synth_cells,32168
 jubbah_miu_eco,timed_endpoints,47544
 jubbah_miu_eco,wire_length_um,923434
+jubbah_miu_spare,bench_power_window_end_ns,5194
+jubbah_miu_spare,bench_power_window_start_ns,1460
+jubbah_miu_spare,bench_read_latency_cycles,12
+jubbah_miu_spare,bench_tile_2d_pct,99
+jubbah_miu_spare,bench_unit_stride_pct,99
+jubbah_miu_spare,cell_area_um2,7918.72
+jubbah_miu_spare,core_area_um2,157727
+jubbah_miu_spare,die_area_um2,159612
+jubbah_miu_spare,excepted_endpoints,156
+jubbah_miu_spare,exceptions,15
+jubbah_miu_spare,hold_slack_ns,0.007925
+jubbah_miu_spare,max_delays_ns,0.909
+jubbah_miu_spare,period_ns,0.909
+jubbah_miu_spare,power_mw,117.543
+jubbah_miu_spare,setup_slack_ns,0.079064
+jubbah_miu_spare,synth_cells,32168
+jubbah_miu_spare,timed_endpoints,47544
+jubbah_miu_spare,wire_length_um,924317
 miu_slice,bench_power_window_end_ns,5194
 miu_slice,bench_power_window_start_ns,1460
 miu_slice,bench_read_latency_cycles,12
@@ -52,3 +70,20 @@ miu_slice,setup_slack_ns,0.042765
 miu_slice,synth_cells,13278
 miu_slice,timed_endpoints,20994
 miu_slice,wire_length_um,202692
+miu_slice_spare,bench_power_window_end_ns,5194
+miu_slice_spare,bench_power_window_start_ns,1460
+miu_slice_spare,bench_read_latency_cycles,12
+miu_slice_spare,bench_tile_2d_pct,99
+miu_slice_spare,bench_unit_stride_pct,99
+miu_slice_spare,cell_area_um2,3553.51
+miu_slice_spare,core_area_um2,15486.1
+miu_slice_spare,die_area_um2,16579.9
+miu_slice_spare,excepted_endpoints,0
+miu_slice_spare,exceptions,4
+miu_slice_spare,hold_slack_ns,0.002874
+miu_slice_spare,period_ns,0.909
+miu_slice_spare,power_mw,18.7816
+miu_slice_spare,setup_slack_ns,0.041498
+miu_slice_spare,synth_cells,13278
+miu_slice_spare,timed_endpoints,20994
+miu_slice_spare,wire_length_um,203181

@@ -19,7 +19,9 @@ gds   = "build/jubbah_miu_spare/results/asap7/jubbah_miu/base/6_final.gds"
 
 # The spare stage only adds cells in free sites and ties their inputs,
 # the spare registers' clock and scan pins too (Jubbah-MIU
-# Specification, section 14), so the clock tree has no exception.
+# Specification, section 14). The check counts each spare register as a
+# change of the clock tree although its clock is tied, and the prefix
+# covers it there too.
 [frozen]
 start  = "build/jubbah_miu_eco/results/asap7/jubbah_miu/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "netlist", "clock_tree"]
