@@ -213,15 +213,17 @@ signoff:
 	    check-spares check-spares-fail spare-mapping $(SPARE_CHECKS)
 	$(MAKE) handoff handoff-fail $(SPARE_CHECKS)
 
+# The two lines run side by side, and each of their steps one stage at a
+# time (-j 1), since the flow's stages of one call must not overlap.
 signoff-slice-spare:
-	$(MAKE) --no-print-directory spare-views-slice
+	$(MAKE) --no-print-directory -j 1 spare-views-slice
 	$(SIGNOFF) run $(SPARE_SLICE_CONFIG) --release -j 6 --out $(SPARE_SLICE_SIGNOFF)
 	$(LEVEL_FLOW) LEVEL=miu_slice check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/miu_slice_spare \
 	    SIGNOFF_CONFIG=$(SPARE_SLICE_CONFIG) BAD_POWER=$(BUILD)/flow_scratch/miu_slice_spare_instances_kit_power.tsv
 
 signoff-top-start:
-	$(LEVEL_FLOW) LEVEL=jubbah_miu finish macro-power-views
-	$(MAKE) --no-print-directory eco-synth eco-layout
+	$(LEVEL_FLOW) -j 1 LEVEL=jubbah_miu finish macro-power-views
+	$(MAKE) --no-print-directory -j 1 eco-synth eco-layout
 
 # Release 1.2's slice and top and release 1.3's ECO, signed off as those
 # releases were, for a check beside the tags. The tops read the slice's
