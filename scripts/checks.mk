@@ -349,8 +349,10 @@ check-gatesim-fail: $(TIMING_LIBS) check-gatesim-misses-fail
 	grep "GATESIM FAIL mbist_fault_13 none: BENCH ERROR .*MBIST fail bits 000000, expected 002000" $(CHECKS_FAULT)/gatesim.log
 
 # The sort must fail on the TAP run at the slow corner with its first miss
-# outside the synchronizers moved 200 ns past the run's last reset edge,
-# where no reset explains it. It reads the outputs of check-gatesim.
+# outside the synchronizers and spares moved 200 ns past the run's last
+# reset edge, where no reset explains it, and with its first spare
+# register's miss moved as far, past the start. It reads the outputs of
+# check-gatesim.
 .PHONY: check-gatesim-misses-fail
 
 GATESIM_MISS_FAULT = $(CHECKS_FAULT)/gatesim_misses
@@ -361,7 +363,7 @@ check-gatesim-misses-fail:
 	mkdir -p $(GATESIM_MISS_FAULT)
 	last=$$(awk '$$1 == "RESET" && $$2 == "EDGE" { time = $$5 } END { if (time == "") exit 1; print time }' \
 	    $(GATESIM_MISS_RUN).log) && \
-	awk -F'\t' -v OFS='\t' -v time=$$((last + 200000)) 'NR > 1 && !done && $$2 !~ /stage1_q/ { $$1 = time; done = 1 } \
+	awk -F'\t' -v OFS='\t' -v time=$$((last + 200000)) 'NR > 1 && !done && $$2 !~ /stage1_q|spare_c/ { $$1 = time; done = 1 } \
 	    { print } END { if (!done) exit 1 }' \
 	    $(GATESIM_MISS_RUN).violations > $(GATESIM_MISS_FAULT)/tap.slow.violations
 	! cmp -s $(GATESIM_MISS_RUN).violations $(GATESIM_MISS_FAULT)/tap.slow.violations
@@ -369,3 +371,9 @@ check-gatesim-misses-fail:
 	! $(GATESIM_MISSES) --runs $(GATESIM_MISS_FAULT)/runs.txt > $(GATESIM_MISS_FAULT).log
 	grep "MISSES FAIL: 1 of [0-9]* misses" $(GATESIM_MISS_FAULT).log
 	grep "outside: tap slow: .* 200000 ps after" $(GATESIM_MISS_FAULT).log
+	last=$$(awk '$$1 == "RESET" && $$2 == "EDGE" { time = $$5 } END { print time }' $(GATESIM_MISS_RUN).log) && \
+	awk -F'\t' -v OFS='\t' -v time=$$((last + 200000)) 'NR > 1 && !done && $$2 ~ /spare_c/ { $$1 = time; done = 1 } \
+	    { print } END { if (!done) exit 1 }' $(GATESIM_MISS_RUN).violations > $(GATESIM_MISS_FAULT)/tap.slow.violations
+	! $(GATESIM_MISSES) --runs $(GATESIM_MISS_FAULT)/runs.txt > $(GATESIM_MISS_FAULT)_spare.log
+	grep "MISSES FAIL: 1 of [0-9]* misses" $(GATESIM_MISS_FAULT)_spare.log
+	grep "outside: tap slow: .* at [^ ]*spare_c[0-9]*_00_sdfhx1, [0-9]* ps, 200000 ps after" $(GATESIM_MISS_FAULT)_spare.log

@@ -32,6 +32,7 @@ def read_text(path, what):
 def read_allowed(path):
     windows = {}
     stages = {}
+    starts = {}
     for number, line in enumerate(read_text(path, "list of allowed misses").splitlines(), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -40,11 +41,14 @@ def read_allowed(path):
             windows[(words[1], words[2])] = int(words[3])
         elif words[0] == "stage" and len(words) > 2:
             stages[words[1]] = " ".join(words[2:])
+        elif words[0] == "start" and len(words) > 3 and words[2].isdigit():
+            starts[words[1]] = int(words[2])
         else:
-            fail(f"unparsed line {number} of {path} (window RESET rise|fall PS REASON, or stage REGISTER REASON): {line}")
+            fail(f"unparsed line {number} of {path} (window RESET rise|fall PS REASON, stage REGISTER REASON, "
+                 f"or start REGISTER PS REASON): {line}")
     if not windows and not stages:
         fail(f"nothing allowed in {path}")
-    return windows, stages
+    return windows, stages, starts
 
 
 def read_runs(path):
@@ -128,11 +132,12 @@ def main():
     parser.add_argument("--show", type=int, default=20, help="misses listed outside the windows")
     args = parser.parse_args()
 
-    windows, stages = read_allowed(args.allowed)
+    windows, stages, starts = read_allowed(args.allowed)
     runs = read_runs(args.runs)
 
     classes = defaultdict(lambda: {"count": 0, "runs": Counter(), "registers": Counter(), "delays": []})
     at_stages = Counter()
+    at_start = Counter()
     outside = []
     total = 0
     for name, corner, log, report in runs:
@@ -144,7 +149,12 @@ def main():
             register = register_of(instance)
             stage = first_stage(register, stages)
             cause = reset_cause(time, edges, windows)
-            if stage:
+            start = next((pattern for pattern, limit in starts.items()
+                          if fnmatchcase(register.split(".")[-1], pattern) and time <= limit), None)
+            if start:
+                at_start[(start, run)] += 1
+                sorted_here["at the start"] += 1
+            elif stage:
                 at_stages[(stage, run, check)] += 1
                 sorted_here["first stage"] += 1
             elif cause:
@@ -186,16 +196,25 @@ def main():
     if not at_stages:
         print("none")
 
+    # Misses at the start of a run
+    print()
+    print(f"{'At the start':<44} {'Run':<20} {'Misses':>6}")
+    for (pattern, run), count in sorted(at_start.items()):
+        print(f"{pattern + ' within ' + str(starts[pattern]) + ' ps':<44} {run:<20} {count:>6}")
+    if not at_start:
+        print("none")
+
     print()
     reset_total = sum(entry["count"] for entry in classes.values())
     stage_total = sum(at_stages.values())
+    start_total = sum(at_start.values())
     if outside:
         for line in outside[:args.show]:
             print(f"  outside: {line}")
-        fail(f"{len(outside)} of {total} misses in {len(runs)} runs neither within a window after a reset edge "
-             f"nor at a listed synchronizer first stage")
+        fail(f"{len(outside)} of {total} misses in {len(runs)} runs neither within a window after a reset edge, "
+             f"nor at a listed synchronizer first stage, nor at a listed register at the start")
     print(f"MISSES PASS: {total} misses in {len(runs)} runs, {reset_total} within a window after a reset edge, "
-          f"{stage_total} at synchronizer first stages")
+          f"{stage_total} at synchronizer first stages, {start_total} at tied spare registers at the start")
 
 
 if __name__ == "__main__":
