@@ -69,6 +69,7 @@ HANDOFF_MATCH_jubbah_miu   = $(HANDOFF_RESULTS_jubbah_miu)/6_final.def $(HANDOFF
 # Sign-off extracts once and gives every corner the same parasitics.
 # Only unloaded port bits and tie outputs are left without them (49 of
 # 55,052 nets at the top), where a SPEF of another layout misses most.
+# The spares' open outputs, which have no wire, are counted apart.
 HANDOFF_MAX_UNANNOTATED = 0.005
 
 # ----------------------------------------------------------------------

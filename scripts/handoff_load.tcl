@@ -52,11 +52,23 @@ proc time_views {label} {
     read_sdc $::env(HANDOFF_SDC)
     read_spef $::env(HANDOFF_SPEF)
 
-    # A SPEF of another layout leaves most drivers without parasitics
-    with_output_to_variable report { report_parasitic_annotation }
-    if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+    # A SPEF of another layout leaves most drivers without parasitics. The
+    # open outputs of spare cells have no wire, so they are not counted.
+    with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found \d+ partially} $report -> all listed]} {
         utl::error FLW 74 "$label: no parasitic annotation report"
     }
+    set pins [regexp -all -inline {\S+} $listed]
+    if {[llength $pins] != $all} {
+        utl::error FLW 77 "$label: the annotation report lists [llength $pins] of $all unannotated drivers"
+    }
+    set spares 0
+    foreach pin $pins {
+        if {[string match spare_c* [lindex [split $pin /] end-1]]} {
+            incr spares
+        }
+    }
+    set unannotated [expr {$all - $spares}]
     set nets [llength [get_nets -hierarchical *]]
     if {$unannotated > [env_list HANDOFF_MAX_UNANNOTATED] * $nets} {
         utl::error FLW 75 "$label: $unannotated of $nets drivers without parasitics"
@@ -68,8 +80,8 @@ proc time_views {label} {
     if {$endpoints == 0 || abs($setup) > 1e20 || abs($hold) > 1e20} {
         utl::error FLW 76 "$label: nothing timed"
     }
-    puts [format "HANDOFF timing %s: setup slack %.1f ps, hold slack %.1f ps, %d endpoints, %d of %d nets without parasitics" \
-              $label [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $endpoints $unannotated $nets]
+    puts [format "HANDOFF timing %s: setup slack %.1f ps, hold slack %.1f ps, %d endpoints, %d of %d nets without parasitics, %d open spare outputs" \
+              $label [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $endpoints $unannotated $nets $spares]
 }
 
 if {[info exists ::env(HANDOFF_SPEF)]} { time_views $label }
