@@ -29,6 +29,8 @@ R15    both        release PASS       +80.3 ps    0         +8.7 ps    39       
 R16    jubbah_miu  ECO, partial       +80.0 ps    0         +7.7 ps    0         --     159,613    52,510
 R17    jubbah_miu  ECO, sign-off PASS +80.0 ps    0         +7.7 ps    0         0      159,613    52,510
 R18    all three   release PASS       +80.0 ps    0         +7.7 ps    0         0      159,613    52,510
+R19    both        spares, PASS       +79.1 ps    0         +7.9 ps    0         0      159,613    53,938
+R20    both        release PASS       +79.1 ps    0         +7.9 ps    0         0      159,613    53,938
 =====  ==========  =================  ==========  ========  =========  ========  =====  =========  =======
 
 Area is the die area; cells are the placed or final count of the layout
@@ -56,3 +58,9 @@ sign-off was partial (R16 record) and ran no DRC. R17 is the ECO's first
 whole sign-off, with the record, and R18 is make signoff on a clean clone
 with the release bars over the slice, the frozen top and the ECO's top, whose
 figures the row gives; its slice and frozen top figures equal R15's.
+R19 and R20 give the top with spares (release 1.4); its overflow is that of
+the spare stage's incremental route, and the slice's stage also routed with
+none. R19 names the working runs of the spare stages, whose sign-off of both
+levels wrote the record, and R20 is make signoff on a clean clone with the
+release bars over both levels with spares. Their slice figures are +41.5 ps
+of setup and +2.9 ps of hold, with 616 cells added to R08's 22,273.

@@ -50,7 +50,7 @@ The wrapper prints every rise and fall of ``rst_core_n``, ``rst_axil_n`` and
 ``jtag_trst_n`` at the ports with its time (``+print_resets``, which every
 run gets). After the runs, ``gatesim_misses.py`` places each timing-check
 miss of each run with delays against the reset edges that the same run
-printed. A miss is allowed in the two cases below, which
+printed. A miss is allowed in the three cases below, which
 ``tb/gatesim/allowed_misses.txt`` lists with their reasons.
 
 - It lies within 909 ps (one ``clk`` period) after a fall of ``rst_core_n``.
@@ -60,6 +60,10 @@ printed. A miss is allowed in the two cases below, which
 - It lies at the first stage of a synchronizer, which samples a clock
   crossing or a reset port at any phase by design. The nine first stages of
   the top are listed.
+- It lies at a spare register of release 1.4 (``spare_c*``) within 10 ps of
+  the run's start. Its clock, data and scan pins are tied, and the tie nets
+  settle from the unknown start state in the first few ps, which the checks
+  take as a clock edge with its data changing. No later edge can come.
 
 The check fails on any other miss, and on a missing log or report, a log
 without reset edges, or a line that it can't read.
@@ -172,6 +176,21 @@ SS and 226 at FF. The sort printed the following lines.
 The ten first-stage misses are those of the table in section 2, by instance,
 run and check.
 
+2.2 Release 1.4
+---------------
+
+R20, ``make signoff`` on a clean clone, ran the same runs on the netlists
+with spares, under release 1.3's patched bench, and all 15 passed. Its first
+attempt on commit 8bf3655 failed the sort on 3,808 misses at the tied spare
+registers, every one within 4 ps of the run's start (274 in each run at SS
+and 270 at FF, over the 139 spare registers of the top and its four slices).
+The third case above was added for them, with its failing case (section 3).
+The other misses equal R18's. R20 on commit 9e4ea3c printed:
+
+::
+
+   MISSES PASS: 4505 misses in 14 runs, 687 within a window after a reset edge, 10 at synchronizer first stages, 3808 at tied spare registers at the start
+
 3 Failing cases
 ===============
 
@@ -187,7 +206,9 @@ bench must report the fault missing, and did in R15 and at commit 55e7985.
 It first runs ``check-gatesim-misses-fail``, which copies the report of the
 TAP run at SS with its first miss outside the synchronizers moved to 200 ns
 after the run's last reset edge. The sort must fail on that miss alone, and
-did at commit 55e7985.
+did at commit 55e7985. Since release 1.4 it then moves the report's first
+spare register miss as far, past the start, and the sort must fail on it
+too, as it did in R20.
 
 ::
 
