@@ -39,12 +39,21 @@ the outline, pins, pin order, clock tree and placement of release 1.2 hold,
 and the slice is unchanged. The top's views are those of the ECO's database,
 and the manifest says so.
 
+Release 1.4 adds spare cells to the base layers of both levels, for later
+fixes in metal alone (section 9). The spares add no function, no clock sink
+and no scan cell, and they move no cell of release 1.3, so its outline,
+pins, pin order, clock trees, scan chains and placement hold. The views of
+both levels are those of the databases with spares, and each manifest names
+the spare stage as the origin.
+
 The figures in these notes come from the sign-off runs named beside them. Run
 R08 signed off both levels, and R10 carries the top's reset change and its
 reordered scan chains on the same slice. Run R18, the release run of release
 1.3, gave the same skew, IR drop and current balance on the ECO's database
-as R15 on release 1.2's, and power within 0.01%, so the figures named after
-R15 hold for the released top.
+as R15 on release 1.2's, and power within 0.01%. Run R20, the release run
+of release 1.4, gave the same skew, IR drop and current balance again on
+the databases with spares, with power 0.01% higher, so the figures named
+after R15 hold for the released levels.
 
 2 Outline and Pins
 ==================
@@ -424,9 +433,51 @@ The limits below apply to every figure of these notes and of the views.
 2. The DRC deck runs on a sample of windows of each layout, 36 of the slice's
    169 and 331 of the top's 1,653. The windows not sampled were not checked.
 3. DRC markers of the rule classes that a stock block of the kit also breaks
-   are not judged. The slice has 17,969 markers in 11 such rules (R08) and the
-   top 227,393 in 17 (R18; 227,387 in R15). Only markers outside these classes fail sign-off,
-   and there were none.
+   are not judged. The slice has 18,084 markers in 12 such rules (R20;
+   17,969 in 11 in R08) and the top 227,566 in 17 (R20; 227,393 in R18).
+   The spares brought 115 of the slice's markers (80 of them
+   ``LIG.LISD.S.7``), each within 0.9 um of a spare cell. Only markers
+   outside these classes fail sign-off, and there were none.
 4. The IR drop is static (section 6.3). Metal fill was not inserted.
 5. Flat timing across both levels is a check of the project's own, on
    the same parasitics as the views.
+
+9 Spare Cells
+=============
+
+Release 1.4 carries spare cells in the base layers of both levels, so that a
+later fix can be made in metal alone. They lie in clusters of 28 cells (26
+spares and a tie cell of each level), 22 clusters in the slice and 51 at the
+top, placed so that every logic cell has a whole cluster within 25 um in the
+slice and 45 um at the top. The mix, the tie levels and the placement are
+given in Jubbah-MIU Specification, section 14. Each spare input is on its
+cluster's tie net, each spare output is open, and the spare registers have
+their clock and scan pins tied, so the spares add no function, no clock sink
+and no scan cell.
+
+Every spare is named ``spare_cNN_MM_type``, with the cluster index NN, and
+each tie cell ``spare_cNN_tiehi`` or ``spare_cNN_tielo``. The spare stage
+writes a list of them with type, place and cluster
+(``reports/asap7/LEVEL/base/spare_cells.rpt`` in the level's spare build
+folder), and ``make spare-mapping`` writes a mapping of a stated change onto
+the free spares with the length of every new wire.
+
+A metal-only change that uses spares does the following.
+
+1. It picks free spares of the needed types near the cells they connect, by
+   the list or the mapping report.
+2. It takes each used input off the tie net and connects it, and connects
+   the output. Inputs that the new function does not use stay tied.
+3. For a spare register, it connects the clock pin to a leaf of the needed
+   clock near the cluster, and either joins the register to a scan chain
+   (scan input, output and scan enable) or states the loss of coverage. The
+   leaf's skew and its registers' hold are then checked again.
+4. It routes only the changed nets, in metal and vias, and keeps every cell
+   and the base layers of the release 1.4 database. Its sign-off
+   configuration holds them with a ``[frozen]`` table that keeps
+   ``base_layers``, and lists a used spare register under the clock tree's
+   exceptions.
+
+The slice is one layout, so a change made with the slice's spares reaches
+all four slice instances alike. A fix meant for one slice alone must be made
+with the top's spares.

@@ -1067,3 +1067,210 @@ setup slack, SS                          0               +80.0 ps
 hold slack, worst                        0               +7.7 ps
 overflow of the ECO's global route                       0 tracks
 =======================================  ==============  ==============
+
+14 Spare Cells of Release 1.4
+=============================
+
+Release 1.4 adds spare cells to the base layers of both levels, so that a
+later fix can be made in metal alone. The slice of release 1.2 and the top of
+release 1.3 are the start databases. The RTL, testbench, constraints and
+flow of release 1.3 are unchanged, and release 1.3 still builds from them. A
+scripted stage on each routed database places the spares in free sites with
+every start cell locked, ties their inputs, and routes the tie nets alone.
+The spares add no function.
+
+14.1 Cluster Mix
+----------------
+
+Spares are placed in clusters of one mix, given in the following table. The
+mix holds the types that the release 1.3 change used, with two 3-input NORs
+as it used more than one, and the types that the synthesized netlists use
+most for next-state and decode logic (``AO32x1``, ``OA332x1``, ``AO332x1``,
+``AO21x1``, ``OA211x2`` and ``NAND2x1``). ``OR5x1`` with an input tied low
+stands in for the change's ``OR4x1``, and ``HB4xp67`` for its ``HB3xp67``.
+``AO22x1`` is the 2:1 selection, since the kit has no multiplexer. The
+slice's flow keeps the hold buffers out of its own repair, but a hand fix
+may use them, so both levels carry them. Every spare is LVT, as the
+registers and clock gates of both levels are, and no spare is SLVT.
+
+==================  =====  ======================================================
+Type                Count  Role
+==================  =====  ======================================================
+``SDFHx1``          1      scan register, as the design's registers
+``INVx1``           2      inverter
+``BUFx2``           1      buffer
+``BUFx4f``          1      strong buffer, for a long wire
+``NAND2x1``         1      2-input NAND
+``NOR2x1``          1      2-input NOR
+``AND2x2``          1      2-input AND
+``AND3x1``          1      3-input AND
+``OR3x1``           1      3-input OR
+``NAND3x1``         1      3-input NAND
+``NOR3x1``          2      3-input NOR
+``AND5x1``          1      wide AND, for a decode
+``OR5x1``           1      wide OR, for a decode
+``AOI21x1``         1      AND-OR-invert
+``OAI22x1``         1      OR-AND-invert
+``AO21x1``          1      AND-OR
+``AO32x1``          1      AND-OR, the next-state form of an enabled register
+``AO332x1``         1      AND-OR
+``OA211x2``         1      OR-AND
+``OA332x1``         1      OR-AND
+``AO22x1``          1      2:1 selection
+``XOR2x2``          1      XOR
+``HB1xp67``         1      hold buffer
+``HB4xp67``         1      hold buffer, the longest delay
+``TIEHIx1``         1      tie high
+``TIELOx1``         1      tie low
+==================  =====  ======================================================
+
+A cluster holds 26 spares and 2 tie cells, 28 cells in about 12 um of row.
+
+14.2 Ties
+---------
+
+Each spare input is tied to the level that holds the spare's output
+constant at the lowest leakage of the typical LVT view, found by trying
+every assignment of the cell's inputs (``scripts/spare_ties.py``, run by
+the stage). Each cluster has one ``TIEHIx1`` and one ``TIELOx1``, which
+drive 44 and 38 inputs in about 12 um of row, within the tie cells' load
+limit of 46 fF. Spare outputs are left unconnected, and no spare drives a
+net. A cluster leaks 21.1 nW at TT with these levels, against 42.6 nW with
+the worst ones.
+
+A change that uses a spare takes its inputs off the tie net one by one.
+An input that the new function leaves unused stays tied at its level,
+which may then not be the level of lowest leakage.
+
+14.3 Spare Registers
+--------------------
+
+Each spare register has its clock and scan pins tied, like its other
+inputs (clock high, scan enable high, data and scan input low), and stays
+off the clock tree and out of the scan chains. The register then keeps its
+power-up state, which no logic reads. The cost is paid by the change that
+uses one: it must connect the clock pin to a leaf of the clock it needs,
+which adds a sink and a stub to that leaf and reroutes it, and it must
+check the skew and hold of that leaf's registers again. It must also either
+join the register to a scan chain (its scan input to the previous
+register's output, its output to the next register's scan input and its
+scan enable to the chain's) or leave it out of scan, at a loss of test
+coverage that it must state. Such a change lists the register under its
+``[frozen]`` table's exceptions for the clock tree.
+
+A spare register on the tree from insertion was tried first (record R19).
+At the top, 26 of the 51 clusters of that trial had no register within
+8 um, and their
+clock stubs ran up to 203 um. The stage's report then gave a clock slew of
+139.9 ps at the slow corner at the farthest spare register, against 64.7 ps
+before, and the worst hold slack fell from +8.3 to -0.4 ps. With tied pins,
+the clock tree, its figures and the scan chains of the start databases are
+unchanged. The project's scan check traces the chains from the ports and
+counts the spare registers, by their prefix, as registers outside the
+chains. The frozen check counts each spare register as a change of the
+clock tree, although its clock is tied, and the prefix exception covers it.
+
+14.4 Distribution and Count
+---------------------------
+
+Every register and logic cell of a level (every standard cell but taps,
+fillers and decaps) has a whole cluster within a stated distance, measured
+as the Manhattan distance between cell centres. The distance is the
+shortest, in steps of 5 um, whose cover fits within 3% of the level's logic
+cells with room for clusters where the logic is densest. With clusters of
+28 cells, the cover needs 38 clusters in the slice at 20 um (4.8%) and 20
+at 25 um (2.5%), and 82, 62 and 48 clusters at the top at 35, 40 and 45 um
+(4.4, 3.3 and 2.6%). The stated distance is therefore 25 um in the slice
+and 45 um at the top. A spare ``NAND2x1`` drives a wire of that length in
+about 22 ps (slice) and 40 ps (top) at the slow corner (5.1 ps/fF and
+0.173 fF/um), within the setup slack of either level at release 1.3
+(+42.8 and +80.0 ps). A ``BUFx4f`` of the cluster serves a longer wire.
+
+``scripts/spare_plan.py`` places the clusters on the start database in two
+passes. The first serves the logic cell with the fewest possible centres
+first, by the centre that covers the most cells still without a cluster,
+within the distance less 5 um for the cluster's own extent, and then drops
+any centre that the others make redundant. The second adds clusters up to
+2.7% of the level's logic cells, each where it most lowers the sum of the
+squared distances from the logic cells to their nearest cluster, so that
+clusters are densest where the logic is: under the top's north edge, at the
+AXI4-Lite registers at its south edge, beside the register files, and in the
+slice around each sub-bank's queues and grants. The counts are given in the
+following table.
+
+==============  ===========  ========  ======  ============  =================
+Level           Logic cells  Clusters  Spares  Share         Distance
+==============  ===========  ========  ======  ============  =================
+``miu_slice``   22,277       22        616     2.77%         25 um
+``jubbah_miu``  52,510       51        1,428   2.72%         45 um
+==============  ===========  ========  ======  ============  =================
+
+The spare counts include the tie cells and lie within the range of 1% to 3%.
+The slice's spares serve its four instances alike. The slice is one layout,
+so a change made with its spares reaches all four slices, and a fix meant for
+one slice alone must be made at the top.
+
+14.5 Stage and Targets
+----------------------
+
+``flow/common/spare_cells.tcl`` runs on the routed database of each level
+(the slice after its route, the top after release 1.3's ECO). It creates the
+clusters at their planned centres, takes the fillers out, legalizes the new
+cells with every start cell locked, puts the fillers back, and routes the tie
+nets incrementally. Every spare is named ``spare_cNN_MM_type`` and every tie
+``spare_cNN_tiehi`` or ``spare_cNN_tielo``, with the cluster index NN, and
+the stage writes a list of them with type, place and cluster.
+
+Each level with spares has its own sign-off configuration, which includes the
+level's locked limits unchanged and holds the ports, pin shapes, pin order,
+outline, placement, netlist and clock tree of its start database, with only
+the ``spare_`` cells excepted. Its goals are given in the following table.
+
+===================  ========  ========  ================================================
+Figure               Slice     Top       Basis
+===================  ========  ========  ================================================
+``cells_added``      616       1,428     the planned count, exactly
+``cells_removed``    0         0         no start cell is removed
+``cells_resized``    0         0         no start cell changes its drive
+``cells_moved``      0         0         every start cell is locked
+``nets_rerouted``    132       306       the tie nets (2 a cluster) and up to two nets
+                                         for each that the router moves aside
+===================  ========  ========  ================================================
+
+The router moves aside some nets next to the new pins. Release 1.3's ECO
+moved 9 beyond the 58 nets that it changed, and the slice's first trial with
+spares 36 beyond its 44 tie nets, under one for each.
+
+14.6 Measured Figures
+---------------------
+
+The figures of both levels with spares are given in the following table,
+from the release run R20 (``make signoff`` on a clean clone), which gave
+SIGNOFF PASS for both with the release bars, the record and the ``[frozen]``
+tables. The start columns are release 1.2's slice and release 1.3's top, as
+R18 signed them off. Setup is at SS, hold at the worst corner of both modes.
+
+=============================  ============  ============  ============  ============
+Figure                         Slice start   Slice R20     Top start     Top R20
+=============================  ============  ============  ============  ============
+``cells_added``                              616                         1,428
+``cells_removed``, resized,                  0, 0, 0                     0, 0, 0
+moved
+``nets_rerouted``                            75                          197
+setup slack, SS                +42.8 ps      +41.5 ps      +80.0 ps      +79.1 ps
+hold slack, SS                 +5.7 ps       +7.0 ps       +26.3 ps      +26.3 ps
+hold slack, FF func            +3.8 ps       +2.9 ps       +8.7 ps       +8.7 ps
+hold slack, FF shift           +3.8 ps       +2.9 ps       +7.7 ps       +7.9 ps
+clock skew at registers        26.3 ps       26.3 ps       36.7 ps       36.7 ps
+power                          18.780 mW     18.782 mW     117.53 mW     117.54 mW
+leakage                        33.32 uW      33.78 uW      129.9 uW      131.0 uW
+IR drop (sign-off)             0.205%        0.205%        1.394%        1.394%
+worst distance to a cluster                  23.95 um                    43.15 um
+overflow of the stage's route                0 tracks                    0 tracks
+=============================  ============  ============  ============  ============
+
+The leakage rises by 21.1 nW a cluster at TT. The power rises by 1.3 uW
+in the slice and 9.2 uW at the top (four slices included), the spares'
+leakage and the wires of the nets that the router moved, since the spares
+do not switch. The slice's hold at FF fell by 0.9 ps where the tie nets run
+beside paths from its input ports.

@@ -18,45 +18,68 @@ density under the north edge where the 1,102 cluster pins pull it, the eight
 128x64 register files of the reorder lanes, and the M8 and M9 straps in light
 grey. `doc/images/jubbah_miu_routed.png` shows the metal of R08's top GDS.
 
-**Status: release 1.3, both levels and the ECO's top signed off.** Release 1.3
-is the commit that carries this line. Its design, scripts and settings are
-those of commit 9382cea, apart from the legend of the ECO's picture. On a
-clean clone of 9382cea, run R18 ran `make signoff` with the release bars in
-95 minutes. It gave SIGNOFF PASS for the slice, for the frozen top
-of release 1.2 and for the top after its ECO, with the record compared,
-passed every project check on the ECO's database and built every hand-off
-view (`runs/r18_release_1_3.rst`). The figures below come from R18.
+**Status: release 1.4, both levels with spare cells signed off.** Release
+1.4 is the commit that carries this line. Its design, scripts and settings
+are those of commit 9e4ea3c, apart from documents and pictures. On a clean
+clone of 9e4ea3c, run R20 ran `make signoff` with the release bars. It gave
+SIGNOFF PASS for the slice and for the top, each with spare cells and with
+the record compared. It then stopped in the project's checks when the
+machine's disk filled, and the recipe's last two lines (the checks and the
+hand-off) ran again in the same clone, where they passed every project
+check on the two databases with spares and built every hand-off view, 85
+minutes of running in all (`runs/r20_release_1_4.rst`). The figures below
+come from R20.
+
+Release 1.4 adds spare cells to the base layers of both levels, so that a
+later fix can be made in metal alone (Jubbah-MIU Specification, section 14).
+A scripted stage, `flow/common/spare_cells.tcl`, runs on the routed slice of
+release 1.2 and on the routed top of release 1.3. It places clusters of 26
+spares (inverters, plain and strong buffers, NAND, NOR, AND and OR forms,
+AOI, OAI, AO and OA gates, a 2:1 selection, XOR, hold buffers and a scan
+register) and two tie cells in free sites, with every start cell locked, and
+routes only the tie nets. Every spare input is tied at its level of lowest
+leakage, the spare registers' clock and scan pins too, and every spare
+output is open, so the function, the clock trees and the scan chains are
+those of release 1.3, and the ID register still reads 0x4D49_0101. The slice has 22 clusters (616 cells, 2.77% of its
+logic cells) and the top 51 (1,428 cells, 2.72%), placed so that every logic
+cell has a whole cluster within 25 um in the slice and 45 um at the top.
+Every spare is named `spare_cNN_*` with its cluster index, and the stage
+lists them. `signoff/miu_slice_spare.toml` and `signoff/jubbah_miu_spare.toml`
+sign off the two levels with spares, each with its level's locked limits, a
+`[frozen]` table on its start database and the stage's goals
+(`runs/r19_spare_development.rst`).
+
+![Spare clusters of the top, run R20](doc/images/jubbah_miu_spares.png)
+
+![Spare clusters of the slice, run R20](doc/images/miu_slice_spares.png)
+
+The clusters of both levels in R20 (`make image-spares RUN=R20`), drawn by
+`scripts/draw_spares.py` over each level's logic density, with each
+cluster's index and its 45 um (top) or 25 um (slice) reach.
 
 Release 1.3 is release 1.2 with one functional ECO of the top, made on its
-routed database. Software can now clear `STATUS.wr_last_error` with a write
-of 1 to bit 2 (byte strobe 0 set), where only a core reset cleared it before,
-and the ID register reads 0x4D49_0101, whose low half is the revision
-(Jubbah-MIU Interface, sections 4.3 and 4.4). The frozen RTL, tests,
-constraints and flow are those of release 1.2 and still rebuild its
-databases exactly. The RTL, bench and reference model changes are patches
-in `eco/`, which make applies to a copy in `build/eco/src/`, and the layout
-change is the script `flow/jubbah_miu/eco_status_clear.tcl` on the routed
-top. It adds 19 cells, among them one register (write data bit 2, which
-nothing held before), and removes, resizes and moves none. The slice is
-unchanged. `signoff/jubbah_miu_eco.toml` signs off the changed top with the
-top's locked limits, the patched RTL's netlist as the equivalence reference
-and a `[frozen]` table on the release 1.2 database
-(`runs/r16_eco_development.rst`, `runs/r17_eco_record.rst`).
+routed database: software can clear `STATUS.wr_last_error` with a write of
+1 to bit 2, and the ID register reads 0x4D49_0101 (Jubbah-MIU Interface,
+sections 4.3 and 4.4). The RTL, bench and reference model changes are
+patches in `eco/`, which make applies to a copy in `build/eco/src/`, and the
+layout change is `flow/jubbah_miu/eco_status_clear.tcl` on the routed top
+(`runs/r16_eco_development.rst` to `runs/r18_release_1_3.rst`).
 
 ![The ECO's cells on the top, run R18](doc/images/jubbah_miu_eco.png)
 
-The 19 cells of the ECO on the top of R18 (`make image-eco RUN=R18`): the new
-register and the clear's decode beside the AXI4-Lite registers at the south
-edge, the clear's buffer half way up, and its gate beside the flag in the
-top's logic.
+The frozen RTL, tests, constraints and flow are still those of release 1.2,
+and every earlier release builds from this commit or from its tag:
 
-To build release 1.2, check out its tag `v1.2` (commit c796cde) and run
-`make signoff`. On release 1.3's commit, `make signoff` rebuilds the same
-release 1.2 databases of both levels (`build/miu_slice/`, `build/jubbah_miu/`)
-and signs off the frozen top as release 1.2's (`build/signoff/jubbah_miu/`)
-before it applies the ECO. `make -f flow/flow.mk LEVEL=miu_slice views` and
-then `make -f flow/flow.mk LEVEL=jubbah_miu finish` build the frozen
-databases alone.
+| Release | Tag | Database on this commit | Sign-off on this commit |
+|---|---|---|---|
+| 1.2 | `v1.2` (c796cde) | `make -f flow/flow.mk LEVEL=miu_slice views`, then `make -f flow/flow.mk LEVEL=jubbah_miu finish` (`build/miu_slice/`, `build/jubbah_miu/`) | `make signoff-frozen-slice signoff-frozen-top` |
+| 1.3 | `v1.3` (bbf6537) | then `make eco` (`build/jubbah_miu_eco/`) | then `make signoff-eco-top` |
+| 1.4 | `v1.4` | `make spare` (`build/miu_slice_spare/`, `build/jubbah_miu_spare/`) | `make signoff` |
+
+On its tag, `make signoff` signs off that release as its record gives
+(R15 for 1.2, R18 for 1.3). `make signoff` on this commit builds the
+databases of 1.2 and 1.3 as the starts of the spare stages and signs off
+release 1.4 alone.
 
 ## RTL freeze and outlines
 
@@ -79,27 +102,27 @@ in the two `aclk` cycles after the port fell and then lost without a response.
 A second synchronizer on `aclk`, asserted asynchronously, now drops the readies
 and valids as the port falls. Only the top changed; the slice keeps the frozen
 design, and its rebuilt layout gives R08's figures exactly. The change of
-release 1.3 is an ECO on the frozen design, not an RTL change: `rtl/` is
-still that of cb00821.
+release 1.3 is an ECO on the frozen design, not an RTL change, and the
+spares of release 1.4 change no RTL: `rtl/` is still that of cb00821.
 
 ## Targets and measured results
 
-Figures come from run R18, `make signoff` with the release bars on a clean
-clone of commit 9382cea (record `runs/r18_release_1_3.rst`), unless the last
-column names another run. The top's column gives the top after its ECO,
-which is the released top. Setup is at SS 0.63 V 100 C with 5% OCV and 27 ps
-uncertainty, hold at SS and FF with 8 ps.
+Figures come from run R20, `make signoff` with the release bars on a clean
+clone of commit 9e4ea3c (record `runs/r20_release_1_4.rst`), unless the
+last column names another run. Both columns give the levels with spares,
+which are the released ones. Setup is at SS 0.63 V 100 C with 5% OCV and 27
+ps uncertainty, hold at SS and FF with 8 ps.
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
-| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS (and PASS for release 1.2's frozen top) | sign-off |
-| Setup slack | >= 0 | +42.8 ps | +80.0 ps | sign-off |
-| Hold slack | >= 0 | +3.1 ps | +7.7 ps | sign-off |
-| Flat timing across both levels, all corners and modes | >= 0 | | setup +81.6 ps, hold +4.0 ps (FF, shift), +16.1 ps (SS) | project flat timing |
-| Clock skew across the hierarchy | 100 ps | 26.3 ps (slice alone, R08) | 59.1 ps SS, 31.5 ps FF | project flat timing |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | sign-off |
+| Setup slack | >= 0 | +41.5 ps | +79.1 ps | sign-off |
+| Hold slack | >= 0 | +2.9 ps | +7.9 ps | sign-off |
+| Flat timing across both levels, all corners and modes | >= 0 | | setup +81.6 ps, hold +4.05 ps (FF, shift), +15.65 ps (SS) | project flat timing |
+| Clock skew across the hierarchy | 100 ps | 26.3 ps (slice alone) | 59.1 ps SS, 31.5 ps FF | project flat timing |
 | Static IR drop at 1.25x virus power | 3% per rail (0.5% slice, 2.5% top) | 0.256% VDD, 0.241% VSS | 1.69% VDD, 1.74% VSS | project IR maps |
 | Top current balance | within 2% | | 167.9 mA = 4 x 26.8 + 37.0 + 23.6 mA | project check |
-| SLVT share of cells | 35% | 0.27% | 11.42% (4.41% over the design) | project check |
+| SLVT share of cells | 35% | 0.27% | 11.11% (4.29% over the design) | project check |
 | Partition utilization | 54% | 55.8% placed, 59.2% final | | R03 |
 | Channels | <= 12 um | | 10 um | R04 |
 | Routing layers | slice M6, top M7, M8 and M9 power | M6 | M7, M8 and M9 power | sign-off routing |
@@ -108,16 +131,18 @@ uncertainty, hold at SS and FF with 8 ps.
 | Read latency | <= 13 cycles | | 12 | bench `test=unit_stride` |
 | Lines and branches covered | 90% | 100%, 100% | 100%, 99.5% | sign-off coverage |
 | Mutants caught (all, control) | 85%, 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
-| Cells at synthesis | plan 22,000 slice, 18,000 top | 13,278 | 32,168 (32,134 frozen) | sign-off size |
-| ECO: cells added | <= 34 | | 19 | sign-off frozen |
-| ECO: cells removed, resized, moved | 0 | | 0, 0, 0 | sign-off frozen |
-| ECO: nets rerouted | <= 142 | | 67 | sign-off frozen |
-| ECO: ports, pins, pin order, outline, clock tree, placement | unchanged | | unchanged but the new register on its clock leaf | sign-off frozen |
-| Global-route overflow | | 3 tracks | 39 tracks (frozen route), 0 (ECO route) | route logs |
+| Cells at synthesis | plan 22,000 slice, 18,000 top | 13,278 | 32,168 | sign-off size |
+| Spares: share of logic cells | 1% to 3% | 616 cells, 2.77% | 1,428 cells, 2.72% | project spare check |
+| Spares: a whole cluster within | 25 um slice, 45 um top | 23.95 um worst | 43.15 um worst | project spare check |
+| Spare stage: cells added | exactly the plan | 616 | 1,428 | sign-off frozen |
+| Spare stage: cells removed, resized, moved | 0 | 0, 0, 0 | 0, 0, 0 | sign-off frozen |
+| Spare stage: nets rerouted | <= 132 slice, 306 top | 75 | 197 | sign-off frozen |
+| Spare stage: ports, pins, pin order, outline, placement, netlist, clock tree | unchanged but the spares | unchanged | unchanged | sign-off frozen |
+| Global-route overflow | | 3 tracks (flow), 0 (spare route) | 39 tracks (flow), 0 (ECO and spare routes) | route logs |
 
-The ECO's bounds are derived in Jubbah-MIU Specification, section 13.2, from
-the two synthesized netlists: the patched RTL maps to 34 cells more, and a
-cell there has 4.19 signal pins on average.
+The spare targets are derived in Jubbah-MIU Specification, section 14, and
+the ECO's of release 1.3 in section 13 (19 cells added, 67 nets rerouted in
+R18).
 
 The slice is about 40% under its planned size at the largest allowed queue
 depth, and the top's own logic is about 80% over its plan (forty return buffer
@@ -129,36 +154,41 @@ rest on their typical-only abstract views and are estimates.
 
 Closed:
 - the full-size RTL of both levels, frozen at e6a1038 with the one change of
-  cb00821; the self-checking bench (twelve runs, with the review's cases of
-  an AXI4-Lite reset under a fabric master that keeps presenting, and of a
-  write taken at the last edge before an MBIST test), the reference model, the
+  cb00821; the self-checking bench (twelve runs), the reference model, the
   Murphi models and the unit benches;
-- both levels from RTL to GDS with scan chains (the top's reordered by clock
-  leaf after the tree), clock trees, timing views, the power grid with bump
-  feed points written from the layout, and SIGNOFF PASS of each with the
-  release bars from a clean clone (R15, and again in R18);
-- the ECO of release 1.3: the patches in `eco/` (RTL, bench with
-  `test=status_clear`, reference model and its vectors), the patched RTL
-  synthesized as the equivalence reference, the scripted change on the
-  routed top with its cells placed in free sites and only the touched nets
-  routed again, its final report, stream and views, and SIGNOFF PASS of
-  `signoff/jubbah_miu_eco.toml` with the release bars and its `[frozen]`
-  table (R18); the patched bench fails on the frozen RTL and the frozen
-  bench's ID check fails on the patched RTL (R17 record); an independent
-  review of the change, whose six text findings are closed (Jubbah-MIU
-  Design Review, section 4);
-- the project's own checks on the ECO's database in R18, each seen to fail on a bad input: flat
-  timing and skew across the levels, scan shift through all 20 chains, the
-  SLVT share, IR maps of both rails at both levels, the top's current balance,
-  the four-state reset check, the macro power check, the held pin order, and
-  the top bench's TAP test, single MBIST faults and the fault walk over all 24
-  macros on the routed netlists of both levels together, with delays at SS
-  and FF (`runs/check_gatesim.rst`);
-- the hand-off views of both levels by `make handoff`, each read back, with
-  the pin order document (Jubbah-MIU Pin Order) and the integration notes
-  (`doc/integration.rst`);
-- CI with coverage, installing what it uses, on a fresh clone with an empty
-  HOME.
+- both levels from RTL to GDS with scan chains, clock trees, timing views,
+  the power grid with bump feed points written from the layout, and SIGNOFF
+  PASS of each with the release bars from a clean clone (R15, and again in
+  R18);
+- the ECO of release 1.3 (patches in `eco/`, the scripted change on the
+  routed top, SIGNOFF PASS with its `[frozen]` table in R18, an independent
+  review in Jubbah-MIU Design Review, section 4);
+- the spare cells of release 1.4: the plan with its basis (Jubbah-MIU
+  Specification, section 14), the scripted stage on the routed database of
+  each level, SIGNOFF PASS of both levels with spares with the release bars,
+  the record and their `[frozen]` tables (R20), the spare coverage check of
+  each level, seen to fail on a moved cluster and on a spare output joined
+  to a net, and the mapping report (`make spare-mapping`): release 1.3's 19
+  cells on the top's spares with a longest new wire of 192 um (the clear's
+  run from the AXI4-Lite registers to the flag across the slices, about
+  300 um, which the ECO also spanned with one buffer), and a stated change of
+  one register and ten gates in sub-bank 2's queue control on the slice's
+  spares with a longest new wire of 30.5 um;
+- the project's own checks on the two databases with spares in R20, each
+  seen to fail on a bad input: flat timing and skew across the levels, scan
+  shift through all 20 chains (with the 73 spare registers outside them),
+  the SLVT share, IR maps of both rails at both levels, the top's current
+  balance, the four-state reset check, the macro power check, the held pin
+  order, the route overflow, and the top bench's TAP test, single MBIST
+  faults and the fault walk over all 24 macros on the final netlists of both
+  levels together, with delays at SS and FF (`runs/check_gatesim.rst`);
+- the hand-off views of both levels by `make handoff`, from the databases
+  with spares, each read back, with the manifests naming the spare stage as
+  the origin, the pin order document (Jubbah-MIU Pin Order) and the
+  integration notes (`doc/integration.rst`, section 9 on the spares);
+- CI with coverage, the ECO's bench and the lock, design and bench of both
+  configurations with spares, installing what it uses, on a fresh clone with
+  an empty HOME.
 
 Open, or weak:
 - Two mutants survive the top bench, each listed in `signoff/pending`:
@@ -168,16 +198,26 @@ Open, or weak:
   first stage of the AXI4-Lite handshake gates' reset synchronizer left
   without reset (`top_mutant_21`), which changes the ports only for an
   `rst_axil_n` pulse shorter than the specified minimum.
-- The clock skew across the levels at SS is 59.1 ps in R15 and R18, against 100 ps.
-  It runs from the earliest register file read clock (403.3 ps, 19 ps before
-  the median of the top's registers, where the flow aims 5 ps ahead) to the
-  latest SRAM clock pin of slice 1; the slices' own spread is 45 ps. A larger
-  setup margin in the flow (35 ps against 20) was tried in a working build
-  and gave less setup at sign-off (R15 record).
-- The flat hold slack at FF in shift mode is thin, +4.0 ps after the ECO
-  (+4.8 ps in R15), where the new register's scan hop is the shortest path
-  added, and so is the slice's own hold margin (+3.1 ps), on paths from its
-  input ports; the slice's chains are left as stitched (R10 record).
+- Hold margins are thin: the slice's hold at FF is +2.9 ps (+3.8 ps before
+  the spares), where the tie nets run beside paths from its input ports, and
+  the flat hold at FF in shift mode is +4.05 ps.
+- The clock skew across the levels at SS is 59.1 ps against 100 ps. It runs
+  from the earliest register file read clock to the latest SRAM clock pin of
+  slice 1 (R15 record).
+- The spare coverage rule counts every standard cell but taps, fillers and
+  decaps, repeaters and port buffers too, so 26 of the top's 51 clusters
+  have no register within 20 um (13 none within 45 um), and the top's
+  distance is 45 um, not 40 um. The slice's worst cell lies 23.95 um from a whole cluster, against
+  25 um.
+- The spare registers have their clock and scan pins tied, so a change that
+  uses one must join it to a clock leaf, check that leaf's skew and hold
+  again, and join it to a scan chain or state the coverage it loses. Putting
+  them on the tree was tried and lost the top's hold (R19 record).
+- The bound on rerouted nets (two moved nets for each tie net) rests on two
+  measurements, release 1.3's ECO and the slice's first trial.
+- The mapping report is evidence, not a change. Its slice change is stated
+  by the report's script, and its assignment is a local search after an
+  exact assignment of each type, not a proven optimum.
 - Sign-off holds `scan_en` constant in both modes, so no check times its
   change between shift and capture. The flow times it over the 10 ns shift
   period (R13 record).
@@ -185,28 +225,27 @@ Open, or weak:
   across the four slices together, so a top-level mutant of one slice's
   compare column is caught about a quarter of the time.
 - The MBIST test-length check holds the bench to the measured 5,133 to 5,136
-  cycles, since the documents give no tolerance; the final netlists with
-  delays gave 5,135 and 5,136.
-- The final-netlist simulation lets timing-check misses stand where they lie
-  within one clock period after a reset edge that the bench drives at a
-  random point of a cycle, or at a listed synchronizer first stage, and fails
-  on any other. The wrapper prints the reset edges and
-  `scripts/gatesim_misses.py` sorts every miss against them
-  (`runs/check_gatesim.rst`). The window of 909 ps is wider than the latest
-  miss seen (721 ps at SS), so a miss of another cause inside it would pass,
-  and the list allows all nine first stages of the top.
-- No mutant that sign-off draws lands in the ECO's changed lines. Eleven
-  mutants of those lines made by hand are each caught by `test=status_clear`,
-  three of them by only one or two of its checks (R17 record). The test
-  places every check edge by the interface's rule for an idle block, so a
-  clear against a check under other traffic is not tested, and its reset
-  cases send address and data together.
+  cycles, since the documents give no tolerance.
+- The final-netlist simulation lets timing-check misses stand within one
+  clock period after a reset edge, or at a listed synchronizer first stage,
+  and fails on any other (`runs/check_gatesim.rst`). The window of 909 ps is
+  wider than the latest miss seen (721 ps at SS), and the list allows all
+  nine first stages of the top.
+- No mutant that sign-off draws lands in the ECO's changed lines of release
+  1.3. Eleven mutants of those lines made by hand are each caught by
+  `test=status_clear`, three by only one or two of its checks (R17 record).
+  The test places every check edge by the interface's rule for an idle
+  block, and its reset cases send address and data together.
+- The frozen checks start from DEF, since sign-off's reader cannot read the
+  layout tool's database (a newer schema). The ECO script of release 1.3
+  reads the structure of release 1.2's netlist and is written for it.
+- `scripts/route_overflow.py` reads a full route's overflow from its last
+  summary line; on a full route with no overflow it has not been seen.
 - The hand-off read-back times every view in the layout tool, which gives the
-  slice 16.2 ps of setup at SS against sign-off's 42.8 ps, since it takes the
-  latency of an output delay's reference pin with the early derate. OpenSTA
-  gives 41.0 ps on the same views (R13 record).
-- The SDC sets no clock-path slew limit, so the project has no clock-slew check
-  of its own; sign-off's clocks check holds tree slew to 60 ps.
+  slice about 16 ps of setup at SS against sign-off's 41.5 ps, since it takes
+  the latency of an output delay's reference pin with the early derate.
+- The SDC sets no clock-path slew limit, so the project has no clock-slew
+  check of its own; sign-off's clocks check holds tree slew to 60 ps.
 - The documents leave the return crossbar's arbitration order free, so the
   bench checks a bounded wait, not the order.
 - Each slice's current enters the top's IR analysis at the midpoints of its
@@ -214,14 +253,14 @@ Open, or weak:
   conservative in some respects and not in others (Jubbah-MIU Integration
   Notes, section 6.3); the latter are not quantified.
 
-Not run for release 1.3: the bench's traffic, AXI4-Lite, reset, power and
+Not run for release 1.4: the bench's traffic, AXI4-Lite, reset, power and
 STATUS clear tests on the final netlists with delays (sign-off runs every
 test there without delays, and the project's run with delays takes the TAP
-and MBIST tests only); DRC on
-every window of the die (sign-off samples windows; the counts are in
-`runs/excerpts/`); LVS with extracted devices (ASAP7 has no LVS deck here, so
-sign-off traces metal and vias to the cells' pins); dynamic IR drop; timing of
-the SRAM and register-file macros beyond their typical-only views.
+and MBIST tests only); DRC on every window of the die (sign-off samples
+windows; the counts are in `runs/excerpts/`); LVS with extracted devices
+(ASAP7 has no LVS deck here, so sign-off traces metal and vias to the cells'
+pins); dynamic IR drop; timing of the SRAM and register-file macros beyond
+their typical-only views; a metal-only change made with the spares.
 
 ## Using the repository
 
@@ -242,16 +281,21 @@ module serve only the IR maps and the picture, which CI does not draw.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command of this repository): the source checks with the bench, mutants and coverage, the ECO's bench, and the layout checks, as two lines of 4 threads side by side (11 minutes on a fresh clone of 9382cea with an empty HOME and a bare environment, beside the release run R18 on 15 cores) |
+| `make ci` | the landing checks (the test command of this repository): the source checks with the bench, mutants and coverage, the ECO's bench, the lock, design and bench of both configurations with spares, and the layout checks, as two lines of 4 threads side by side (13 minutes on a fresh clone of 9e4ea3c with an empty HOME and a bare environment, beside the release run R20 on 15 cores) |
 | `make unit` | unit benches of the slice, TAP and MBIST |
 | `make model` | the Murphi models of the ordering and credit protocol |
 | `make slice-place`, `make top-place` | a level from RTL to placement |
-| `make signoff` | both levels from RTL to GDS, the ECO of the top, the sign-off command on the slice, on release 1.2's frozen top and on the top after the ECO, the project's checks on the ECO's database with their failing cases, the held pin order, the route overflow and the hand-off views, with the release bars (95 minutes on 15 cores in R18) |
+| `make signoff` | release 1.4: both levels from RTL to GDS, the ECO of the top, the spare stages of both levels, the sign-off command on both levels with spares, the project's checks on them with their failing cases, the spare coverage check and mapping report, the held pin order, the route overflow and the hand-off views, with the release bars (85 minutes on 15 cores in R20, in two parts) |
+| `make spare` | the spare stages alone, on the routed slice of release 1.2 and the top of release 1.3: the plan, the stage with its final report and stream, and the views of both levels |
+| `make spare-bench` | lock, design and bench of both configurations with spares (part of `make ci`) |
+| `make check-spares check-spares-fail spare-mapping` | the spare coverage check of each level with its failing cases, and the mapping report |
+| `make image-spares RUN=R20` | the pictures of both levels with their spare clusters |
+| `make signoff-frozen-slice signoff-frozen-top signoff-eco-top` | releases 1.2 and 1.3 signed off as those releases were, on their databases built by this commit |
 | `make eco` | the ECO alone, on the frozen top: the patched copy of the sources, the patched RTL's synthesis, the scripted layout change with its final report and stream, and the views |
 | `make eco-bench` | the patched reference model's tests, and lock, design and bench of the ECO's configuration (part of `make ci`) |
 | `make eco-netlist-diff` | the two synthesized netlists compared, for the ECO's bounds |
 | `make image-eco RUN=R18` | the picture of the ECO's cells on the top |
-| `make handoff` | the hand-off views of each level from its final database and sign-off run (in `make signoff`, the top's from the ECO's), in `build/handoff/LEVEL/`: GDS (the top's with the slices merged), abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode, the IR map data of both rails and, for the top, the pin table, each read back by the tool that takes it and listed in `manifest.txt` (46 seconds after sign-off, plus 28 seconds the first time for the top's views) |
+| `make handoff` | the hand-off views of each level from its final database and sign-off run (in `make signoff`, both from the databases with spares), in `build/handoff/LEVEL/`: GDS (the top's with the slices merged), abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode, the IR map data of both rails and, for the top, the pin table, each read back by the tool that takes it and listed in `manifest.txt` (46 seconds after sign-off, plus 28 seconds the first time for the top's views) |
 | `make pin-order-doc` | `doc/pin_order.rst` from the top's final DEF |
 
 The documents are in `doc/`: the specification, the interface, the pin order
