@@ -40,9 +40,10 @@ register) and two tie cells in free sites, with every start cell locked, and
 routes only the tie nets. Every spare input is tied at its level of lowest
 leakage, the spare registers' clock and scan pins too, and every spare
 output is open, so the function, the clock trees and the scan chains are
-those of release 1.3, and the ID register still reads 0x4D49_0101. The slice has 22 clusters (616 cells, 2.77% of its
-logic cells) and the top 51 (1,428 cells, 2.72%), placed so that every logic
-cell has a whole cluster within 25 um in the slice and 45 um at the top.
+those of release 1.3, and the ID register still reads 0x4D49_0101. The
+slice has 22 clusters (616 cells, 2.77% of its logic cells) and the top 51
+(1,428 cells, 2.72%), placed so that every logic cell has a whole cluster
+within 25 um in the slice and 45 um at the top.
 Every spare is named `spare_cNN_*` with its cluster index, and the stage
 lists them. `signoff/miu_slice_spare.toml` and `signoff/jubbah_miu_spare.toml`
 sign off the two levels with spares, each with its level's locked limits, a
@@ -74,7 +75,7 @@ and every earlier release builds from this commit or from its tag:
 |---|---|---|---|
 | 1.2 | `v1.2` (c796cde) | `make -f flow/flow.mk LEVEL=miu_slice views`, then `make -f flow/flow.mk LEVEL=jubbah_miu finish` (`build/miu_slice/`, `build/jubbah_miu/`) | `make signoff-frozen-slice signoff-frozen-top` |
 | 1.3 | `v1.3` (bbf6537) | then `make eco` (`build/jubbah_miu_eco/`) | then `make signoff-eco-top` |
-| 1.4 | `v1.4` | `make spare` (`build/miu_slice_spare/`, `build/jubbah_miu_spare/`) | `make signoff` |
+| 1.4 | `v1.4` | then `make spare` (`build/miu_slice_spare/`, `build/jubbah_miu_spare/`) | `make signoff` (all of the above) |
 
 On its tag, `make signoff` signs off that release as its record gives
 (R15 for 1.2, R18 for 1.3). `make signoff` on this commit builds the
