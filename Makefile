@@ -19,7 +19,7 @@ LEVEL_FLOW   = $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: all ci lock bench unit unit-slice unit-tap unit-mbist model-test model \
         slice-place slice-equiv slice-early slice-checks slice-views top-synth top-early top-place \
-        eco-bench spare-bench signoff clean
+        eco-bench spare-bench metal-bench signoff clean
 
 all: ci
 
@@ -29,6 +29,7 @@ include scripts/images.mk
 include scripts/eco.mk
 include scripts/spare.mk
 include scripts/spare_checks.mk
+include scripts/metal.mk
 
 # ----------------------------------------------------------------------
 # Landing checks
@@ -83,6 +84,12 @@ eco-bench: eco-sources
 spare-bench: eco-sources
 	$(SIGNOFF) run signoff/miu_slice_spare.toml -j $(THREADS) --only lock,design --out $(BUILD)/signoff/ci_spare_slice_design
 	$(SIGNOFF) run signoff/jubbah_miu_spare.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_spare_bench
+
+# Release 1.5's top after its metal-only change, on the sources with
+# both patch sets
+metal-bench: metal-sources
+	$(PYTHON) $(METAL_SOURCES)/tests/test_model.py
+	$(SIGNOFF) run $(METAL_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_metal_bench
 
 # ----------------------------------------------------------------------
 # Unit benches

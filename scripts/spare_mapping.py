@@ -77,7 +77,7 @@ def fail(message):
 
 
 def escaped(name):
-    return name.replace("[", "\\[").replace("]", "\\]")
+    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
 
 
 def slice_register(design, register):
@@ -151,6 +151,75 @@ def read_eco_change(report, design):
     if not cells:
         raise ParseError(f"{report}: no cells")
     return cells, nets
+
+
+def read_plan(path, design, masters):
+    """Cells, nets and moved pins of a stated change on a level's spares."""
+    if not Path(path).is_file():
+        raise ParseError(f"missing change plan {path}")
+    cells = {}
+    outputs = {}
+    ports = {}
+    inputs = []
+    takes = []
+    moves = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("#")[0].split()
+        if not fields:
+            continue
+        kind = fields[0]
+        if kind == "port" and len(fields) == 3:
+            ports[escaped(fields[1])] = fields[2]
+        elif kind == "cell" and len(fields) == 4:
+            if fields[2] not in masters:
+                raise ParseError(f"{path}:{number}: no LEF for {fields[2]}")
+            cells[fields[1]] = (fields[2], {output_pin(masters, fields[2]): escaped(fields[3])})
+            outputs[escaped(fields[3])] = (fields[1], output_pin(masters, fields[2]))
+        elif kind == "pin" and len(fields) == 4:
+            inputs.append((fields[1], fields[2], escaped(fields[3]), number))
+        elif kind == "take" and len(fields) == 4:
+            takes.append((fields[1], escaped(fields[2]), fields[3]))
+        elif kind == "move" and len(fields) == 4:
+            moves.append((escaped(fields[1]), fields[2], escaped(fields[3])))
+        else:
+            raise ParseError(f"{path}:{number}: unparsed plan line: {line}")
+    if not cells:
+        raise ParseError(f"{path}: no cells")
+
+    nets = {}
+
+    def net_pins(net):
+        if net not in nets:
+            if net in outputs:
+                nets[net] = [outputs[net]]
+            elif net in design.nets:
+                nets[net] = list(design.nets[net])
+            elif net in ports:
+                nets[net] = [("PIN", ports[net])]
+            else:
+                raise ParseError(f"net {net} of the plan is not in the DEF")
+        return nets[net]
+
+    for net in outputs:
+        net_pins(net)
+    for name, pin, net, number in inputs:
+        if name not in cells:
+            raise ParseError(f"{path}:{number}: pin of unknown cell {name}")
+        cells[name][1][pin] = net
+        net_pins(net).append((name, pin))
+    for name, instance, pin in takes + [(None, instance, pin) for instance, pin, _ in moves]:
+        old = design.pin_nets.get((instance, pin))
+        if old is None:
+            raise ParseError(f"{instance}/{pin} is on no net")
+        if (instance, pin) not in net_pins(old):
+            raise ParseError(f"{instance}/{pin} is moved twice")
+        nets[old].remove((instance, pin))
+    for name, instance, pin in takes:
+        output = cells[name][1][output_pin(masters, cells[name][0])]
+        net_pins(output).append((instance, pin))
+    for instance, pin, net in moves:
+        net_pins(net).append((instance, pin))
+    return cells, nets, takes, moves
 
 
 # ----------------------------------------------------------------------
@@ -443,12 +512,14 @@ class Mapping:
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", choices=["top", "slice"], required=True)
+    parser.add_argument("--level", choices=["top", "slice", "top-metal"], required=True)
     parser.add_argument("--def", dest="def_path", required=True, help="level with spares")
     parser.add_argument("--list", required=True, help="spare list of the level")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--change", help="cell list of the change (top)")
     parser.add_argument("--change-def", help="final DEF of the change (top)")
+    parser.add_argument("--plan", help="stated change on the level's spares (top-metal)")
+    parser.add_argument("--assignment", help="spare of each cell, for the layout stage (top-metal)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -457,11 +528,18 @@ def main():
         masters = read_lef(args.lef)
         spare_design = read_def(args.def_path)
         listed = read_list(args.list)
+        takes = []
+        moves = []
         if args.level == "top":
             if not args.change or not args.change_def:
                 raise ParseError("the top needs --change and --change-def")
             design = read_def(args.change_def)
             cells, nets = read_eco_change(args.change, design)
+        elif args.level == "top-metal":
+            if not args.plan or not args.assignment:
+                raise ParseError("top-metal needs --plan and --assignment")
+            design = spare_design
+            cells, nets, takes, moves = read_plan(args.plan, design, masters)
         else:
             design = spare_design
             cells, nets = build_slice_change(design, masters)
@@ -501,6 +579,9 @@ def main():
     lines.append(f"# Spare mapping of the {args.level}: {len(cells)} cells on {len(spares)} free spares")
     if args.level == "top":
         lines.append("# Change: the 19 cells of release 1.3's ECO, with their connections in the ECO's database")
+    elif args.level == "top-metal":
+        lines.append(f"# Change: the plan {Path(args.plan).name}, STATUS.axil_error and ID revision 0x0102, with")
+        lines.append(f"# {len(takes)} existing pins taken by new outputs and {len(moves)} moved between existing nets")
     else:
         lines += [f"# {text}" for text in SLICE_STATEMENT]
         lines.append("# The slice's spares serve all four slice instances of the top alike, because each")
@@ -544,6 +625,32 @@ def main():
     lines.append(f"longest new wire {longest[0]:.2f} um ({longest[1]}/{longest[2]})")
     lines.append(f"total new wire {mapping.total():.2f} um")
     lines.append(f"clusters used {len(clusters)}: {' '.join(f'{cluster:02d}' for cluster in clusters)}")
+
+    # Nets whose pins change: every net of the plan that holds a new pin
+    # or lost one, and each cluster tie net that a used spare input
+    # leaves. A spare register also moves its clock, scan enable and scan
+    # input onto three existing nets, chosen by the layout stage.
+    if args.level == "top-metal":
+        changed = {net for net, pins in nets.items()}
+        ties = set()
+        for name, spare in mapping.assigned.items():
+            for pin in cells[name][1]:
+                tie = spare_design.pin_nets.get((spare, pin))
+                if tie is not None and tie.startswith("spare_c"):
+                    ties.add(tie)
+        registers = [name for name in cells if cells[name][0].startswith("SDF")]
+        for name in registers:
+            for pin in ("CLK", "SE", "SI"):
+                tie = spare_design.pin_nets.get((mapping.assigned[name], pin))
+                if tie is not None:
+                    ties.add(tie)
+        bound = len(changed) + len(ties) + 3 * len(registers)
+        lines.append(f"nets with changed pins {len(changed)}, tie nets left {len(ties)}, "
+                     f"register clock and scan nets {3 * len(registers)}: {bound} nets to reroute")
+        with open(args.assignment, "w") as handle:
+            handle.write("# written by scripts/spare_mapping.py: the spare of each cell of the plan\n")
+            for name in sorted(cells):
+                handle.write(f"{name}\t{mapping.assigned[name].replace(chr(92), '')}\n")
 
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")
