@@ -123,7 +123,7 @@ def text_width(words, height):
     return generator.text(words, 0.001, 1.0).bbox().width() // step + 3
 
 
-def label(canvas, words, column, row, height, taken):
+def label(canvas, words, column, row, height, taken, colour=LABEL):
     # Number on a pale patch beside its point, moved round the point
     # until it clears the labels already drawn
     width = text_width(words, height)
@@ -138,7 +138,7 @@ def label(canvas, words, column, row, height, taken):
             break
     taken.append(box)
     canvas.rectangle(box[0], box[1], box[2] - box[0], box[3] - box[1], (255, 255, 255), alpha=0.75)
-    canvas.text(words, left, base, height, LABEL)
+    canvas.text(words, left, base, height, colour)
 
 
 def main():

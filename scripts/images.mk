@@ -138,3 +138,24 @@ image-spares: image-run
 	$(PYTHON) $(IMAGES_DIR)/draw_spares.py --run $(RUN) --def $(IMAGES_SLICE_SPARE_DEF) \
 	    --spares $(IMAGES_SLICE_SPARE_LIST) --plan $(IMAGES_SLICE_SPARE_PLAN) --bar 25 --width 600 \
 	    --lef $(CELL_LEFS) $(SRAM_LEF) --png $(IMAGES_DOC)/miu_slice_spares.png
+
+# ======================================================================
+# Metal-only change of the top on its spares
+# ======================================================================
+
+.PHONY: image-metal
+
+# Each group of used spares within 30 um of each other gets a zoomed
+# panel, beside one of the whole die. IMAGES_METAL_WINDOW, as x0 y0 x1 y1
+# in um, gives a single zoomed window instead.
+IMAGES_METAL_HOME    ?= $(IMAGES_REPO)/build/jubbah_miu_metal
+IMAGES_METAL_DEF     ?= $(IMAGES_METAL_HOME)/results/asap7/jubbah_miu/base/6_final.def
+IMAGES_METAL_CHANGES ?= $(IMAGES_METAL_HOME)/reports/asap7/jubbah_miu/base/metal_changes.rpt
+IMAGES_METAL_SPARES  ?= $(IMAGES_TOP_SPARE_LIST)
+IMAGES_METAL_PNG     ?= $(IMAGES_DOC)/jubbah_miu_metal.png
+IMAGES_METAL_WINDOW  ?=
+
+image-metal: image-run
+	$(PYTHON) $(IMAGES_DIR)/draw_metal.py --run $(RUN) --def $(IMAGES_METAL_DEF) --changes $(IMAGES_METAL_CHANGES) \
+	    --spares $(IMAGES_METAL_SPARES) --lef $(CELL_LEFS) $(FILE_LEF) $(IMAGES_SPARE_SLICE_LEF) \
+	    $(if $(strip $(IMAGES_METAL_WINDOW)),--window $(IMAGES_METAL_WINDOW)) --png $(IMAGES_METAL_PNG)

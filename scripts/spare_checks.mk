@@ -11,7 +11,8 @@ PYTHON             ?= python3
 FLOW_HOME          ?= /opt/orfs/flow
 
 .PHONY: check-spares check-spares-slice check-spares-top check-spares-fail \
-        check-spares-fail-slice check-spares-fail-top spare-mapping
+        check-spares-fail-slice check-spares-fail-top spare-mapping \
+        check-spares-metal check-spares-fail-metal check-spares-fail-metal-base check-spares-fail-metal-change
 
 check-spares: check-spares-slice check-spares-top
 
@@ -121,3 +122,76 @@ spare-mapping:
 	$(SPARE_MAPPING) --level top --def $(SPARE_CHECK_TOP_DEF) --list $(SPARE_CHECK_TOP_LIST) \
 	    --change $(SPARE_MAPPING_CHANGE) --change-def $(SPARE_MAPPING_CHANGE_DEF) \
 	    --out $(SPARE_CHECKS_BUILD)/spare_mapping_top.txt
+
+# ======================================================================
+# Coverage after release 1.5's metal-only change of the top
+# ======================================================================
+
+# The change keeps every cell in place, so the release 1.4 list holds.
+# A cluster with a used spare is no longer whole and free, and cells left
+# without such a cluster within the distance are reported, not failed,
+# unless SPARE_METAL_DEPLETION_FAILS=1.
+SPARE_METAL_HOME            ?= $(SPARE_CHECK_BUILD)/jubbah_miu_metal
+SPARE_METAL_DEF             ?= $(SPARE_METAL_HOME)/results/asap7/jubbah_miu/base/6_final.def
+SPARE_METAL_REPORTS         ?= $(SPARE_METAL_HOME)/reports/asap7/jubbah_miu/base
+SPARE_METAL_CHANGES         ?= $(SPARE_METAL_REPORTS)/metal_changes.rpt
+SPARE_METAL_USED            ?= $(SPARE_METAL_REPORTS)/metal_spares_used.txt
+SPARE_METAL_FREE            ?= $(SPARE_METAL_REPORTS)/metal_spares_free.txt
+SPARE_METAL_LIST            ?= $(SPARE_CHECK_TOP_LIST)
+SPARE_METAL_FINDINGS        ?= $(SPARE_CHECKS_BUILD)/jubbah_miu_metal_coverage.rpt
+SPARE_METAL_PRINT_CELLS     ?= 50
+SPARE_METAL_DEPLETION_FAILS ?=
+
+SPARE_METAL_CHANGE = --used $(SPARE_METAL_USED) --free $(SPARE_METAL_FREE) --changes $(SPARE_METAL_CHANGES)
+
+check-spares-metal:
+	$(SPARE_CHECK) --def $(SPARE_METAL_DEF) --list $(SPARE_METAL_LIST) $(SPARE_METAL_CHANGE) \
+	    --distance $(SPARE_CHECK_TOP_DISTANCE) --label jubbah_miu_metal --findings $(SPARE_METAL_FINDINGS) \
+	    --print-cells $(SPARE_METAL_PRINT_CELLS) $(if $(filter 1,$(SPARE_METAL_DEPLETION_FAILS)),--depletion-fails)
+
+# ======================================================================
+# Faults of the change: release 1.4's two faults with the change's lists,
+# a used spare left out of the used list, a used input left floating,
+# and the depletion failed by option
+# ======================================================================
+
+check-spares-fail-metal: check-spares-fail-metal-base check-spares-fail-metal-change
+
+check-spares-fail-metal-base: SPARE_CHECK += $(SPARE_METAL_CHANGE) --print-cells 0
+
+check-spares-fail-metal-base:
+	$(call spare-faults,jubbah_miu_metal,$(SPARE_METAL_DEF),$(SPARE_METAL_LIST),$(SPARE_CHECK_TOP_DISTANCE),$(SPARE_FAULT_TOP_SHIFT))
+
+SPARE_METAL_FAULT = $(SPARE_CHECKS_FAULT)/jubbah_miu_metal_change
+SPARE_METAL_CHECK = $(SPARE_CHECK) --list $(SPARE_METAL_LIST) --distance $(SPARE_CHECK_TOP_DISTANCE) \
+                    --label jubbah_miu_metal --print-cells 0 --changes $(SPARE_METAL_CHANGES)
+
+# The first spare of the used list moves to the free list, and the first
+# input that the report takes off a tie net onto a logic net is cut from
+# its net in the DEF.
+check-spares-fail-metal-change:
+	rm -rf $(SPARE_METAL_FAULT)
+	mkdir -p $(SPARE_METAL_FAULT)
+	awk '!/^#/ && NF { print $$1; exit }' $(SPARE_METAL_USED) > $(SPARE_METAL_FAULT)/unlisted.name
+	test -s $(SPARE_METAL_FAULT)/unlisted.name
+	grep -v -x -F -f $(SPARE_METAL_FAULT)/unlisted.name $(SPARE_METAL_USED) > $(SPARE_METAL_FAULT)/unlisted_used.txt
+	cat $(SPARE_METAL_FREE) $(SPARE_METAL_FAULT)/unlisted.name > $(SPARE_METAL_FAULT)/unlisted_free.txt
+	! $(SPARE_METAL_CHECK) --def $(SPARE_METAL_DEF) --used $(SPARE_METAL_FAULT)/unlisted_used.txt \
+	    --free $(SPARE_METAL_FAULT)/unlisted_free.txt > $(SPARE_METAL_FAULT)/unlisted.log
+	grep -F "SPARES FAIL: jubbah_miu_metal: spare $$(cat $(SPARE_METAL_FAULT)/unlisted.name) is used in the DEF but not in the used list" \
+	    $(SPARE_METAL_FAULT)/unlisted.log
+	awk '$$1 == "pin" && $$3 ~ /^spare_c[0-9]+_(lo|hi)$$/ && $$5 !~ /^spare_c[0-9]+_(lo|hi)$$/ { print $$2; exit }' \
+	    $(SPARE_METAL_CHANGES) > $(SPARE_METAL_FAULT)/floating.pin
+	test -s $(SPARE_METAL_FAULT)/floating.pin
+	awk -v pin="$$(cat $(SPARE_METAL_FAULT)/floating.pin)" 'BEGIN { split(pin, part, "/"); token = " ( " part[1] " " part[2] " )" } \
+	    /^NETS/ { inside = 1 } /^END NETS/ { inside = 0 } \
+	    inside && !done && (at = index($$0, token)) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(token)); done = 1 } \
+	    { print } END { if (!done) exit 1 }' $(SPARE_METAL_DEF) > $(SPARE_METAL_FAULT)/floating.def
+	! $(SPARE_METAL_CHECK) --def $(SPARE_METAL_FAULT)/floating.def --used $(SPARE_METAL_USED) \
+	    --free $(SPARE_METAL_FREE) > $(SPARE_METAL_FAULT)/floating.log
+	grep -F "SPARES FAIL: jubbah_miu_metal: spare input $$(cat $(SPARE_METAL_FAULT)/floating.pin) is on no net" \
+	    $(SPARE_METAL_FAULT)/floating.log
+	! $(SPARE_METAL_CHECK) --def $(SPARE_METAL_DEF) --used $(SPARE_METAL_USED) --free $(SPARE_METAL_FREE) \
+	    --depletion-fails > $(SPARE_METAL_FAULT)/depleted.log
+	grep "SPARES FAIL: jubbah_miu_metal: [0-9]* logic cells have no whole free cluster within $(SPARE_CHECK_TOP_DISTANCE) um" \
+	    $(SPARE_METAL_FAULT)/depleted.log
