@@ -182,43 +182,51 @@ top-place:
 	$(LEVEL_FLOW) LEVEL=jubbah_miu place
 
 # ----------------------------------------------------------------------
-# Sign-off of release 1.4, the two levels with spares
+# Sign-off of release 1.5: the slice with spares, and the top after its
+# metal-only change
 # ----------------------------------------------------------------------
 
-# Release 1.2's databases, release 1.3's ECO of the top and the spare
-# stages of both levels are built in that order. The slice with spares
-# is signed off while the top's flow and ECO run; the top with spares
-# follows on every core. The project's checks and the hand-off views take
-# the two databases with spares. Earlier releases are signed off from
-# their tags.
+# Release 1.2's databases, release 1.3's ECO of the top, the spare stages
+# of both levels and the metal-only change are built in that order. The
+# slice with spares is signed off while the top's flow and ECO run; the
+# changed top follows on every core. The project's checks and the
+# hand-off views take the slice with spares and the changed top. Earlier
+# releases are signed off by the targets further down, or from their
+# tags.
 SPARE_SLICE_CONFIG  = signoff/miu_slice_spare.toml
 SPARE_TOP_CONFIG    = signoff/jubbah_miu_spare.toml
 SPARE_SLICE_SIGNOFF = $(BUILD)/signoff/miu_slice_spare
 SPARE_TOP_SIGNOFF   = $(BUILD)/signoff/jubbah_miu_spare
+METAL_SIGNOFF       = $(BUILD)/signoff/jubbah_miu_metal
 SPARE_ORIGIN        = release 1.4, the spare stage of flow/common/spare_cells.tcl
-SPARE_CHECKS = SLICE_SIGNOFF=$(SPARE_SLICE_SIGNOFF) TOP_SIGNOFF=$(SPARE_TOP_SIGNOFF) \
-               SLICE_RESULTS=$(SPARE_RESULTS_miu_slice) TOP_RESULTS=$(SPARE_RESULTS_jubbah_miu) \
-               CHECKS_SOURCES=$(ECO_SOURCES) TOP_SIGNOFF_CONFIG=$(REPO)/$(SPARE_TOP_CONFIG) \
+METAL_ORIGIN        = release 1.5, the metal-only change of flow/jubbah_miu/metal_axil_error.tcl
+METAL_CHECKS = SLICE_SIGNOFF=$(SPARE_SLICE_SIGNOFF) TOP_SIGNOFF=$(METAL_SIGNOFF) \
+               SLICE_RESULTS=$(SPARE_RESULTS_miu_slice) TOP_RESULTS=$(METAL_RESULTS) \
+               CHECKS_SOURCES=$(METAL_SOURCES) TOP_SIGNOFF_CONFIG=$(REPO)/$(METAL_CONFIG) \
+               GATESIM_EXTRA_RUNS='$(METAL_GATESIM_RUNS)' \
+               FLAT_LEAF_REGISTERS="$$(awk '$$1 == "clock" { printf "%s ", $$2 }' $(METAL_REPORTS)/metal_changes.rpt)" \
+               SPARE_CHECK_TOP_DEF=$(METAL_RESULTS)/6_final.def \
                HANDOFF_RESULTS_miu_slice=$(SPARE_RESULTS_miu_slice) HANDOFF_VIEWS_miu_slice=$(SPARE_HOME_miu_slice)/views \
-               HANDOFF_RESULTS_jubbah_miu=$(SPARE_RESULTS_jubbah_miu) HANDOFF_VIEWS_jubbah_miu=$(SPARE_HOME_jubbah_miu)/views \
+               HANDOFF_RESULTS_jubbah_miu=$(METAL_RESULTS) HANDOFF_VIEWS_jubbah_miu=$(METAL_HOME)/views \
                HANDOFF_SLICE_VIEWS='$(MAKE) --no-print-directory spare-views-slice' \
-               HANDOFF_TOP_VIEWS='$(MAKE) --no-print-directory spare-views-top' \
+               HANDOFF_TOP_VIEWS='$(MAKE) --no-print-directory metal-views' \
                HANDOFF_ORIGIN_miu_slice='$(SPARE_ORIGIN) on the release 1.2 database' \
-               HANDOFF_ORIGIN_jubbah_miu='$(SPARE_ORIGIN) on the database of release 1.3 (the ECO of flow/jubbah_miu/eco_status_clear.tcl on release 1.2)'
+               HANDOFF_ORIGIN_jubbah_miu='$(METAL_ORIGIN) on the release 1.4 database (spares on release 1.3, the ECO of flow/jubbah_miu/eco_status_clear.tcl on release 1.2)'
 SIGNOFF_JOBS ?= 14
 
-.PHONY: signoff-slice-spare signoff-top-start
+.PHONY: signoff-slice-spare signoff-top-start signoff-top-metal
 
 signoff:
+	df -BG --output=avail $(BUILD)/ | tail -1 | awk '{ if ($$1 + 0 < 60) { print "free disk " $$1 " under the 60G that a release run needs"; exit 1 } }'
 	$(LEVEL_FLOW) LEVEL=miu_slice views macro-power-views
 	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-slice-spare signoff-top-start
-	$(MAKE) --no-print-directory spare-views-top
-	$(SIGNOFF) run $(SPARE_TOP_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SPARE_TOP_SIGNOFF)
-	$(LEVEL_FLOW) LEVEL=jubbah_miu check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/jubbah_miu_spare \
-	    SIGNOFF_CONFIG=$(SPARE_TOP_CONFIG) BAD_POWER=$(BUILD)/flow_scratch/jubbah_miu_spare_instances_kit_power.tsv
+	$(MAKE) --no-print-directory -j 1 spare-top metal-synth metal-layout metal-views
+	$(SIGNOFF) run $(METAL_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(METAL_SIGNOFF)
+	$(LEVEL_FLOW) LEVEL=jubbah_miu check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/jubbah_miu_metal \
+	    SIGNOFF_CONFIG=$(METAL_CONFIG) BAD_POWER=$(BUILD)/flow_scratch/jubbah_miu_metal_instances_kit_power.tsv
 	$(MAKE) checks checks-fail check-pin-order check-pin-order-fail route-overflow \
-	    check-spares check-spares-fail spare-mapping $(SPARE_CHECKS)
-	$(MAKE) handoff handoff-fail $(SPARE_CHECKS)
+	    check-spares check-spares-fail spare-mapping metal-checks $(METAL_CHECKS)
+	$(MAKE) handoff handoff-fail $(METAL_CHECKS)
 
 # The two lines run side by side, and each of their steps one stage at a
 # time (-j 1), since the flow's stages of one call must not overlap.
@@ -232,10 +240,15 @@ signoff-top-start:
 	$(LEVEL_FLOW) -j 1 LEVEL=jubbah_miu finish macro-power-views
 	$(MAKE) --no-print-directory -j 1 eco-synth eco-layout
 
-# Release 1.2's slice and top and release 1.3's ECO, signed off as those
-# releases were, for a check beside the tags. The tops read the slice's
-# run, so signoff-frozen-slice comes first.
-.PHONY: signoff-frozen-slice signoff-frozen-top signoff-eco-top
+signoff-top-metal:
+	$(SIGNOFF) run $(METAL_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(METAL_SIGNOFF)
+
+# Earlier releases, signed off as they were, for a check beside the tags:
+# release 1.2's slice and top, release 1.3's ECO of the top and release
+# 1.4's top with spares (the slice with spares is release 1.5's too).
+# Each reads the databases that make signoff builds, and the tops read
+# their slice's run, so the slice's target comes first.
+.PHONY: signoff-frozen-slice signoff-frozen-top signoff-eco-top signoff-spare-top
 ECO_SIGNOFF = $(BUILD)/signoff/jubbah_miu_eco
 
 signoff-frozen-slice:
@@ -247,6 +260,10 @@ signoff-frozen-top:
 signoff-eco-top:
 	$(SIGNOFF) run $(ECO_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF)
 
+signoff-spare-top:
+	$(MAKE) --no-print-directory spare-views-top
+	$(SIGNOFF) run $(SPARE_TOP_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SPARE_TOP_SIGNOFF)
+
 clean:
 	rm -rf $(BUILD)/unit $(BUILD)/signoff $(BUILD)/miu_slice $(BUILD)/jubbah_miu $(BUILD)/jubbah_miu_eco $(BUILD)/eco \
-	    $(BUILD)/miu_slice_spare $(BUILD)/jubbah_miu_spare
+	    $(BUILD)/miu_slice_spare $(BUILD)/jubbah_miu_spare $(BUILD)/eco_metal $(BUILD)/jubbah_miu_metal

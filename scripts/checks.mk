@@ -158,8 +158,12 @@ FLAT_TIMING = $(PYTHON) $(CHECKS_DIR)/flat_timing.py --tool '$(PNR_SCRIPT)' --sc
               --max-skew 100 --libs SS $(call kit-libs,SS,$(TIMING_LIB_DIR)) $(MACRO_LIBS) \
               --libs FF $(call kit-libs,FF,$(TIMING_LIB_DIR)) $(MACRO_LIBS)
 
+# A metal-only change names the registers that it put on existing clock
+# leaves, whose leaves are reported apart
+FLAT_LEAF_REGISTERS ?=
+
 check-flat-timing: $(TIMING_LIBS)
-	$(FLAT_TIMING) --top jubbah_miu --signoff $(TOP_SIGNOFF) --block miu_slice=$(SLICE_SIGNOFF) \
+	FLAT_LEAF_REGISTERS='$(FLAT_LEAF_REGISTERS)' $(FLAT_TIMING) --top jubbah_miu --signoff $(TOP_SIGNOFF) --block miu_slice=$(SLICE_SIGNOFF) \
 	    --mode func=$(CHECKS_REPO)/constraints/jubbah_miu_func.sdc \
 	    --mode shift=$(CHECKS_REPO)/constraints/jubbah_miu_shift.sdc \
 	    --skew-clocks func=clk+aclk,jtag_tck --skew-clocks shift=scan_clk,jtag_tck --out $(CHECKS_BUILD)/flat_timing
@@ -320,7 +324,10 @@ GATESIM_RUNS     = $(foreach corner,slow fast,--run tap $(corner) +test=tap \
                        $(foreach quarter,$(GATESIM_QUARTERS),--run fault_walk_$(firstword $(subst :, ,$(quarter))) $(corner) \
                            $(GATESIM_WALK) +fault_walk_first=$(firstword $(subst :, ,$(quarter))) \
                            +fault_walk=$(lastword $(subst :, ,$(quarter))))) \
-                   --run fault_walk none $(GATESIM_WALK) +fault_walk=64
+                   --run fault_walk none $(GATESIM_WALK) +fault_walk=64 $(GATESIM_EXTRA_RUNS)
+
+# A change's own bench tests, given by its release
+GATESIM_EXTRA_RUNS ?=
 
 # Every timing-check miss must lie within a window after a reset edge at
 # the ports, or at a synchronizer first stage, as the list allows.

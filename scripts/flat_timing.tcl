@@ -148,6 +148,51 @@ close $skew_report
 puts [string trimright [read [set handle [open $out/skew.rpt]]]][close $handle]
 
 # ======================================================================
+# Clock leaf of each named register
+# ======================================================================
+
+# A register that a metal-only change put on an existing leaf: the
+# leaf's sinks, their spread and the worst hold slack at the data and
+# scan inputs of its registers
+if {[info exists ::env(FLAT_LEAF_REGISTERS)] && [string trim $::env(FLAT_LEAF_REGISTERS)] ne ""} {
+    set leaf_report [open $out/leaf.rpt w]
+    set all_sinks {}
+    foreach group [setting FLAT_SKEW_CLOCKS] {
+        set all_sinks [dict merge $all_sinks [sink_latencies [get_clocks [split $group +]]]]
+    }
+    foreach register $::env(FLAT_LEAF_REGISTERS) {
+        set clock_pin [get_pins -quiet $register/CLK]
+        if {$clock_pin eq ""} { error "FLAT TIMING FAIL: no register $register" }
+        set leaf [get_nets -of_objects $clock_pin]
+        set latencies {}
+        set worst_hold ""
+        foreach pin [get_pins -of_objects $leaf -filter "direction == input"] {
+            set name [get_full_name $pin]
+            if {![dict exists $all_sinks $name]} continue
+            lappend latencies [dict get $all_sinks $name]
+            set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+            foreach data [get_pins -quiet [list $instance/D $instance/SI]] {
+                set slack [get_property $data slack_min]
+                if {[string is double -strict $slack] && ($worst_hold eq "" || $slack < $worst_hold)} {
+                    set worst_hold $slack
+                }
+            }
+        }
+        if {![llength $latencies] || $worst_hold eq ""} {
+            error "FLAT TIMING FAIL: no timed sink on the leaf of $register"
+        }
+        set sorted [lsort -real $latencies]
+        set own [dict get $all_sinks [get_full_name $clock_pin]]
+        puts $leaf_report [format "leaf %s of %s: %d sinks, latency %.2f to %.2f ps (spread %.2f), register %.2f ps, worst hold %.2f ps" \
+            [get_full_name $leaf] $register [llength $sorted] [lindex $sorted 0] [lindex $sorted end] \
+            [expr {[lindex $sorted end] - [lindex $sorted 0]}] $own $worst_hold]
+        if {$worst_hold < 0} { lappend failures "hold on the leaf of $register [format %.2f $worst_hold] ps" }
+    }
+    close $leaf_report
+    puts [string trimright [read [set handle [open $out/leaf.rpt]]]][close $handle]
+}
+
+# ======================================================================
 # Verdict
 # ======================================================================
 

@@ -25,6 +25,10 @@ METAL_PATCHES ?= $(ECO_PATCHES) $(METAL_REPO)/eco/axil_error/rtl.patch $(METAL_R
 
 .PHONY: metal-sources metal-synth metal-netlist-diff
 
+# The change's bench test on the final netlist, with delays at both
+# corners, beside the TAP and MBIST runs
+METAL_GATESIM_RUNS = $(foreach corner,slow fast,--run axil_error $(corner) +test=axil_error)
+
 # ----------------------------------------------------------------------
 # Patched sources
 # ----------------------------------------------------------------------
@@ -137,3 +141,24 @@ $(METAL_STAMPS)/layout.done: $(METAL_STAMPS)/layout.key
 	@touch $@
 
 metal-layout: $(METAL_STAMPS)/layout.done
+
+# The level flow's view stage on the changed database, with its order on
+# the flow's finish stage cut, as for the spare stages
+metal-views: metal-layout
+	$(MAKE) --no-print-directory -f $(METAL_REPO)/flow/flow.mk LEVEL=jubbah_miu WORK_HOME=$(METAL_HOME) $(SPARE_TOP_SLICE) \
+	    -o $(METAL_HOME)/stamps/finish.done views
+
+metal: metal-synth metal-layout metal-views
+
+# ----------------------------------------------------------------------
+# The change against its prediction, after sign-off
+# ----------------------------------------------------------------------
+
+METAL_SIGNOFF_OUT ?= $(METAL_REPO)/build/signoff/jubbah_miu_metal
+
+.PHONY: metal-compare
+metal-compare:
+	$(PYTHON) $(METAL_REPO)/scripts/metal_compare.py --mapping $(METAL_HOME)/metal_mapping.txt \
+	    --changed $(METAL_HOME)/metal_changed.txt --neighbours $(METAL_HOME)/metal_neighbours.txt \
+	    --changes $(METAL_REPORTS)/metal_changes.rpt --wires $(METAL_HOME)/metal_wires.txt \
+	    --report $(METAL_SIGNOFF_OUT)/report.json --out $(METAL_HOME)/metal_compare.txt

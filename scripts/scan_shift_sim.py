@@ -92,6 +92,9 @@ def read_netlist(path, top, blocks):
 # Chain trace, from scan_out back to scan_in
 # ----------------------------------------------------------------------
 
+CHAINED = set()
+
+
 def trace_chain(chain, drivers, flops, blocks):
     start = f"scan_in[{chain}]"
     net = f"scan_out[{chain}]"
@@ -120,6 +123,7 @@ def trace_chain(chain, drivers, flops, blocks):
         elif instance in flops:
             length += 1
             inversions += 1
+            CHAINED.add(instance)
             net = pins.get("SI", "")
         elif BUFFER.match(master):
             net = pins.get("A", "")
@@ -134,10 +138,14 @@ def trace_chain(chain, drivers, flops, blocks):
 def trace_level(path, top, chains, blocks):
     drivers, flops, outputs, scalars = read_netlist(path, top, blocks)
     found = {chain: trace_chain(chain, drivers, flops, blocks) for chain in range(chains)}
+    # Free spare registers stay outside the chains; a spare register that
+    # a change has put to use is on a chain and counts as a scan flop.
     spares = [name for name in flops if SPARE_PREFIX and name.startswith(SPARE_PREFIX)]
+    used = [name for name in spares if name in CHAINED]
     if spares:
-        print(f"{top}: {len(spares)} spare registers ({SPARE_PREFIX}*) stay outside the chains")
-    return found, len(flops) - len(spares), outputs, scalars
+        print(f"{top}: {len(spares) - len(used)} spare registers ({SPARE_PREFIX}*) stay outside the chains, "
+              f"{len(used)} are on them")
+    return found, len(flops) - len(spares) + len(used), outputs, scalars
 
 
 # ----------------------------------------------------------------------
