@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LEV
        WORK_HOME=$(WORK_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
        DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 
-.PHONY: all synth plan floorplan place cts global_route route finish views check image image-routed check-floorplan check-floorplan-fail check-fail check-fail-endpoint check-fail-macro \
+.PHONY: all synth plan floorplan place cts global_route route finish gds-stamp-fail views check image image-routed check-floorplan check-floorplan-fail check-fail check-fail-endpoint check-fail-macro \
         check-fail-supply check-fail-all early signoff macro-power-views check-macro-power \
         check-macro-power-fail equiv equiv-placed clean FORCE
 all: place check image
@@ -183,16 +183,37 @@ route: $(STAMPS)/route.done
 # Final database, parasitics and stream
 # ----------------------------------------------------------------------
 
+# The stream writer dates the library and each cell with the wall clock.
+# The dates are fixed after each write, so that the same layout gives
+# the same bytes and sign-off's record of the stream stays valid.
+GDS_STAMP = $(PYTHON) $(REPO)/scripts/gds_stamp.py
+
 FINISH_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(PRE_FINAL_REPORT_TCL)
 $(eval $(call stage-key,finish,$(FINISH_INPUTS),$(GDS_ALLOW_EMPTY),route))
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.key
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+	$(GDS_STAMP) $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds
 	$(call stage-report,6_final,6_final.odb,6_final.sdc,extracted)
 	@touch $@
 
 finish: $(STAMPS)/finish.done
+
+# The stamp must refuse a file that is not a stream (the level's DEF)
+# and a stream cut short, and leave both as they were.
+STAMP_FAULT = $(REPO)/build/flow_scratch/$(LEVEL)_stamp
+
+gds-stamp-fail:
+	rm -rf $(STAMP_FAULT) && mkdir -p $(STAMP_FAULT)
+	head -c 100000 $(RESULTS)/6_final.def > $(STAMP_FAULT)/def.gds
+	head -c 100000 $(RESULTS)/6_final.gds > $(STAMP_FAULT)/cut.gds
+	cp $(STAMP_FAULT)/def.gds $(STAMP_FAULT)/def.gds.before
+	cp $(STAMP_FAULT)/cut.gds $(STAMP_FAULT)/cut.gds.before
+	! $(GDS_STAMP) $(STAMP_FAULT)/def.gds
+	! $(GDS_STAMP) $(STAMP_FAULT)/cut.gds
+	cmp $(STAMP_FAULT)/def.gds $(STAMP_FAULT)/def.gds.before
+	cmp $(STAMP_FAULT)/cut.gds $(STAMP_FAULT)/cut.gds.before
 
 # ----------------------------------------------------------------------
 # Views for the level above

@@ -18,6 +18,9 @@ ECO_LOGS     = $(ECO_HOME)/logs/asap7/jubbah_miu/base
 ECO_STAMPS   = $(ECO_HOME)/stamps
 ECO_CONFIG   = signoff/jubbah_miu_eco.toml
 
+# Fixed dates in each stream written, as in the level flow
+GDS_STAMP   ?= $(PYTHON) $(ECO_REPO)/scripts/gds_stamp.py
+
 # The frozen top of release 1.2, which the ECO starts from
 FROZEN_RESULTS = $(ECO_REPO)/build/jubbah_miu/results/asap7/jubbah_miu/base
 
@@ -81,6 +84,7 @@ $(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.key
 	    || { tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1; }
 	cp $(FROZEN_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
+	$(GDS_STAMP) $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_REPO)/flow/common/stage_report.tcl RUN_LOG_NAME_STEM=6_final_report \
 	    STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc STAGE_NAME=6_final STAGE_TREE=1 STAGE_PARASITICS=extracted \
 	    STAGE_SPEF=6_final.spef > /dev/null

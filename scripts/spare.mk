@@ -16,6 +16,7 @@ SPARE_SCRIPT = $(SPARE_REPO)/flow/common/spare_cells.tcl
 SPARE_MIX    = $(SPARE_REPO)/flow/common/spare_mix.txt
 SPARE_PLAN   = $(SPARE_REPO)/scripts/spare_plan.py
 SPARE_TIES   = $(SPARE_REPO)/scripts/spare_ties.py
+GDS_STAMP   ?= $(PYTHON) $(SPARE_REPO)/scripts/gds_stamp.py
 
 # Tie levels come from the typical LVT views of the kit
 SPARE_LIB    = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t
@@ -81,6 +82,7 @@ $$(SPARE_HOME_$(1))/stamps/layout.done: $$(SPARE_HOME_$(1))/stamps/layout.key
 	grep -q '^SPARE STAGE:' $$(SPARE_HOME_$(1))/logs/asap7/$(1)/base/6_0_spare.log
 	cp $$(SPARE_START_$(1))/6_final.sdc $$(SPARE_RESULTS_$(1))/6_final.sdc
 	$$(SPARE_ORFS_$(1)) do-6_report do-gds
+	$$(GDS_STAMP) $$(SPARE_RESULTS_$(1))/6_1_merged.gds $$(SPARE_RESULTS_$(1))/6_final.gds
 	$$(SPARE_ORFS_$(1)) run RUN_SCRIPT=$$(SPARE_REPO)/flow/common/stage_report.tcl RUN_LOG_NAME_STEM=6_final_report \
 	    STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc STAGE_NAME=6_final STAGE_TREE=1 STAGE_PARASITICS=extracted \
 	    STAGE_SPEF=6_final.spef > /dev/null
