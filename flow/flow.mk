@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LEV
        WORK_HOME=$(WORK_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
        DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 
-.PHONY: all synth plan floorplan place cts global_route route finish gds-stamp-fail views check image image-routed check-floorplan check-floorplan-fail check-fail check-fail-endpoint check-fail-macro \
+.PHONY: all macro-lefs synth plan floorplan place cts global_route route finish gds-stamp-fail views check image image-routed check-floorplan check-floorplan-fail check-fail check-fail-endpoint check-fail-macro \
         check-fail-supply check-fail-all early signoff macro-power-views check-macro-power \
         check-macro-power-fail equiv equiv-placed clean FORCE
 all: place check image
@@ -46,18 +46,36 @@ all: place check image
 # folder reuses the stages.
 # $(call stage-key,STAGE,FILES,SETTINGS,AFTER)
 define stage-key
-$(STAMPS)/$(1).key: FORCE | $(foreach stage,$(4),$(STAMPS)/$(stage).done)
+$(STAMPS)/$(1).key: FORCE | $(FILE_LEFS) $(foreach stage,$(4),$(STAMPS)/$(stage).done)
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(sort $(2)); echo '$(strip $(3))'; } | sed 's|$(REPO)/||g; s|$(WORK_HOME)/||g' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
 # ----------------------------------------------------------------------
+# Macro abstracts of the level
+# ----------------------------------------------------------------------
+
+# The top reads its own copy of the register file's LEF (FILE_LEFS).
+# Every stage key waits for the copy, since every stage from synthesis
+# on reads it, and the stages that start from a database of another
+# home (ECO, spares) ask for it with macro-lefs.
+ifneq ($(FILE_LEFS),)
+FILE_LEF_SCRIPT = $(FLOW_DIR)/$(LEVEL)/file_lef.py
+
+$(FILE_LEFS): $(FILE_LEF_DIR)/%.lef: $(ASAP7_DIR)/lef/%.lef $(FILE_LEF_SCRIPT)
+	$(PYTHON) $(FILE_LEF_SCRIPT) --start $(FILE_LEF_START) --lef $< --out $@
+	@touch $@
+endif
+
+macro-lefs: $(FILE_LEFS)
+
+# ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
 
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
-SYNTH_INPUTS  = $(VERILOG_FILES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl $(SYNTH_LIBS)
+SYNTH_INPUTS  = $(VERILOG_FILES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl $(SYNTH_LIBS) $(FILE_LEFS)
 $(eval $(call stage-key,synth,$(SYNTH_INPUTS),$(SYNTH_DONT_USE) $(SYNTH_KEEP_REGISTERS) $(SYNTH_EFFORT) $(TOOL_THREADS)))
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.key

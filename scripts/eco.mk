@@ -78,6 +78,7 @@ $(ECO_STAMPS)/layout.key: FORCE
 
 $(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.key
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	$(ECO_FLOW) macro-lefs
 	cp $(FROZEN_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_start.odb
 	cp $(FROZEN_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_start.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco ECO_START_STEM=6_0_eco_start > /dev/null \

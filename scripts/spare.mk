@@ -70,6 +70,7 @@ $$(SPARE_HOME_$(1))/stamps/layout.key: FORCE
 
 $$(SPARE_HOME_$(1))/stamps/layout.done: $$(SPARE_HOME_$(1))/stamps/layout.key
 	mkdir -p $$(SPARE_RESULTS_$(1)) $$(SPARE_REPORTS_$(1))
+	$$(SPARE_FLOW) LEVEL=$(1) WORK_HOME=$$(SPARE_HOME_$(1)) macro-lefs
 	$$(PYTHON) $$(SPARE_TIES) --mix $$(SPARE_MIX) --libs $$(SPARE_LIBS) --out $$(SPARE_HOME_$(1))/spare_ties.tsv
 	$$(PYTHON) $$(SPARE_PLAN) --def $$(SPARE_START_$(1))/6_final.def --lef $$(SPARE_LEFS) --mix $$(SPARE_MIX) \
 	    --ties $$(SPARE_HOME_$(1))/spare_ties.tsv --distance $$(SPARE_DISTANCE_$(1)) --spread $$(SPARE_SPREAD) \

@@ -41,11 +41,11 @@ SLICE_FAST_LIB  ?= $(SLICE_VIEWS)/miu_slice_fast.lib
 # legal access (over 1,100 M4 spacing faults that the router could not
 # clear). The layout reads a copy whose bars and M4 obstruction start
 # 0.24 um from that edge; the file has no layout of its own to differ.
+# The level flow writes the copy (file_lef.py) ahead of its first stage.
 FILE_NAMES      = fakeregfile_128x64
+FILE_LEF_START  = 0.24
 FILE_LEF_DIR    = $(or $(WORK_HOME),$(REPO_DIR)/build/$(DESIGN_NAME))/macros
 FILE_LEFS       = $(foreach macro,$(FILE_NAMES),$(FILE_LEF_DIR)/$(macro).lef)
-FILE_LEF_MAKE  := $(foreach macro,$(FILE_NAMES),$(shell python3 $(LEVEL_DIR)/file_lef.py --start 0.24 \
-                     --lef $(ASAP7_DIR)/lef/$(macro).lef --out $(FILE_LEF_DIR)/$(macro).lef))
 FILE_LIBS       = $(foreach macro,$(FILE_NAMES),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
 
 export ASAP7_USE_VT    = LVT SLVT
