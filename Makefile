@@ -29,6 +29,7 @@ include scripts/images.mk
 include scripts/eco.mk
 include scripts/spare.mk
 include scripts/spare_checks.mk
+include scripts/gds_layers.mk
 include scripts/metal.mk
 
 # ----------------------------------------------------------------------
@@ -205,7 +206,8 @@ METAL_CHECKS = SLICE_SIGNOFF=$(SPARE_SLICE_SIGNOFF) TOP_SIGNOFF=$(METAL_SIGNOFF)
                CHECKS_SOURCES=$(METAL_SOURCES) TOP_SIGNOFF_CONFIG=$(REPO)/$(METAL_CONFIG) \
                GATESIM_EXTRA_RUNS='$(METAL_GATESIM_RUNS)' \
                FLAT_LEAF_REGISTERS="$$(awk '$$1 == "clock" { printf "%s ", $$2 }' $(METAL_REPORTS)/metal_changes.rpt)" \
-               SPARE_CHECK_TOP_DEF=$(METAL_RESULTS)/6_final.def \
+               GDS_BEFORE=$(SPARE_RESULTS_jubbah_miu)/6_final.gds GDS_AFTER=$(METAL_RESULTS)/6_final.gds \
+               GDS_LAYERS_OUT=$(METAL_HOME)/gds_layers.tsv \
                HANDOFF_RESULTS_miu_slice=$(SPARE_RESULTS_miu_slice) HANDOFF_VIEWS_miu_slice=$(SPARE_HOME_miu_slice)/views \
                HANDOFF_RESULTS_jubbah_miu=$(METAL_RESULTS) HANDOFF_VIEWS_jubbah_miu=$(METAL_HOME)/views \
                HANDOFF_SLICE_VIEWS='$(MAKE) --no-print-directory spare-views-slice' \
@@ -226,6 +228,7 @@ signoff:
 	    SIGNOFF_CONFIG=$(METAL_CONFIG) BAD_POWER=$(BUILD)/flow_scratch/jubbah_miu_metal_instances_kit_power.tsv
 	$(MAKE) checks checks-fail check-pin-order check-pin-order-fail route-overflow \
 	    check-spares check-spares-fail spare-mapping metal-checks $(METAL_CHECKS)
+	$(LEVEL_FLOW) LEVEL=miu_slice gds-stamp-fail
 	$(MAKE) handoff handoff-fail $(METAL_CHECKS)
 
 # The two lines run side by side, and each of their steps one stage at a

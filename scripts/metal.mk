@@ -18,6 +18,7 @@ METAL_REPORTS  = $(METAL_HOME)/reports/asap7/jubbah_miu/base
 METAL_LOGS     = $(METAL_HOME)/logs/asap7/jubbah_miu/base
 METAL_STAMPS   = $(METAL_HOME)/stamps
 METAL_CONFIG   = signoff/jubbah_miu_metal.toml
+GDS_STAMP     ?= $(PYTHON) $(METAL_REPO)/scripts/gds_stamp.py
 
 # Release 1.3's patch set, then the STATUS.axil_error patch set
 METAL_PATCHES ?= $(ECO_PATCHES) $(METAL_REPO)/eco/axil_error/rtl.patch $(METAL_REPO)/eco/axil_error/bench.patch \
@@ -54,7 +55,8 @@ metal-synth: metal-sources
 
 metal-netlist-diff: metal-synth
 	$(PYTHON) $(METAL_REPO)/scripts/netlist_diff.py --before $(ECO_HOME)/synth/jubbah_miu.v \
-	    --after $(METAL_HOME)/synth/jubbah_miu.v | tee $(METAL_HOME)/netlist_diff.txt
+	    --after $(METAL_HOME)/synth/jubbah_miu.v --cone u_axil_regs.axil_error_q u_axil_regs.write_error_clear_q \
+	    | tee $(METAL_HOME)/netlist_diff.txt
 
 # ----------------------------------------------------------------------
 # Metal-only change on the routed top of release 1.4
@@ -79,6 +81,9 @@ METAL_LEFS       = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.
 METAL_BOTTOM_LAYER ?= M2
 METAL_TOP_LAYER    ?= M3
 
+# Layers of the pin access over a used spare, whose wires give way
+METAL_ACCESS_LAYERS ?= M1 M2
+
 
 METAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(METAL_REPO)/flow/jubbah_miu/config.mk WORK_HOME=$(METAL_HOME) \
@@ -87,7 +92,7 @@ METAL_RUN  = $(METAL_ORFS) run METAL_PLAN=$(METAL_HOME)/metal_plan.txt \
              METAL_ASSIGNMENT=$(METAL_HOME)/metal_assignment.tsv METAL_CHANGED=$(METAL_HOME)/metal_changed.txt \
              METAL_WIRES=$(METAL_HOME)/metal_wires.txt METAL_NEIGHBOURS=$(METAL_HOME)/metal_neighbours.txt \
              METAL_CHANGES=$(METAL_REPORTS)/metal_changes.rpt METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) \
-             METAL_TOP_LAYER=$(METAL_TOP_LAYER)
+             METAL_TOP_LAYER=$(METAL_TOP_LAYER) METAL_ACCESS_LAYERS='$(METAL_ACCESS_LAYERS)'
 
 METAL_LAYOUT_INPUTS = $(METAL_START)/6_final.odb $(METAL_START)/6_final.sdc $(METAL_START)/6_final.def \
                       $(METAL_SPARE_LIST) $(METAL_SCRIPT) $(METAL_ROUTE) $(METAL_FINISH) $(METAL_MAPPING) \
@@ -106,11 +111,12 @@ endef
 # prediction that the routing is held to.
 $(METAL_STAMPS)/plan.key: FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(METAL_LAYOUT_INPUTS); echo '$(TOOL_THREADS)'; } | sed 's|$(METAL_REPO)/||g' > $@.new
+	@{ sha256sum $(METAL_LAYOUT_INPUTS); echo '$(TOOL_THREADS) $(METAL_ACCESS_LAYERS)'; } | sed 's|$(METAL_REPO)/||g' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "metal plan: inputs changed"; fi
 
 $(METAL_STAMPS)/plan.done: $(METAL_STAMPS)/plan.key
 	mkdir -p $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS)
+	$(MAKE) --no-print-directory -f $(METAL_REPO)/flow/flow.mk LEVEL=jubbah_miu WORK_HOME=$(METAL_HOME) macro-lefs
 	cp $(METAL_START)/6_final.odb $(METAL_RESULTS)/6_0_metal_start.odb
 	cp $(METAL_START)/6_final.sdc $(METAL_RESULTS)/6_0_metal_start.sdc
 	$(call metal-session,$(METAL_SCRIPT),6_0_metal_plan,METAL_PHASE=plan)
@@ -134,6 +140,7 @@ $(METAL_STAMPS)/layout.done: $(METAL_STAMPS)/layout.key
 	grep -h '^METAL ' $(METAL_LOGS)/6_0_metal_route.log $(METAL_LOGS)/6_0_metal_finish.log
 	cp $(METAL_START)/6_final.sdc $(METAL_RESULTS)/6_final.sdc
 	$(METAL_ORFS) do-6_report do-gds
+	$(GDS_STAMP) $(METAL_RESULTS)/6_1_merged.gds $(METAL_RESULTS)/6_final.gds
 	$(METAL_ORFS) run RUN_SCRIPT=$(METAL_REPO)/flow/common/stage_report.tcl RUN_LOG_NAME_STEM=6_final_report \
 	    STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc STAGE_NAME=6_final STAGE_TREE=1 STAGE_PARASITICS=extracted \
 	    STAGE_SPEF=6_final.spef > /dev/null
@@ -162,3 +169,8 @@ metal-compare:
 	    --changed $(METAL_HOME)/metal_changed.txt --neighbours $(METAL_HOME)/metal_neighbours.txt \
 	    --changes $(METAL_REPORTS)/metal_changes.rpt --wires $(METAL_HOME)/metal_wires.txt \
 	    --report $(METAL_SIGNOFF_OUT)/report.json --out $(METAL_HOME)/metal_compare.txt
+
+# Checks of the change: the spare coverage with the used spares, the
+# layers that the change respins, and the change against its prediction
+.PHONY: metal-checks
+metal-checks: check-spares-metal check-spares-fail-metal gds-layers gds-layers-fail metal-compare

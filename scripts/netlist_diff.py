@@ -67,11 +67,62 @@ def type_counts(cells):
     return Counter(kind for kind, pins in cells.values())
 
 
+# ----------------------------------------------------------------------
+# Cone of new registers
+# ----------------------------------------------------------------------
+
+# The cells that a change needs alone: the fan-in of the new registers'
+# data inputs, back to registers and ports, less every cell that also
+# serves other logic
+def exclusive_cone(cells, aliases, names):
+    driver = {}
+    loads = {}
+    for name, (kind, pins) in cells.items():
+        for pin, net in pins.items():
+            net = aliases.get(net, net)
+            if pin in OUTPUT_PINS:
+                driver[net] = name
+            else:
+                loads.setdefault(net, []).append(name)
+    registers = [name for name in cells if REGISTER.match(cells[name][0]) and any(part in name for part in names)]
+    if len(registers) != len(names):
+        fail(f"{len(registers)} registers match {' '.join(names)}")
+    cone = set()
+    frontier = [aliases.get(cells[name][1].get("D", ""), cells[name][1].get("D", "")) for name in registers]
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        if net in seen or net not in driver or REGISTER.match(cells[driver[net]][0]):
+            seen.add(net)
+            continue
+        seen.add(net)
+        cone.add(driver[net])
+        frontier += [aliases.get(net, net) for pin, net in cells[driver[net]][1].items() if pin not in OUTPUT_PINS]
+    changed = True
+    while changed:
+        changed = False
+        for name in sorted(cone):
+            outputs = [aliases.get(net, net) for pin, net in cells[name][1].items() if pin in OUTPUT_PINS]
+            if any(load not in cone and load not in registers for net in outputs for load in loads.get(net, [])):
+                cone.discard(name)
+                changed = True
+    return registers, sorted(cone)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Cells that differ between two synthesized netlists")
     parser.add_argument("--before", required=True, help="netlist of the frozen RTL")
     parser.add_argument("--after", required=True, help="netlist of the patched RTL")
+    parser.add_argument("--cone", nargs="+", default=[], help="names of the change's new registers")
     args = parser.parse_args()
+
+    if args.cone:
+        cells, aliases = read_netlist(args.after)
+        registers, cone = exclusive_cone(cells, aliases, args.cone)
+        print(f"cone_registers {len(registers)}")
+        print(f"cone_cells {len(cone)}")
+        for name in registers + cone:
+            print(f"cone_cell {cells[name][0]} {name}")
 
     after_cells = read_netlist(args.after)[0]
     before = type_counts(read_netlist(args.before)[0])

@@ -47,7 +47,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 134
+max    = 79
 
 # ----------------------------------------------------------------------
 # Modes

@@ -572,6 +572,7 @@ proc over_spare {net windows} {
     set walk  [odb::dbWireShapeItr]
     $walk begin [$net getWire]
     while {[$walk next $shape]} {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni $::access_layers} { continue }
         foreach window $windows {
             lassign $window x1 y1 x2 y2
             if {[$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
@@ -582,6 +583,7 @@ proc over_spare {net windows} {
     return 0
 }
 
+set access_layers $::env(METAL_ACCESS_LAYERS)
 set windows {}
 dict for {name inst} $spare_of {
     set box [$inst getBBox]
