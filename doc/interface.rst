@@ -289,7 +289,8 @@ rules below.
    ignored.
 4. A byte is written only where its ``axil_wstrb`` bit is 1.
 5. An address that names no register gets SLVERR (10). A read returns 0, and
-   a write changes nothing.
+   a write changes no register. Either sets ``STATUS.axil_error``
+   (section 4.5).
 6. A write to a read-only register gets OKAY and changes nothing. Reserved
    bits read 0 and ignore writes.
 7. A write to CTRL or to a REGION register is in effect in BLOCK_MODE, in
@@ -298,8 +299,8 @@ rules below.
    write by one ``aclk`` cycle, in which the block-mode vector is compiled.
 8. The order between a read and a write that are outstanding at the same
    time is free. A read of a register that such a write changes returns the
-   old or the new value. The STATUS clear is the exception, with the exact
-   outcome that section 4.4 gives.
+   old or the new value. The sticky STATUS flags are the exception, with the
+   exact outcomes that sections 4.4 and 4.5 give.
 
 4.2 Registers
 -------------
@@ -310,11 +311,12 @@ The registers are listed in the following table, where ``n`` runs from 0 to
 ===============  ==============  ======  ===========  =====================================
 Offset           Name            Access  Reset        Cleared by
 ===============  ==============  ======  ===========  =====================================
-0x000            ID              RO      0x4D49_0101
+0x000            ID              RO      0x4D49_0102
 0x004            CTRL            RW      0x0000_0000  ``rst_axil_n``, ``rst_core_n``
 0x008            STATUS          RO      0x0000_0001  bit by bit, as listed below
                                  W1C
-                                 bit 2
+                                 bits 2
+                                 and 5
 0x00C            BLOCK_MODE      RO      0x0000_0000  ``rst_axil_n``, ``rst_core_n``
 0x010            MBIST_FAIL      RO      0x0000_0000  ``jtag_trst_n``, start of a test
 0x100 + 4n       REGIONn         RW      0x0000_0000  ``rst_axil_n``, ``rst_core_n``
@@ -330,8 +332,8 @@ table.
 Register    Bits    Field             Meaning
 ==========  ======  ================  ====================================================
 ID          31:16   ``part``          0x4D49
-ID          15:0    ``revision``      0x0101 from release 1.3; 0x0100 in releases 1.0 to
-                                      1.2
+ID          15:0    ``revision``      0x0102 from release 1.5, 0x0101 in releases 1.3 and
+                                      1.4, 0x0100 in releases 1.0 to 1.2
 CTRL        0       ``default_mode``  mode of blocks that no enabled region covers,
                                       0 fine, 1 coarse
 BLOCK_MODE  15:0    ``block_mode``    bit ``b`` is the mode of 4 KB block ``b``
@@ -353,6 +355,9 @@ Bit   Field              Meaning                                                
 3     ``mbist_busy``     a test is pending or running                                live
 4     ``mbist_done``     the last test has finished                                  ``jtag_trst_n``,
                                                                                      start of a test
+5     ``axil_error``     an access to an unmapped address got SLVERR (sticky)        ``rst_axil_n``,
+                                                                                     ``rst_core_n``, a
+                                                                                     write of 1
 ====  =================  ==========================================================  ======================
 
 The fields of REGIONn are given in the following table.
@@ -409,6 +414,48 @@ is. A clearing write whose address and data were both accepted before
 ``rst_axil_n`` fell still clears the flag, even where the fall cuts off its
 response. One whose later half is accepted at the edge of the fall may or
 may not clear it. The clear is specified with ``test_mode`` at 0.
+
+4.5 Clearing axil_error
+-----------------------
+
+``STATUS.axil_error`` is set when the register file answers an access with
+SLVERR, so software can tell that an access to an unmapped address was lost
+without checking every response. The flag lies in the ``aclk`` domain, and
+every edge named in this section is an ``aclk`` rising edge. The set edge
+of a read is the edge at which its address is accepted, which is also the
+edge at which ``axil_rvalid`` rises with SLVERR. The set edge of a write is
+the edge at which the write takes effect in the register file, one ``aclk``
+cycle before the edge at which ``axil_bvalid`` rises with SLVERR. SLVERR
+responses and their timing are those of section 4.1.
+
+A write to STATUS with ``axil_wstrb[0]`` = 1 and data bit 5 = 1 clears the
+flag at the edge at which the write takes effect, the clear edge, one
+``aclk`` cycle before the edge at which ``axil_bvalid`` rises for the write.
+This is also the clear edge of section 4.4. A write with data bit 5 = 0 or
+with ``axil_wstrb[0]`` = 0 changes nothing. Bits 2 and 5 are cleared
+independently, and a write with both bits set clears both at its clear
+edge. ``rst_axil_n`` and ``rst_core_n`` clear the flag together with CTRL,
+and after either reset it reads 0, whatever access was in flight when the
+reset was asserted.
+
+Since the block takes one write at a time, a set and a clear can meet at
+one edge only when a read of an unmapped address is accepted at the clear
+edge. The outcome of a set and a clear is given in the following table.
+
+=====================================  ======================================
+Set edge                               Flag after the clear edge
+=====================================  ======================================
+before the clear edge                  0, the error is cleared
+the clear edge                         1, the set wins
+after the clear edge                   1 from the set edge on
+=====================================  ======================================
+
+A read of STATUS returns the flag as it stood before the edge at which the
+read's address is accepted. A read accepted at a set edge or at the clear
+edge therefore does not see that set or that clear, and a read accepted at
+a later edge does. For a write, the first read that sees its set or its
+clear is one accepted at the edge at which ``axil_bvalid`` rises for the
+write, or later.
 
 5 TAP and MBIST
 ===============
@@ -832,5 +879,5 @@ free (section 4.1).
 -----------------------
 
 An address outside 0x000 to 0x013 and 0x100 to 0x11F is unmapped. A read
-of it returns 0 with SLVERR, and a write to it changes nothing and returns
-SLVERR.
+of it returns 0 with SLVERR, and a write to it changes no register and
+returns SLVERR. Either sets ``STATUS.axil_error`` (section 4.5).
