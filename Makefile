@@ -48,7 +48,7 @@ ci: ci-tools
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
 
 ci-function:
-	$(CI_LINE) lock model-test unit check-xprop check-xprop-fail bench eco-bench spare-bench
+	$(CI_LINE) lock model-test unit check-xprop check-xprop-fail bench eco-bench spare-bench metal-bench
 
 # The top's chain comes first, since it is the longer. The placed top
 # keeps the held pin order.
