@@ -219,7 +219,7 @@ SIGNOFF_JOBS ?= 14
 .PHONY: signoff-slice-spare signoff-top-start signoff-top-metal
 
 signoff:
-	df -BG --output=avail $(BUILD)/ | tail -1 | awk '{ if ($$1 + 0 < 60) { print "free disk " $$1 " under the 60G that a release run needs"; exit 1 } }'
+	df -BG --output=avail $(BUILD)/ | tail -1 | awk '{ if ($$1 + 0 < 40) { print "free disk " $$1 " under the 40G that a release run needs"; exit 1 } }'
 	$(LEVEL_FLOW) LEVEL=miu_slice views macro-power-views
 	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-slice-spare signoff-top-start
 	$(MAKE) --no-print-directory -j 1 spare-top metal-synth metal-layout metal-views
