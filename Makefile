@@ -224,6 +224,12 @@ signoff:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-slice-spare signoff-top-start
 	$(MAKE) --no-print-directory -j 1 spare-top metal-synth metal-layout metal-views
 	$(SIGNOFF) run $(METAL_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(METAL_SIGNOFF)
+	$(MAKE) --no-print-directory release-checks
+
+# The project's checks and the hand-off views of release 1.5, after both
+# sign-off runs
+.PHONY: release-checks
+release-checks:
 	$(LEVEL_FLOW) LEVEL=jubbah_miu check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/jubbah_miu_metal \
 	    SIGNOFF_CONFIG=$(METAL_CONFIG) BAD_POWER=$(BUILD)/flow_scratch/jubbah_miu_metal_instances_kit_power.tsv
 	$(MAKE) checks checks-fail check-pin-order check-pin-order-fail route-overflow \

@@ -35,6 +35,24 @@ jubbah_miu_eco,setup_slack_ns,0.08
 jubbah_miu_eco,synth_cells,32168
 jubbah_miu_eco,timed_endpoints,47544
 jubbah_miu_eco,wire_length_um,923434
+jubbah_miu_metal,bench_power_window_end_ns,5194
+jubbah_miu_metal,bench_power_window_start_ns,1460
+jubbah_miu_metal,bench_read_latency_cycles,12
+jubbah_miu_metal,bench_tile_2d_pct,99
+jubbah_miu_metal,bench_unit_stride_pct,99
+jubbah_miu_metal,cell_area_um2,7918.72
+jubbah_miu_metal,core_area_um2,157727
+jubbah_miu_metal,die_area_um2,159612
+jubbah_miu_metal,excepted_endpoints,156
+jubbah_miu_metal,exceptions,15
+jubbah_miu_metal,hold_slack_ns,0.005257
+jubbah_miu_metal,max_delays_ns,0.909
+jubbah_miu_metal,period_ns,0.909
+jubbah_miu_metal,power_mw,117.546
+jubbah_miu_metal,setup_slack_ns,0.079065
+jubbah_miu_metal,synth_cells,32269
+jubbah_miu_metal,timed_endpoints,47552
+jubbah_miu_metal,wire_length_um,925450
 jubbah_miu_spare,bench_power_window_end_ns,5194
 jubbah_miu_spare,bench_power_window_start_ns,1460
 jubbah_miu_spare,bench_read_latency_cycles,12
