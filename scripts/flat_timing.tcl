@@ -172,9 +172,9 @@ if {[info exists ::env(FLAT_LEAF_REGISTERS)] && [string trim $::env(FLAT_LEAF_RE
             lappend latencies [dict get $all_sinks $name]
             set instance [string range $name 0 [expr {[string last / $name] - 1}]]
             foreach data [get_pins -quiet [list $instance/D $instance/SI]] {
-                set slack [get_property $data slack_min]
-                if {[string is double -strict $slack] && ($worst_hold eq "" || $slack < $worst_hold)} {
-                    set worst_hold $slack
+                set pin_slack [get_property $data slack_min]
+                if {[string is double -strict $pin_slack] && ($worst_hold eq "" || $pin_slack < $worst_hold)} {
+                    set worst_hold $pin_slack
                 }
             }
         }
