@@ -263,10 +263,12 @@ check-current-balance-fail:
 # ======================================================================
 
 # Read from the logs: the flow's last summary of each level, and the
-# congestion tables of the ECO's and the spare stages' incremental routes.
+# congestion tables of the ECO's, the spare stages' and the metal-only
+# change's incremental routes.
 ROUTE_OVERFLOW  = $(PYTHON) $(CHECKS_DIR)/route_overflow.py
 ECO_ROUTE_LOG  ?= $(CHECKS_REPO)/build/jubbah_miu_eco/logs/asap7/jubbah_miu/base/6_0_eco.log
 SPARE_ROUTE_LOG = $(CHECKS_REPO)/build/$(1)_spare/logs/asap7/$(1)/base/6_0_spare.log
+METAL_ROUTE_LOG = $(CHECKS_REPO)/build/jubbah_miu_metal/logs/asap7/jubbah_miu/base/6_0_metal_route.log
 
 route-overflow:
 	$(ROUTE_OVERFLOW) --logs $(CHECKS_REPO)/build/miu_slice/logs --line '$(PNR_OVERFLOW_LINE)' --label miu_slice
@@ -274,6 +276,7 @@ route-overflow:
 	$(ROUTE_OVERFLOW) --log $(ECO_ROUTE_LOG) --line '$(PNR_CONGESTION_TOTAL)' --label jubbah_miu_eco
 	$(ROUTE_OVERFLOW) --log $(call SPARE_ROUTE_LOG,miu_slice) --line '$(PNR_CONGESTION_TOTAL)' --label miu_slice_spare
 	$(ROUTE_OVERFLOW) --log $(call SPARE_ROUTE_LOG,jubbah_miu) --line '$(PNR_CONGESTION_TOTAL)' --label jubbah_miu_spare
+	$(ROUTE_OVERFLOW) --log $(METAL_ROUTE_LOG) --line '$(PNR_CONGESTION_TOTAL)' --label jubbah_miu_metal
 
 # ======================================================================
 # Top bench on the final netlists of both levels

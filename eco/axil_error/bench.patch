@@ -37,7 +37,20 @@ diff --git a/tb/jubbah_miu_tb.sv b/tb/jubbah_miu_tb.sv
      if (ambiguous_window) ambiguous_new_mode = 16'h0;
      else block_mode = 16'h0;
    endfunction
-@@ -1617,6 +1620,7 @@
+@@ -1393,9 +1396,10 @@
+     axil_reset_event = 1'b0;
+   end
+ 
+-  // The handshake outputs fall with rst_axil_n
++  // The handshake outputs fall with rst_axil_n. With gate delays they are
++  // sampled once the settling time has passed.
+   always @(negedge rst_axil_n) begin
+-    #(0.001);
++    #(0.001 + settle_ps / 1000.0);
+     if (axil_checks && {axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid} !== 5'b0)
+       fail($sformatf("AXI4-Lite handshake outputs %b (awready, wready, arready, bvalid, rvalid) after rst_axil_n fell",
+                      {axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid}));
+@@ -1617,6 +1621,7 @@
      axil_read(address, data, response, aborted);
      if (aborted) fail($sformatf("AXI4-Lite read of %03h aborted", address));
      else begin
@@ -45,7 +58,7 @@ diff --git a/tb/jubbah_miu_tb.sv b/tb/jubbah_miu_tb.sv
        if (response !== expected_response)
          fail($sformatf("rresp %b for a read of %03h, expected %b", response, address, expected_response));
        if (data !== expected) fail($sformatf("register %03h reads %08h, expected %08h", address, data, expected));
-@@ -1626,8 +1630,10 @@
+@@ -1626,8 +1631,10 @@
    function automatic void model_register_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
      logic [31:0] merged;
      address[1:0] = 2'b00;
@@ -56,7 +69,7 @@ diff --git a/tb/jubbah_miu_tb.sv b/tb/jubbah_miu_tb.sv
      end else if (address == REG_CTRL) begin
        if (strobe[0]) model_default_mode = data[0];
      end else if (address >= REG_REGION && address < REG_REGION + 12'h020 && address[1:0] == 2'b00) begin
-@@ -1666,7 +1672,7 @@
+@@ -1666,7 +1673,7 @@
      start = axil_read_start_cycle;
      if (aborted) return;
      if (response !== RESP_OKAY) fail($sformatf("rresp %b for STATUS", response));
@@ -65,7 +78,7 @@ diff --git a/tb/jubbah_miu_tb.sv b/tb/jubbah_miu_tb.sv
                  alias_flag(compile_block_mode(model_regions, model_default_mode)), 1'b0};
      if ((data & 32'hFFFF_FFFE) !== expected)
        fail($sformatf("STATUS reads %08h, expected %08h apart from idle", data, expected));
-@@ -2296,9 +2302,9 @@
+@@ -2296,9 +2303,9 @@
      logic [63:0] op;
      descriptor_t d;
      int          index;
@@ -78,7 +91,7 @@ diff --git a/tb/jubbah_miu_tb.sv b/tb/jubbah_miu_tb.sv
      vector_checking = 1'b1;
      vector_read_index = 0;
      vector_write_index = 0;
-@@ -2546,7 +2552,7 @@
+@@ -2546,7 +2553,7 @@
      longint      cooperate;
      descriptor_t d;
  
@@ -87,7 +100,7 @@ diff --git a/tb/jubbah_miu_tb.sv b/tb/jubbah_miu_tb.sv
      program_table('0, 1'b1);
      preload();
      index = 0;
-@@ -2777,7 +2783,7 @@
+@@ -2777,7 +2784,7 @@
      check_all_registers();
  
      // Compiled table against the model's vectors
@@ -96,7 +109,7 @@ diff --git a/tb/jubbah_miu_tb.sv b/tb/jubbah_miu_tb.sv
      for (int t = 0; t < 32; t++) begin
        for (int n = 0; n < 8; n++) regions[n] = table_vectors[t][64 + 32 * n +: 32];
        program_table(regions, table_vectors[t][320]);
-@@ -2999,7 +3005,8 @@
+@@ -2999,7 +3006,8 @@
      if (data[2] !== expected)
        fail($sformatf("STATUS.wr_last_error %b, expected %b: order %0d, flag %0d before, check %0d and read %0d from clear",
                       data[2], expected, order, flag_before, seen_check - seen_clear, axil_ar_edge - seen_clear));
@@ -106,7 +119,7 @@ diff --git a/tb/jubbah_miu_tb.sv b/tb/jubbah_miu_tb.sv
      if ((data & 32'hFFFF_FFFA) !== others)
        fail($sformatf("STATUS reads %08h, expected %08h apart from bits 2 and 0", data, others));
      $display("status_clear: phase %0d, order %0d, gap %0d, flag %0d before, check %0d and read %0d edges from the clear: %b",
-@@ -3161,6 +3168,301 @@
+@@ -3161,6 +3169,301 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -408,7 +421,7 @@ diff --git a/tb/jubbah_miu_tb.sv b/tb/jubbah_miu_tb.sv
    // Test: resets
    // ----------------------------------------------------------------------
  
-@@ -3952,7 +4254,7 @@
+@@ -3952,7 +4255,7 @@
    logic [23:0] address_vectors [0:4095];
  
    task automatic check_address_map();
@@ -417,7 +430,7 @@ diff --git a/tb/jubbah_miu_tb.sv b/tb/jubbah_miu_tb.sv
      for (int s = 0; s < SECTORS; s++) begin
        if (address_vectors[s] !== {fine_index(12'(s)), coarse_index(12'(s))})
          fail($sformatf("bench address map differs from the model at sector %03h", s));
-@@ -3978,11 +4280,14 @@
+@@ -3978,11 +4281,14 @@
        "tap":            test_tap();
        "mbist_fault":    test_mbist_fault();
        "status_clear":   test_status_clear();
