@@ -219,7 +219,7 @@ SIGNOFF_JOBS ?= 14
 .PHONY: signoff-slice-spare signoff-top-start signoff-top-metal
 
 signoff:
-	df -BG --output=avail $(BUILD)/ | tail -1 | awk '{ if ($$1 + 0 < 40) { print "free disk " $$1 " under the 40G that a release run needs"; exit 1 } }'
+	mkdir -p $(BUILD) && df -BG --output=avail $(BUILD)/ | tail -1 | awk '{ if ($$1 + 0 < 40) { print "free disk " $$1 " under the 40G that a release run needs"; exit 1 } }'
 	$(LEVEL_FLOW) LEVEL=miu_slice views macro-power-views
 	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-slice-spare signoff-top-start
 	$(MAKE) --no-print-directory -j 1 spare-top metal-synth metal-layout metal-views
@@ -235,6 +235,10 @@ release-checks:
 	$(MAKE) checks checks-fail check-pin-order check-pin-order-fail route-overflow \
 	    check-spares check-spares-fail spare-mapping metal-checks $(METAL_CHECKS)
 	$(LEVEL_FLOW) LEVEL=miu_slice gds-stamp-fail
+	$(MAKE) --no-print-directory release-handoff
+
+.PHONY: release-handoff
+release-handoff:
 	$(MAKE) handoff handoff-fail $(METAL_CHECKS)
 
 # The two lines run side by side, and each of their steps one stage at a

@@ -481,3 +481,41 @@ A metal-only change that uses spares does the following.
 The slice is one layout, so a change made with the slice's spares reaches
 all four slice instances alike. A fix meant for one slice alone must be made
 with the top's spares.
+
+10 Metal-Only Change of Release 1.5
+===================================
+
+Release 1.5 changes the top in metal and vias alone: it adds
+``STATUS.axil_error`` and the ID revision 0x0102 (Jubbah-MIU Interface,
+section 4.5) on 18 spares of clusters 02 and 03, at the register file by the
+south edge. Every cell, tap and filler keeps its place and size, and the
+slice keeps its release 1.4 layout. The change uses no new port, so the pin
+order, the abstract and the Liberty arcs of the ports are those of release
+1.4. The masks that differ from release 1.4 are V1 to V6 and M2 to M7; the
+base layers, M1, M8, M9 and V7 to V9 are unchanged (Jubbah-MIU
+Specification, section 15.5).
+
+Two spare registers now hold the flag and write data bit 5. Each is a sink
+of the ``aclk`` leaf nearest to it and a cell of a top scan chain, which
+grows by one register each, so the chain lengths of the test patterns
+change: the chains through ``write_word_q[6]`` and ``region_limit_q[12]``
+hold one register more. A test program must shift the new lengths.
+
+A next metal-only change follows section 9, with these additions from this
+one.
+
+1. Run ``make metal-plan`` with the change stated in a copy of
+   ``flow/jubbah_miu/metal_axil_error.tcl``: it writes the plan, the
+   mapping report with the chosen spares and the predicted wires, and the
+   lists of nets to route, before any routing.
+2. Derive the ``nets_rerouted`` bound from those lists, and put it with the
+   used spare registers into the change's sign-off configuration.
+3. The routing holds every other wire as fixed shapes. Where the router
+   finds no access to a spare's pins, the nets with M1 or M2 wiring over the
+   used spares give way, as here.
+4. Start from release 1.5's database and its list of free spares
+   (``metal_spares_free.txt`` of the change's build), not from release 1.4's.
+
+The register file's strip has no whole free cluster within 45 um any more,
+so the next change there uses the 34 free spares left in clusters 02 and 03
+or longer wires from clusters 04 and 08.

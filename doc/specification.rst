@@ -1274,3 +1274,288 @@ in the slice and 9.2 uW at the top (four slices included), the spares'
 leakage and the wires of the nets that the router moved, since the spares
 do not switch. The slice's hold at FF fell by 0.9 ps where the tie nets run
 beside paths from its input ports.
+
+15 Metal-Only Change of Release 1.5
+===================================
+
+Release 1.5 is the routed top of release 1.4 with one functional change made
+in metal and vias alone, on spare cells that release 1.4 placed. It adds the
+sticky flag ``STATUS.axil_error`` and the ID revision 0x0102 (Jubbah-MIU
+Interface, sections 4.3 and 4.5). Every cell, spare, tap and filler of
+release 1.4 keeps its place and size, and the slice keeps its release 1.4
+database and stream. The RTL, reference model and testbench changes are a
+second patch set in ``eco/axil_error/``, which make applies to a copy after
+release 1.3's. The frozen RTL, constraints and flow still rebuild releases
+1.2 to 1.4.
+
+15.1 Logic
+----------
+
+The change is made of the parts in the following table. Every term comes
+from a register output, a port buffer, a cell of release 1.3's ECO or the
+next state of a response register, so the script checks each source's type
+and connections before it uses it.
+
+=============================  ==============================================================
+Part                           Function
+=============================  ==============================================================
+``write_error_clear``          new register, write data bit 5, loaded with the other write
+                               data bits through an ``AO32`` enable mux, as bit 2 is
+clear                          release 1.3's terms of a committing write to word 2, with
+                               word bit 9 low, ``axil_wstrb[0]`` = 1 and data bit 5 set
+write set                      the AND of the three terms of ``bresp_q[1]``'s next state:
+                               commit out of reset, and the two SLVERR terms
+read set                       the inverse of the B input of ``rresp_q[1]``'s next state,
+                               low exactly for an accepted unmapped read out of reset
+``axil_error``                 new register: set by either response, else kept unless the
+                               clear or the reset, so a set wins
+``rdata_q[5]`` value           the flag, for an accepted read of word 2, ORed into the
+                               bit's read value
+ID bit 1                       release 1.3's ID cells move from ``rdata_q[0]`` to
+                               ``rdata_q[1]``, and ``rdata_q[0]`` takes its release 1.2
+                               next state again
+=============================  ==============================================================
+
+Both registers are needed because nothing held write data bit 5 and no
+register held the flag. Release 1.3's clear of ``wr_last_error`` shares
+the write's decode with the new clear, and a write of both bits clears
+both.
+
+15.2 Cells and Spares
+---------------------
+
+``make metal-netlist-diff`` compares the synthesized netlists of release 1.3's
+and release 1.5's RTL. The flat netlist grows by 101 cells, two of them
+registers, but synthesis maps the whole top afresh, so about 700 cells change
+type far from the change. The cells that the change needs alone are the
+fan-in of the two new registers that serves nothing else: the two registers
+and six gates (``OA33x2``, ``AOI21x1``, two ``INVx1`` and two ``AO32x1``),
+with the read mux of bit 5 widened in shared logic. Rewritten for the spare
+mix, the change takes the 18 spares of the following table.
+
+==================  =====  ================================================================
+Type                Count  Use
+==================  =====  ================================================================
+``SDFHx1``          2      the two registers
+``INVx1``           3      the registers' true outputs (the scan register has only QN),
+                           and address bit 3 inverted
+``AO32x1``          2      the enable mux of data bit 5, and the flag into bit 5's read
+                           value
+``NAND3x1``         2      the write set, inverted, and the flag's next state
+``NOR2x1``          1      byte strobe 0 and data bit 5
+``AND5x1``          1      the clear
+``OR3x1``           1      reset, flag or clear, inverted keep term
+``OR5x1``           1      address bits 2, 4, 5 and 6 and the read gate
+``NOR3x1``          1      the read of word 2
+``BUFx2``           1      buffer of port ``axil_wdata[5]``, as bit 2 has
+``HB4xp67``         2      hold buffers ahead of both registers' data inputs
+``HB1xp67``         1      hold buffer ahead of bit 5's read mux
+==================  =====  ================================================================
+
+The three hold buffers follow release 1.3's ECO, in which a port path
+through two cells missed hold at the fast corner by 15 ps. The ID move needs
+no spare.
+
+``scripts/spare_mapping.py`` chose the spares on release 1.4's database
+before the layout run, by the method of section 14: six in cluster 02 and
+twelve in cluster 03, the two clusters nearest the register file. The
+longest new wire was predicted at 76.8 um (the write set into the flag's
+next state, cluster 02 to cluster 03), 911 um in all, centre to centre.
+
+15.3 Clock and Scan of the Spare Registers
+------------------------------------------
+
+Each spare register takes the ``aclk`` leaf with the sink nearest to it,
+since both registers belong to the register file's domain (Jubbah-MIU
+Interface, section 4.5). ``write_error_clear`` (``spare_c02_00_sdfhx1``)
+joins ``clknet_leaf_0__06096_`` and ``axil_error`` (``spare_c03_00_sdfhx1``)
+joins ``clknet_leaf_3__06096_``. Each register also joins the scan chain of
+the nearest register on its leaf whose output feeds one scan input: after
+``write_word_q[6]`` and after ``region_limit_q[12]``, with their scan
+enables, so two chains grow by one register each. The project's scan check
+traces every chain again and counts the two spare registers as chain
+registers.
+
+This is the cost that section 14.3 stated for a spare register. Each leaf
+gains one sink and is routed afresh on M2 and M3 (section 15.4), and the
+flat timing check reports each leaf's latency spread and the worst hold at
+its registers, given in the following table at FF (release 1.4 from its
+R20 database, release 1.5 from R22).
+
+========================  ========================  ========================
+Figure at FF              Release 1.4               Release 1.5
+========================  ========================  ========================
+leaf 0 sinks, latency     21, 267.8 to 269.0 ps     22, 268.9 to 275.2 ps
+leaf 0 worst hold         +15.11 ps func,           +13.28 ps func,
+                          +5.26 ps shift            +0.65 ps shift
+leaf 3 sinks, latency     24, 265.9 to 268.2 ps     25, 266.3 to 269.2 ps
+leaf 3 worst hold         +16.47 ps                 +16.58 ps
+========================  ========================  ========================
+
+Leaf 0 reaches 36 um further, to cluster 02, on thinner metal than its
+first route, so its sinks clock up to 6 ps later. Its worst hold is the
+path from port ``axil_awaddr[6]`` to ``write_word_q[4]`` in shift mode,
+which keeps +0.65 ps, and the top's flat hold at FF in shift mode is that
+path. The spare register itself is the leaf's latest sink and launches the
+scan hop into ``write_word_q[5]``.
+
+15.4 Routing and Targets
+------------------------
+
+``flow/jubbah_miu/metal_axil_error.tcl`` states the change, applies the
+mapping's choice and writes the design; ``metal_route.tcl`` routes in a
+scratch session read from that DEF, in which every other routed net is made
+special with its wires and vias as special shapes, so the router moves
+none of them; ``metal_finish.tcl`` copies the new wiring into the database
+and writes the lists of used and free spares. No cell is added, removed,
+moved or resized, and fillers and taps are untouched.
+
+With every other wire held, the router left 4 violations on M2 at the
+pins of two cluster 03 spares (``OR3x1`` and ``AND5x1``) with layers M2 to
+M3, 4 with M2 to M4 and 9 with M1 to M3: their pins lie a track apart
+under signal wires that pass over the cluster. The nets with M1 or M2
+wiring over a used spare therefore give way and are routed again with the
+change, on its layers; clock nets are held. The stage lists them before
+routing. With them, M2 and M3 route the change clean, so the change's
+routing layers are M2 and M3 alone, with the vias from M1 pins.
+
+The goals of the change's sign-off configuration are given in the following
+table. The bound on rerouted nets was derived from the stage's lists before
+the routing: 53 nets whose pins change (43 nets of the plan, 4 tie nets that
+the used inputs leave, and the clock leaf, scan enable and scan net of each
+register) and 26 neighbours.
+
+===================  =====  ================================================================
+Figure               Bound  Basis
+===================  =====  ================================================================
+``cells_added``      0      the change only reconnects placed spares
+``cells_removed``    0      no cell is removed
+``cells_resized``    0      no cell changes its drive
+``cells_moved``      0      no cell moves
+``nets_rerouted``    79     53 changed nets and 26 neighbours over the used spares
+===================  =====  ================================================================
+
+The ``[frozen]`` table holds the ports, pin shapes, pin order, outline,
+base layers, placement and clock tree of release 1.4's final top. Only the
+two spare registers are excepted, since they join the ``aclk`` tree.
+
+15.5 Masks
+----------
+
+``scripts/gds_layers.py`` compares release 1.4's top stream with release
+1.5's layer by layer (``make gds-layers``), each flattened with the slices
+merged. The layers that differ are the masks that the change respins, given
+in the following table from run R22, with the shapes of each layer in both
+streams and the polygons of their XOR.
+
+=======  =====  =============  =============  ============
+Layer    Name   Shapes 1.4     Shapes 1.5     XOR polygons
+=======  =====  =============  =============  ============
+20/0     M2     3,365,783      3,368,333      1,058
+21/0     V1     13,885,175     13,885,215     336
+25/0     V2     1,687,658      1,689,620      1,901
+30/0     M3     2,615,753      2,617,690      989
+35/0     V3     825,294        824,876        211
+40/0     M4     1,325,484      1,324,825      115
+45/0     V4     616,146        616,052        49
+50/0     M5     747,322        747,143        34
+55/0     V5     169,892        169,858        19
+60/0     M6     207,867        207,824        11
+65/0     V6     160,535        160,534        3
+70/0     M7     27,421         27,421         2
+=======  =====  =============  =============  ============
+
+Twelve of the stream's 44 layers differ, the 12 masks from V1 to M7.
+
+Every base layer (well, fin, gate, active, the local interconnect, V0, the
+threshold layers and M1) and M8, M9 and V7 to V9 are unchanged. The
+change's new wiring lies on M2 and M3 with V1 and V2. M4 to M7 and V3 to V6
+differ because 42 of the 79 routed nets had wiring there in release 1.4
+(23 changed nets, the two ``aclk`` leaves and both scan enables among them,
+and 19 neighbours), which the change routed afresh on M2 and M3. A trial that kept the wiring of the nets that
+only gain pins and routed their new branches alone did not close: the
+router took that wiring, held as the nets' own special shapes, as fixed
+metal and found no access to 22 pins (run record R21). Respinning M4 to M7
+is therefore the cost of the method, not of the change's wiring, and a
+later change can lower it with a branch router.
+
+15.6 Measured Figures
+---------------------
+
+The change's figures are given in the following table, from the release run
+R22 (``make signoff`` on a clean clone), which gave SIGNOFF PASS for the
+changed top with the release bars and the ``[frozen]`` table. The start
+column is release 1.4's top, as R20 signed it off. Setup is at SS, hold at
+the worst corner of both modes.
+
+=============================  ==============  ==============
+Figure                         Start (R20)     R22
+=============================  ==============  ==============
+``cells_added``                                0
+``cells_removed``, resized,                    0, 0, 0
+moved
+``nets_rerouted``                              78 (bound 79)
+setup slack, SS                +79.1 ps        +79.1 ps
+hold slack, SS                 +26.3 ps        +26.3 ps
+hold slack, FF func            +8.7 ps         +8.7 ps
+hold slack, FF shift           +7.9 ps         +5.3 ps
+flat hold, FF shift            +4.05 ps        +0.65 ps
+clock skew at registers        36.7 ps         36.7 ps
+power                          117.54 mW       117.55 mW
+leakage                        131.0 uW        131.0 uW
+IR drop (sign-off)             1.394%          1.394%
+DRC markers of stock classes   227,566         227,563
+spares used                                    18 of 1,326
+=============================  ==============  ==============
+
+Both hold figures at FF in shift mode fell on the path from
+``axil_awaddr[6]`` to ``write_word_q[4]``, whose leaf the change reroutes
+(section 15.3).
+
+15.7 Spares After the Change
+----------------------------
+
+The change used 6 spares of cluster 02 and 12 of cluster 03, and 1,308 of
+the top's 1,326 spares (tie cells aside) are free for the next change, as
+``reports/asap7/jubbah_miu/base/metal_spares_free.txt`` of the change's
+build lists them. Cluster 02 has no free ``SDFHx1``, ``AO32x1``, ``BUFx2``,
+``HB4xp67`` or ``NAND3x1`` left, and cluster 03 none of ten types (``SDFHx1``,
+``AO32x1``, ``AND5x1``, ``OR3x1``, ``OR5x1``, ``NAND3x1``, ``NOR2x1``,
+``INVx1``, ``HB1xp67`` and ``HB4xp67``). Neither cluster is whole any more,
+so the 1,286 logic cells of the register file's strip at the south edge no
+longer have a whole free cluster within the stated 45 um; the nearest whole
+clusters (04 and 08) lie up to 81.3 um away. The other 49 clusters are whole
+and free, and every other logic cell keeps its cover. A next change in the
+register file can still use the 34 free spares of clusters 02 and 03, or
+the strong buffer of a whole cluster for the longer wire.
+
+16 Change Record
+================
+
+Each release and its reason are listed in the following table. The runs
+named are those whose records give the release's figures.
+
+=======  ==========================================================  =============================================
+Release  Change                                                      Reason
+=======  ==========================================================  =============================================
+1.0      Both levels from RTL to GDS, signed off with the release    first hand-off of the block
+         bars on clean clones (runs R11 and R12), with the
+         AXI4-Lite reset synchronizer of the top (run R10)
+1.1      The top's setup margin restored at its cause, with          the input hold margin of run R10 had cut the
+         ``scan_en`` timed over its shift period in the flow, and    top's setup slack from +48.0 to +30.8 ps, and
+         the final-netlist MBIST and TAP simulations run with        three bench checks were stricter than the
+         delays at both corners (runs R13 and R14)                   interface
+1.2      The clock pins of the top's eight register files padded to  an early register file clock gave the worst
+         their aim after the clock tree is built (run R15)           skew across the levels (80.0 ps at SS) and
+                                                                     cost setup on the worst paths
+1.3      A functional ECO on the routed top of release 1.2. A write  the flag could be cleared only by a core
+         of 1 to bit 2 clears ``STATUS.wr_last_error``, and the ID   reset
+         reads 0x4D49_0101 (run R18)
+1.4      Spare cells in the base layers of both levels, with no      a later fix can be made in metal alone
+         change of function (run R20)
+1.5      ``STATUS.axil_error`` (bit 5), set by a SLVERR response     software can tell that an access to an
+         and cleared by a write of 1 and by ``rst_axil_n`` and       unmapped address was lost without polling
+         ``rst_core_n``, and the ID reads 0x4D49_0102, as a change   every response
+         in metal on the spares of release 1.4 (Jubbah-MIU
+         Interface, section 4.5)
+=======  ==========================================================  =============================================

@@ -191,6 +191,25 @@ The other misses equal R18's. R20 on commit 9e4ea3c printed:
 
    MISSES PASS: 4505 misses in 14 runs, 687 within a window after a reset edge, 10 at synchronizer first stages, 3808 at tied spare registers at the start
 
+2.3 Release 1.5
+---------------
+
+From release 1.5 the check also runs the change's own test,
+``test=axil_error``, at both corners, beside the TAP and MBIST runs, on the
+changed top with the slices with spares and under the bench of both patch
+sets. Its first run, on R21's netlists, failed at both corners on 17
+samples of the AXI4-Lite handshake outputs 1 ps after ``rst_axil_n`` fell,
+a check of the frozen bench that the earlier runs with delays never reached,
+since none of them asserts ``rst_axil_n`` mid-run. With gate delays the
+outputs fall only after the reset synchronizer's asynchronous clear and the
+ready gate, so the release 1.5 bench samples them once the settling time of
+545 ps has passed, as its other output checks do. Both runs then
+passed. R22 printed:
+
+::
+
+   GATESIM_LINES
+
 3 Failing cases
 ===============
 

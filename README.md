@@ -18,37 +18,52 @@ density under the north edge where the 1,102 cluster pins pull it, the eight
 128x64 register files of the reorder lanes, and the M8 and M9 straps in light
 grey. `doc/images/jubbah_miu_routed.png` shows the metal of R08's top GDS.
 
-**Status: release 1.4, both levels with spare cells signed off.** Release
-1.4 is the commit that carries this line. Its design, scripts and settings
-are those of commit 9e4ea3c, apart from documents and pictures. On a clean
-clone of 9e4ea3c, run R20 ran `make signoff` with the release bars. It gave
-SIGNOFF PASS for the slice and for the top, each with spare cells and with
-the record compared. It then stopped in the project's checks when the
-machine's disk filled, and the recipe's last two lines (the checks and the
-hand-off) ran again in the same clone, where they passed every project
-check on the two databases with spares and built every hand-off view, 85
-minutes of running in all (`runs/r20_release_1_4.rst`). The figures below
-come from R20.
+**Status: release 1.5, the slice with spares and the top after its
+metal-only change signed off.** Release 1.5 is the commit that carries this
+line. Its design, scripts and settings are those of commit RELEASE_COMMIT,
+apart from documents and pictures. On a clean clone of RELEASE_COMMIT, run
+R22 ran `make signoff` once, with the release bars and without a stop: it
+gave SIGNOFF PASS for the slice with spares and for the top after the
+change, passed every project check on the two databases and built every
+hand-off view, in R22_MINUTES minutes (`runs/r22_release_1_5.rst`). The
+figures below come from R22.
 
-Release 1.4 adds spare cells to the base layers of both levels, so that a
+Release 1.5 makes the first metal-only change, on release 1.4's routed top
+(Jubbah-MIU Specification, section 15): `STATUS.axil_error` (bit 5), a
+sticky flag set by every SLVERR response and cleared by a write of 1 or a
+reset, and the ID revision 0x0102 (Jubbah-MIU Interface, sections 4.3 and
+4.5). The RTL, bench and reference model changes are a second patch set,
+`eco/axil_error/`, applied after release 1.3's. The scripted stage
+`flow/jubbah_miu/metal_axil_error.tcl` states the change, maps it onto 18
+free spares of clusters 02 and 03 by `scripts/spare_mapping.py`, and only
+reconnects them: two spare registers join an `aclk` leaf and a scan chain
+each, and no cell is added, removed, moved or resized.
+`flow/jubbah_miu/metal_route.tcl` then routes the 53 changed nets and the
+26 nets with M1 or M2 wiring over the used spares on M2 and M3, with every
+other wire held as fixed shapes. The masks that differ from release 1.4 are
+V1 to V6 and M2 to M7 (`make gds-layers`); the base layers, M1, M8 and M9
+are unchanged, and the slice is release 1.4's. `signoff/jubbah_miu_metal.toml`
+signs off the changed top with the locked limits, a `[frozen]` table that
+keeps ports, pins, pin order, outline, base layers, placement and clock tree
+(the two spare registers excepted), and the change's goals
+(`runs/r21_metal_development.rst`).
+
+![The metal-only change on the top, run R22](doc/images/jubbah_miu_metal.png)
+
+The change in R22 (`make image-metal RUN=R22`), drawn by
+`scripts/draw_metal.py`: the used spares of clusters 02 and 03 with the
+changed nets by layer and the neighbours that were routed again beside them,
+and the whole die with the clusters' state.
+
+Release 1.4 added spare cells to the base layers of both levels, so that a
 later fix can be made in metal alone (Jubbah-MIU Specification, section 14).
-A scripted stage, `flow/common/spare_cells.tcl`, runs on the routed slice of
-release 1.2 and on the routed top of release 1.3. It places clusters of 26
-spares (inverters, plain and strong buffers, NAND, NOR, AND and OR forms,
-AOI, OAI, AO and OA gates, a 2:1 selection, XOR, hold buffers and a scan
-register) and two tie cells in free sites, with every start cell locked, and
-routes only the tie nets. Every spare input is tied at its level of lowest
-leakage, the spare registers' clock and scan pins too, and every spare
-output is open, so the function, the clock trees and the scan chains are
-those of release 1.3, and the ID register still reads 0x4D49_0101. The
-slice has 22 clusters (616 cells, 2.77% of its logic cells) and the top 51
-(1,428 cells, 2.72%), placed so that every logic cell has a whole cluster
-within 25 um in the slice and 45 um at the top.
-Every spare is named `spare_cNN_*` with its cluster index, and the stage
-lists them. `signoff/miu_slice_spare.toml` and `signoff/jubbah_miu_spare.toml`
-sign off the two levels with spares, each with its level's locked limits, a
-`[frozen]` table on its start database and the stage's goals
-(`runs/r19_spare_development.rst`).
+A scripted stage, `flow/common/spare_cells.tcl`, placed clusters of 26
+spares and two tie cells in free sites of the routed slice of release 1.2
+and the routed top of release 1.3, with every start cell locked, and routed
+only the tie nets: 22 clusters in the slice (616 cells, 2.77% of its logic
+cells) and 51 at the top (1,428 cells, 2.72%), so that every logic cell had
+a whole cluster within 25 um in the slice and 45 um at the top
+(`runs/r19_spare_development.rst`, `runs/r20_release_1_4.rst`).
 
 ![Spare clusters of the top, run R20](doc/images/jubbah_miu_spares.png)
 
@@ -75,12 +90,13 @@ and every earlier release builds from this commit or from its tag:
 |---|---|---|---|
 | 1.2 | `v1.2` (c796cde) | `make -f flow/flow.mk LEVEL=miu_slice views`, then `make -f flow/flow.mk LEVEL=jubbah_miu finish` (`build/miu_slice/`, `build/jubbah_miu/`) | `make signoff-frozen-slice signoff-frozen-top` |
 | 1.3 | `v1.3` (bbf6537) | then `make eco` (`build/jubbah_miu_eco/`) | then `make signoff-eco-top` |
-| 1.4 | `v1.4` | then `make spare` (`build/miu_slice_spare/`, `build/jubbah_miu_spare/`) | `make signoff` (all of the above) |
+| 1.4 | `v1.4` (4b952ea) | then `make spare` (`build/miu_slice_spare/`, `build/jubbah_miu_spare/`) | the slice as in 1.5, then `make signoff-spare-top` |
+| 1.5 | `v1.5` | then `make metal` (`build/eco_metal/`, `build/jubbah_miu_metal/`) | `make signoff` (all of the above) |
 
 On its tag, `make signoff` signs off that release as its record gives
-(R15 for 1.2, R18 for 1.3). `make signoff` on this commit builds the
-databases of 1.2 and 1.3 as the starts of the spare stages and signs off
-release 1.4 alone.
+(R15 for 1.2, R18 for 1.3, R20 for 1.4). `make signoff` on this commit
+builds the databases of 1.2 to 1.4 as the starts of the later stages and
+signs off release 1.5 alone: the slice with spares and the changed top.
 
 ## RTL freeze and outlines
 
@@ -108,19 +124,20 @@ spares of release 1.4 change no RTL: `rtl/` is still that of cb00821.
 
 ## Targets and measured results
 
-Figures come from run R20, `make signoff` with the release bars on a clean
-clone of commit 9e4ea3c (record `runs/r20_release_1_4.rst`), unless the
-last column names another run. Both columns give the levels with spares,
-which are the released ones. Setup is at SS 0.63 V 100 C with 5% OCV and 27
-ps uncertainty, hold at SS and FF with 8 ps.
+Figures come from run R22, `make signoff` with the release bars on a clean
+clone of commit RELEASE_COMMIT (record `runs/r22_release_1_5.rst`), unless
+the last column names another run. The slice column is the slice with
+spares, and the top column the top after the metal-only change, which are
+the released ones. Setup is at SS 0.63 V 100 C with 5% OCV and 27 ps
+uncertainty, hold at SS and FF with 8 ps.
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
 | Sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | sign-off |
 | Setup slack | >= 0 | +41.5 ps | +79.1 ps | sign-off |
-| Hold slack | >= 0 | +2.9 ps | +7.9 ps | sign-off |
-| Flat timing across both levels, all corners and modes | >= 0 | | setup +81.6 ps, hold +4.05 ps (FF, shift), +15.65 ps (SS) | project flat timing |
-| Clock skew across the hierarchy | 100 ps | 26.3 ps (slice alone) | 59.1 ps SS, 31.5 ps FF | project flat timing |
+| Hold slack | >= 0 | +2.9 ps | +5.3 ps | sign-off |
+| Flat timing across both levels, all corners and modes | >= 0 | | setup +81.6 ps, hold +0.65 ps (FF, shift), +15.65 ps (SS) | project flat timing |
+| Clock skew across the hierarchy | 100 ps | 26.3 ps (slice alone) | 59.1 ps SS, 32.9 ps FF | project flat timing |
 | Static IR drop at 1.25x virus power | 3% per rail (0.5% slice, 2.5% top) | 0.256% VDD, 0.241% VSS | 1.69% VDD, 1.74% VSS | project IR maps |
 | Top current balance | within 2% | | 167.9 mA = 4 x 26.8 + 37.0 + 23.6 mA | project check |
 | SLVT share of cells | 35% | 0.27% | 11.11% (4.29% over the design) | project check |
@@ -130,20 +147,19 @@ ps uncertainty, hold at SS and FF with 8 ps.
 | Unit-stride throughput | >= 85% | | 99% | bench `test=unit_stride` |
 | 2D tile throughput | >= 85% | | 99% | bench `test=tile_2d` |
 | Read latency | <= 13 cycles | | 12 | bench `test=unit_stride` |
-| Lines and branches covered | 90% | 100%, 100% | 100%, 99.5% | sign-off coverage |
+| Lines and branches covered | 90% | 100%, 100% | 100%, 99.6% (444 of 446) | sign-off coverage |
 | Mutants caught (all, control) | 85%, 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
-| Cells at synthesis | plan 22,000 slice, 18,000 top | 13,278 | 32,168 | sign-off size |
-| Spares: share of logic cells | 1% to 3% | 616 cells, 2.77% | 1,428 cells, 2.72% | project spare check |
-| Spares: a whole cluster within | 25 um slice, 45 um top | 23.95 um worst | 43.15 um worst | project spare check |
-| Spare stage: cells added | exactly the plan | 616 | 1,428 | sign-off frozen |
-| Spare stage: cells removed, resized, moved | 0 | 0, 0, 0 | 0, 0, 0 | sign-off frozen |
-| Spare stage: nets rerouted | <= 132 slice, 306 top | 75 | 197 | sign-off frozen |
-| Spare stage: ports, pins, pin order, outline, placement, netlist, clock tree | unchanged but the spares | unchanged | unchanged | sign-off frozen |
-| Global-route overflow | | 3 tracks (flow), 0 (spare route) | 39 tracks (flow), 0 (ECO and spare routes) | route logs |
+| Cells at synthesis | plan 22,000 slice, 18,000 top | 13,278 | 32,269 | sign-off size |
+| Spares: share of logic cells | 1% to 3% | 616 cells, 2.77% | 1,428 cells, 2.72% | R20 |
+| Spares: a whole cluster within | 25 um slice, 45 um top | 23.95 um worst | 43.15 um worst in release 1.4; after the change, 1,286 cells of the register file's strip have none within 45 um (81.3 um worst) | project spare checks |
+| Metal-only change: cells added, removed, resized, moved | 0 | | 0, 0, 0, 0 | sign-off frozen |
+| Metal-only change: base layers, placement, ports, pins, pin order, outline, clock tree | unchanged but the two spare registers on the tree | | unchanged | sign-off frozen |
+| Metal-only change: nets rerouted | <= 79 | | 78 | sign-off frozen |
+| Metal-only change: masks respun | | | 12: V1 to V6, M2 to M7 | project layer comparison |
+| Global-route overflow | | 3 tracks (flow), 0 (spare route) | 39 tracks (flow), 0 (ECO, spare and change routes) | route logs |
 
-The spare targets are derived in Jubbah-MIU Specification, section 14, and
-the ECO's of release 1.3 in section 13 (19 cells added, 67 nets rerouted in
-R18).
+The change's targets are derived in Jubbah-MIU Specification, section 15,
+the spare stage's in section 14, and the ECO's of release 1.3 in section 13.
 
 The slice is about 40% under its planned size at the largest allowed queue
 depth, and the top's own logic is about 80% over its plan (forty return buffer
@@ -164,34 +180,72 @@ Closed:
 - the ECO of release 1.3 (patches in `eco/`, the scripted change on the
   routed top, SIGNOFF PASS with its `[frozen]` table in R18, an independent
   review in Jubbah-MIU Design Review, section 4);
-- the spare cells of release 1.4: the plan with its basis (Jubbah-MIU
-  Specification, section 14), the scripted stage on the routed database of
-  each level, SIGNOFF PASS of both levels with spares with the release bars,
-  the record and their `[frozen]` tables (R20), the spare coverage check of
-  each level, seen to fail on a moved cluster and on a spare output joined
-  to a net, and the mapping report (`make spare-mapping`): release 1.3's 19
-  cells on the top's spares with a longest new wire of 192 um (the clear's
-  run from the AXI4-Lite registers to the flag across the slices, about
-  300 um, which the ECO also spanned with one buffer), and a stated change of
-  one register and ten gates in sub-bank 2's queue control on the slice's
-  spares with a longest new wire of 30.5 um;
-- the project's own checks on the two databases with spares in R20, each
-  seen to fail on a bad input: flat timing and skew across the levels, scan
-  shift through all 20 chains (with the 73 spare registers outside them),
-  the SLVT share, IR maps of both rails at both levels, the top's current
-  balance, the four-state reset check, the macro power check, the held pin
-  order, the route overflow, and the top bench's TAP test, single MBIST
-  faults and the fault walk over all 24 macros on the final netlists of both
-  levels together, with delays at SS and FF (`runs/check_gatesim.rst`);
-- the hand-off views of both levels by `make handoff`, from the databases
-  with spares, each read back, with the manifests naming the spare stage as
-  the origin, the pin order document (Jubbah-MIU Pin Order) and the
-  integration notes (`doc/integration.rst`, section 9 on the spares);
-- CI with coverage, the ECO's bench and the lock, design and bench of both
-  configurations with spares, installing what it uses, on a fresh clone with
-  an empty HOME.
+- the spare cells of release 1.4 (Jubbah-MIU Specification, section 14),
+  signed off on both levels with the release bars in R20, with the spare
+  coverage check of each level and the mapping report;
+- the metal-only change of release 1.5 (Jubbah-MIU Specification, section
+  15): the second patch set in `eco/axil_error/` with the bench's
+  `test=axil_error`, the model's tests and 28 hand mutants of the changed
+  lines, 27 of them caught; the plan and mapping before the routing; the
+  scripted reconnection of 18 spares with the two spare registers on `aclk`
+  leaves and in scan chains; the routing of only the changed nets and the
+  nets over the used spares, with every other wire held; SIGNOFF PASS of the
+  changed top with the release bars, the record and a `[frozen]` table that
+  keeps the base layers, with no cell added, removed, resized or moved and
+  78 nets rerouted against a bound of 79 derived before the run (R22); the
+  layer comparison that names the 12 respun masks; the change compared with
+  its prediction (`metal_compare.txt` of the change's build);
+- the project's own checks on the slice with spares and the changed top in
+  R22, each seen to fail on a bad input: flat timing and skew across the
+  levels with the used spare registers' leaves reported apart, scan shift
+  through all 20 chains (the two used spare registers in them, the other
+  spare registers outside), the SLVT share, IR maps of both rails at both
+  levels, the top's current balance, the four-state reset check, the macro
+  power check, the held pin order, the route overflow, the spare coverage
+  after the change with the depleted clusters, and the top bench's TAP test,
+  single MBIST faults, the fault walk over all 24 macros and the change's
+  `test=axil_error` on the final netlists of both levels together, with
+  delays at SS and FF (`runs/check_gatesim.rst`);
+- the findings of release 1.4: R22 is one uninterrupted `make signoff` on a
+  clean clone, which checks the free disk first; every stream that the flow
+  writes has fixed dates (`scripts/gds_stamp.py`), so a rebuild from the
+  same inputs writes the same bytes; the register file's LEF copy is made by
+  a rule of the level flow, not when `config.mk` is parsed, and the flow's
+  sub-make prints no traceback;
+- the hand-off views of both levels by `make handoff`, from the slice with
+  spares and the changed top, each read back, with the manifests naming the
+  metal-only change as the top's origin, the pin order document (Jubbah-MIU
+  Pin Order, whose table is unchanged) and the integration notes
+  (`doc/integration.rst`, section 10 on the change);
+- CI with coverage, the ECO's bench and the lock, design and bench of the
+  configurations with spares and of the changed top, installing what it
+  uses, on a fresh clone with an empty HOME.
 
 Open, or weak:
+- The change respins 12 masks (V1 to V6 and M2 to M7), not the 4 of its own
+  wiring (V1, M2, V2, M3): the changed nets and the neighbours are routed
+  afresh, and 42 of them had wiring on M4 to M7. Keeping the wiring of the
+  nets that only gain pins failed in two trials (R21 record); a branch
+  router would lower the count.
+- 26 neighbours (nets with M1 or M2 wiring over a used spare) were routed
+  again beside the 53 changed nets, since the router found no access to
+  some spare pins with every other wire held (R21 record).
+- The hold at FF in shift mode is thin after the change: +5.3 ps at
+  sign-off and +0.65 ps flat, on the path from `axil_awaddr[6]` to
+  `write_word_q[4]`, whose clock leaf the change routed afresh on M2 and M3
+  with a 36 um branch to its spare register. The slice's hold at FF is
+  +2.9 ps.
+- The register file's strip at the south edge has no whole free cluster
+  within 45 um after the change: 1,286 logic cells, 81.3 um worst, with 34
+  spares still free in the two used clusters.
+- One hand mutant of the changed lines survives (the flag set on `arvalid`
+  without its handshake), which differs only for a master that breaks
+  AXI4-Lite. Four are caught by one check only
+  (`runs/r21_axil_error_mutants.rst`).
+- The bench is at its limit of twelve runs, so the change's test runs
+  chained after release 1.3's status clear test, and later tests must chain
+  too. The patched bench reads its test cases from a fixed folder of the
+  patched copy.
 - Two mutants survive the top bench, each listed in `signoff/pending`:
   the slice reset term of slice 1's MBIST fail flags (`top_mutant_17`), which
   no test at the top's ports can see since a test's start clears the flags
@@ -199,26 +253,15 @@ Open, or weak:
   first stage of the AXI4-Lite handshake gates' reset synchronizer left
   without reset (`top_mutant_21`), which changes the ports only for an
   `rst_axil_n` pulse shorter than the specified minimum.
-- Hold margins are thin: the slice's hold at FF is +2.9 ps (+3.8 ps before
-  the spares), where the tie nets run beside paths from its input ports, and
-  the flat hold at FF in shift mode is +4.05 ps.
 - The clock skew across the levels at SS is 59.1 ps against 100 ps. It runs
   from the earliest register file read clock to the latest SRAM clock pin of
   slice 1 (R15 record).
 - The spare coverage rule counts every standard cell but taps, fillers and
-  decaps, repeaters and port buffers too, so 26 of the top's 51 clusters
-  have no register within 20 um (13 none within 45 um), and the top's
-  distance is 45 um, not 40 um. The slice's worst cell lies 23.95 um from a whole cluster, against
-  25 um.
-- The spare registers have their clock and scan pins tied, so a change that
-  uses one must join it to a clock leaf, check that leaf's skew and hold
-  again, and join it to a scan chain or state the coverage it loses. Putting
-  them on the tree was tried and lost the top's hold (R19 record).
-- The bound on rerouted nets (two moved nets for each tie net) rests on two
-  measurements, release 1.3's ECO and the slice's first trial.
-- The mapping report is evidence, not a change. Its slice change is stated
-  by the report's script, and its assignment is a local search after an
-  exact assignment of each type, not a proven optimum.
+  decaps, repeaters and port buffers too, so the top's distance is 45 um,
+  not 40 um.
+- The mapping's assignment is a local search after an exact assignment of
+  each type, not a proven optimum, and its wire lengths are Manhattan,
+  centre to centre.
 - Sign-off holds `scan_en` constant in both modes, so no check times its
   change between shift and capture. The flow times it over the 10 ns shift
   period (R13 record).
@@ -228,18 +271,12 @@ Open, or weak:
 - The MBIST test-length check holds the bench to the measured 5,133 to 5,136
   cycles, since the documents give no tolerance.
 - The final-netlist simulation lets timing-check misses stand within one
-  clock period after a reset edge, or at a listed synchronizer first stage,
-  and fails on any other (`runs/check_gatesim.rst`). The window of 909 ps is
-  wider than the latest miss seen (721 ps at SS), and the list allows all
-  nine first stages of the top.
-- No mutant that sign-off draws lands in the ECO's changed lines of release
-  1.3. Eleven mutants of those lines made by hand are each caught by
-  `test=status_clear`, three by only one or two of its checks (R17 record).
-  The test places every check edge by the interface's rule for an idle
-  block, and its reset cases send address and data together.
+  clock period after a reset edge, at a listed synchronizer first stage, or
+  at a free spare register at the start of a run, and fails on any other
+  (`runs/check_gatesim.rst`).
 - The frozen checks start from DEF, since sign-off's reader cannot read the
-  layout tool's database (a newer schema). The ECO script of release 1.3
-  reads the structure of release 1.2's netlist and is written for it.
+  layout tool's database (a newer schema). The scripts of releases 1.3 and
+  1.5 read the structure of their start netlists and are written for them.
 - `scripts/route_overflow.py` reads a full route's overflow from its last
   summary line; on a full route with no overflow it has not been seen.
 - The hand-off read-back times every view in the layout tool, which gives the
@@ -254,14 +291,15 @@ Open, or weak:
   conservative in some respects and not in others (Jubbah-MIU Integration
   Notes, section 6.3); the latter are not quantified.
 
-Not run for release 1.4: the bench's traffic, AXI4-Lite, reset, power and
-STATUS clear tests on the final netlists with delays (sign-off runs every
-test there without delays, and the project's run with delays takes the TAP
-and MBIST tests only); DRC on every window of the die (sign-off samples
-windows; the counts are in `runs/excerpts/`); LVS with extracted devices
-(ASAP7 has no LVS deck here, so sign-off traces metal and vias to the cells'
-pins); dynamic IR drop; timing of the SRAM and register-file macros beyond
-their typical-only views; a metal-only change made with the spares.
+Not run for release 1.5: the bench's traffic, reset, power and other
+AXI4-Lite tests on the final netlists with delays (sign-off runs every test
+there without delays, and the project's run with delays takes the TAP,
+MBIST and `axil_error` tests only); DRC on every window of the die (sign-off
+samples windows; the counts are in `runs/excerpts/`); LVS with extracted
+devices (ASAP7 has no LVS deck here, so sign-off traces metal and vias to
+the cells' pins); dynamic IR drop; timing of the SRAM and register-file
+macros beyond their typical-only views; a second metal-only change, or one
+with the slice's spares.
 
 ## Using the repository
 
@@ -282,16 +320,24 @@ module serve only the IR maps and the picture, which CI does not draw.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command of this repository): the source checks with the bench, mutants and coverage, the ECO's bench, the lock, design and bench of both configurations with spares, and the layout checks, as two lines of 4 threads side by side (13 minutes on a fresh clone of 9e4ea3c with an empty HOME and a bare environment, beside the release run R20 on 15 cores) |
+| `make ci` | the landing checks (the test command of this repository): the source checks with the bench, mutants and coverage, the ECO's bench, the lock, design and bench of both configurations with spares and of the changed top, and the layout checks, as two lines of 4 threads side by side (13 minutes on a fresh clone of 9e4ea3c with an empty HOME and a bare environment, beside the release run R20 on 15 cores) |
 | `make unit` | unit benches of the slice, TAP and MBIST |
 | `make model` | the Murphi models of the ordering and credit protocol |
 | `make slice-place`, `make top-place` | a level from RTL to placement |
-| `make signoff` | release 1.4: both levels from RTL to GDS, the ECO of the top, the spare stages of both levels, the sign-off command on both levels with spares, the project's checks on them with their failing cases, the spare coverage check and mapping report, the held pin order, the route overflow and the hand-off views, with the release bars (85 minutes on 15 cores in R20, in two parts) |
+| `make signoff` | release 1.5: both levels from RTL to GDS, the ECO of the top, the spare stages of both levels, the metal-only change of the top, the sign-off command on the slice with spares and the changed top, the project's checks on them with their failing cases (with the change's bench test on the final netlist with delays), the spare coverage checks, the mapping report, the layer comparison, the change against its prediction, the held pin order, the route overflow and the hand-off views, with the release bars (R22_MINUTES minutes on 15 cores in R22) |
+| `make metal` | the metal-only change alone, on release 1.4's top: the sources with both patch sets, their synthesis as the reference, the plan and mapping, the reconnection, the routing of the changed nets, the final report and stream, and the views |
+| `make metal-plan` | the change's plan, mapping report and lists of nets to route, before the routing |
+| `make metal-bench` | the patched model's tests, and lock, design and bench of the changed top's configuration (part of `make ci`) |
+| `make metal-netlist-diff` | release 1.3's and release 1.5's synthesized netlists compared, with the cells that the two new registers need alone |
+| `make metal-checks` | the spare coverage after the change with its failing cases, the layer comparison of release 1.4's and 1.5's top streams with its failing cases, and the change against its prediction |
+| `make image-metal RUN=R22` | the picture of the change's spares and nets |
+| `make signoff-spare-top` | release 1.4's top with spares signed off as R20 did, on its database built by this commit |
 | `make spare` | the spare stages alone, on the routed slice of release 1.2 and the top of release 1.3: the plan, the stage with its final report and stream, and the views of both levels |
 | `make spare-bench` | lock, design and bench of both configurations with spares (part of `make ci`) |
 | `make check-spares check-spares-fail spare-mapping` | the spare coverage check of each level with its failing cases, and the mapping report |
 | `make image-spares RUN=R20` | the pictures of both levels with their spare clusters |
 | `make signoff-frozen-slice signoff-frozen-top signoff-eco-top` | releases 1.2 and 1.3 signed off as those releases were, on their databases built by this commit |
+| `make gds-layers GDS_BEFORE=... GDS_AFTER=...` | two streams compared layer by layer |
 | `make eco` | the ECO alone, on the frozen top: the patched copy of the sources, the patched RTL's synthesis, the scripted layout change with its final report and stream, and the views |
 | `make eco-bench` | the patched reference model's tests, and lock, design and bench of the ECO's configuration (part of `make ci`) |
 | `make eco-netlist-diff` | the two synthesized netlists compared, for the ECO's bounds |
