@@ -23,6 +23,20 @@ LEVEL_FLOW   = $(MAKE) --no-print-directory -f flow/flow.mk
 
 all: ci
 
+# make handoff gives release 1.5's views: the slice with spares and the
+# top after its metal-only change. An earlier release names its own
+# databases on the command line.
+HANDOFF_SIGNOFF_miu_slice  ?= $(BUILD)/signoff/miu_slice_spare
+HANDOFF_SIGNOFF_jubbah_miu ?= $(BUILD)/signoff/jubbah_miu_metal
+HANDOFF_RESULTS_miu_slice  ?= $(BUILD)/miu_slice_spare/results/asap7/miu_slice/base
+HANDOFF_RESULTS_jubbah_miu ?= $(BUILD)/jubbah_miu_metal/results/asap7/jubbah_miu/base
+HANDOFF_VIEWS_miu_slice    ?= $(BUILD)/miu_slice_spare/views
+HANDOFF_VIEWS_jubbah_miu   ?= $(BUILD)/jubbah_miu_metal/views
+HANDOFF_SLICE_VIEWS        ?= $(MAKE) --no-print-directory spare-views-slice
+HANDOFF_TOP_VIEWS          ?= $(MAKE) --no-print-directory metal-views
+HANDOFF_ORIGIN_miu_slice   ?= release 1.4, the spare stage of flow/common/spare_cells.tcl on the release 1.2 database
+HANDOFF_ORIGIN_jubbah_miu  ?= release 1.5, the metal-only change of flow/jubbah_miu/metal_axil_error.tcl on the release 1.4 database (spares on release 1.3, the ECO of flow/jubbah_miu/eco_status_clear.tcl on release 1.2)
+
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/images.mk

@@ -35,12 +35,12 @@ handoff-libs = $(call kit-libs,$(SIGNOFF_CORNER_$(2)),$(TIMING_LIB_DIR)) $(HANDO
 HANDOFF_MACRO_LIBS_miu_slice  = $(filter %/fakeram_256x128.lib,$(MACRO_LIBS))
 HANDOFF_MACRO_LIBS_jubbah_miu = $(filter %/fakeregfile_128x64.lib,$(MACRO_LIBS))
 
-HANDOFF_SIGNOFF_miu_slice  = $(SLICE_SIGNOFF)
-HANDOFF_SIGNOFF_jubbah_miu = $(TOP_SIGNOFF)
-HANDOFF_RESULTS_miu_slice  = $(CHECKS_REPO)/build/miu_slice/results/asap7/miu_slice/base
-HANDOFF_RESULTS_jubbah_miu = $(CHECKS_REPO)/build/jubbah_miu/results/asap7/jubbah_miu/base
-HANDOFF_VIEWS_miu_slice    = $(CHECKS_REPO)/build/miu_slice/views
-HANDOFF_VIEWS_jubbah_miu   = $(CHECKS_REPO)/build/jubbah_miu/views
+HANDOFF_SIGNOFF_miu_slice  ?= $(SLICE_SIGNOFF)
+HANDOFF_SIGNOFF_jubbah_miu ?= $(TOP_SIGNOFF)
+HANDOFF_RESULTS_miu_slice  ?= $(CHECKS_REPO)/build/miu_slice/results/asap7/miu_slice/base
+HANDOFF_RESULTS_jubbah_miu ?= $(CHECKS_REPO)/build/jubbah_miu/results/asap7/jubbah_miu/base
+HANDOFF_VIEWS_miu_slice    ?= $(CHECKS_REPO)/build/miu_slice/views
+HANDOFF_VIEWS_jubbah_miu   ?= $(CHECKS_REPO)/build/jubbah_miu/views
 
 # Each level's views come from its flow. An ECO of the top gives its own
 # command, which builds them from the changed database.
@@ -184,7 +184,7 @@ endef
 # The pin table of the final DEF goes with the top's views, and the copy
 # in doc/ must be that same table.
 define handoff-pin-order
-	$(PIN_ORDER) --def $(TOP_RESULTS)/6_final.def --doc $(HANDOFF_DIR)/jubbah_miu/pin_order.rst
+	$(PIN_ORDER) --def $(HANDOFF_RESULTS_jubbah_miu)/6_final.def --doc $(HANDOFF_DIR)/jubbah_miu/pin_order.rst
 	cmp $(HANDOFF_DIR)/jubbah_miu/pin_order.rst $(PIN_ORDER_DOC) || \
 	    { echo "HANDOFF FAIL: $(PIN_ORDER_DOC) is not the table of the final DEF, run make pin-order-doc"; exit 1; }
 endef
