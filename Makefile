@@ -219,7 +219,7 @@ METAL_CHECKS = SLICE_SIGNOFF=$(SPARE_SLICE_SIGNOFF) TOP_SIGNOFF=$(METAL_SIGNOFF)
                SLICE_RESULTS=$(SPARE_RESULTS_miu_slice) TOP_RESULTS=$(METAL_RESULTS) \
                CHECKS_SOURCES=$(METAL_SOURCES) TOP_SIGNOFF_CONFIG=$(REPO)/$(METAL_CONFIG) \
                GATESIM_EXTRA_RUNS='$(METAL_GATESIM_RUNS)' \
-               FLAT_LEAF_REGISTERS="$$(awk '$$1 == "clock" { printf "%s ", $$2 }' $(METAL_REPORTS)/metal_changes.rpt)" \
+               FLAT_LEAF_CELLS="$$(awk '$$1 == "clock" { printf "%s ", $$2 }' $(METAL_REPORTS)/metal_changes.rpt)" \
                GDS_BEFORE=$(SPARE_RESULTS_jubbah_miu)/6_final.gds GDS_AFTER=$(METAL_RESULTS)/6_final.gds \
                GDS_LAYERS_OUT=$(METAL_HOME)/gds_layers.tsv \
                HANDOFF_RESULTS_miu_slice=$(SPARE_RESULTS_miu_slice) HANDOFF_VIEWS_miu_slice=$(SPARE_HOME_miu_slice)/views \
@@ -242,12 +242,13 @@ signoff:
 
 # The project's checks and the hand-off views of release 1.5, after both
 # sign-off runs
+RELEASE_CHECKS ?= checks checks-fail check-pin-order check-pin-order-fail route-overflow \
+                  check-spares check-spares-fail spare-mapping metal-checks
 .PHONY: release-checks
 release-checks:
 	$(LEVEL_FLOW) LEVEL=jubbah_miu check-macro-power check-macro-power-fail SIGNOFF_OUT=build/signoff/jubbah_miu_metal \
 	    SIGNOFF_CONFIG=$(METAL_CONFIG) BAD_POWER=$(BUILD)/flow_scratch/jubbah_miu_metal_instances_kit_power.tsv
-	$(MAKE) checks checks-fail check-pin-order check-pin-order-fail route-overflow \
-	    check-spares check-spares-fail spare-mapping metal-checks $(METAL_CHECKS)
+	$(MAKE) $(RELEASE_CHECKS) $(METAL_CHECKS)
 	$(LEVEL_FLOW) LEVEL=miu_slice gds-stamp-fail
 	$(MAKE) --no-print-directory release-handoff
 

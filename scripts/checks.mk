@@ -159,11 +159,13 @@ FLAT_TIMING = $(PYTHON) $(CHECKS_DIR)/flat_timing.py --tool '$(PNR_SCRIPT)' --sc
               --libs FF $(call kit-libs,FF,$(TIMING_LIB_DIR)) $(MACRO_LIBS)
 
 # A metal-only change names the registers that it put on existing clock
-# leaves, whose leaves are reported apart
-FLAT_LEAF_REGISTERS ?=
+# leaves, whose leaves are reported apart. The name differs from the
+# script's variable, since make hands a command-line variable to every
+# recipe, and the slice's runs must not look for them.
+FLAT_LEAF_CELLS ?=
 
 check-flat-timing: $(TIMING_LIBS)
-	FLAT_LEAF_REGISTERS='$(FLAT_LEAF_REGISTERS)' $(FLAT_TIMING) --top jubbah_miu --signoff $(TOP_SIGNOFF) --block miu_slice=$(SLICE_SIGNOFF) \
+	FLAT_LEAF_REGISTERS='$(FLAT_LEAF_CELLS)' $(FLAT_TIMING) --top jubbah_miu --signoff $(TOP_SIGNOFF) --block miu_slice=$(SLICE_SIGNOFF) \
 	    --mode func=$(CHECKS_REPO)/constraints/jubbah_miu_func.sdc \
 	    --mode shift=$(CHECKS_REPO)/constraints/jubbah_miu_shift.sdc \
 	    --skew-clocks func=clk+aclk,jtag_tck --skew-clocks shift=scan_clk,jtag_tck --out $(CHECKS_BUILD)/flat_timing
