@@ -968,16 +968,23 @@ MBIST length, idle to done            5,130 ``clk`` cycles        MBIST unit tes
 ``req_ready`` held low by one test    5,136 ``clk`` cycles        ``test=tap``
 ``cells``, slice                      10,796 at depth 4,          synthesis, run record R01 (depth 4)
                                       13,278 at depth 6
-``cells``, top's own logic            32,134, and 32,168 with     synthesis of the top, R10 to R18
-                                      the ECO's patch
+``cells``, top's own logic            32,134, 32,168 with the     synthesis of the top, R10 to R23
+                                      ECO's patch and 32,269 with
+                                      both patch sets
 slice outline                         128.736 x 128.790 um        fixed at RTL freeze
 top outline                           565.000 x 282.500 um        fixed at RTL freeze
 slice setup and hold slack            +42.8 ps and +3.1 ps        sign-off, R08
 top setup and hold slack              +80.3 ps and +8.7 ps        sign-off, R15 (release 1.2)
 top setup and hold slack, after the   +80.0 ps and +7.7 ps        sign-off, R18 (release 1.3)
 ECO
+top setup and hold slack, after the   +79.1 ps and +5.3 ps        sign-off, R23 (release 1.5)
+metal-only change
 flat setup and hold slack             +81.6 ps and +4.0 ps        project flat timing on R18
+flat setup and hold slack, release    +81.6 ps and +0.65 ps       project flat timing on R23
+1.5
 clock skew across the hierarchy       59.1 ps SS, 31.5 ps FF      project flat timing on R15 and R18
+clock skew across the hierarchy,      59.1 ps SS, 32.9 ps FF      project flat timing on R23
+release 1.5
 slice ``ir_drop_pct``                 0.205                       sign-off, R08
 top ``ir_drop_pct``                   1.35 VDD, 1.39 VSS          sign-off, R15 and R18
 ====================================  ==========================  ======================================
@@ -1326,8 +1333,8 @@ both.
 
 ``make metal-netlist-diff`` compares the synthesized netlists of release 1.3's
 and release 1.5's RTL. The flat netlist grows by 101 cells, two of them
-registers, but synthesis maps the whole top afresh, so about 700 cells change
-type far from the change. The cells that the change needs alone are the
+registers, but synthesis maps the whole top afresh, so far from the change
+745 cells of some types appear and 644 of others go. The cells that the change needs alone are the
 fan-in of the two new registers that serves nothing else: the two registers
 and six gates (``OA33x2``, ``AOI21x1``, two ``INVx1`` and two ``AO32x1``),
 with the read mux of bit 5 widened in shared logic. Rewritten for the spare
@@ -1380,7 +1387,7 @@ This is the cost that section 14.3 stated for a spare register. Each leaf
 gains one sink and is routed afresh on M2 and M3 (section 15.4), and the
 flat timing check reports each leaf's latency spread and the worst hold at
 its registers, given in the following table at FF (release 1.4 from its
-R20 database, release 1.5 from R22).
+R20 database, release 1.5 from R23).
 
 ========================  ========================  ========================
 Figure at FF              Release 1.4               Release 1.5
@@ -1445,7 +1452,7 @@ two spare registers are excepted, since they join the ``aclk`` tree.
 ``scripts/gds_layers.py`` compares release 1.4's top stream with release
 1.5's layer by layer (``make gds-layers``), each flattened with the slices
 merged. The layers that differ are the masks that the change respins, given
-in the following table from run R22, with the shapes of each layer in both
+in the following table from run R23, with the shapes of each layer in both
 streams and the polygons of their XOR.
 
 =======  =====  =============  =============  ============
@@ -1483,13 +1490,13 @@ later change can lower it with a branch router.
 ---------------------
 
 The change's figures are given in the following table, from the release run
-R22 (``make signoff`` on a clean clone), which gave SIGNOFF PASS for the
+R23 (``make signoff`` on a clean clone), which gave SIGNOFF PASS for the
 changed top with the release bars and the ``[frozen]`` table. The start
 column is release 1.4's top, as R20 signed it off. Setup is at SS, hold at
 the worst corner of both modes.
 
 =============================  ==============  ==============
-Figure                         Start (R20)     R22
+Figure                         Start (R20)     R23
 =============================  ==============  ==============
 ``cells_added``                                0
 ``cells_removed``, resized,                    0, 0, 0

@@ -33,7 +33,8 @@ R19    both        spares, PASS       +79.1 ps    0         +7.9 ps    0        
 R20    both        release PASS       +79.1 ps    0         +7.9 ps    0         0      159,613    53,938
 R21    top         metal change,      +79.1 ps    0         +5.3 ps    0         0      159,613    53,938
                    PASS
-R22    both        release PASS       +79.1 ps    0         +5.3 ps    0         0      159,613    53,938
+R22    both        checks stopped     +79.1 ps    0         +5.3 ps    0         0      159,613    53,938
+R23    both        release PASS       +79.1 ps    0         +5.3 ps    0         0      159,613    53,938
 =====  ==========  =================  ==========  ========  =========  ========  =====  =========  =======
 
 Area is the die area; cells are the placed or final count of the layout
@@ -67,10 +68,12 @@ none. R19 names the working runs of the spare stages, whose sign-off of both
 levels wrote the record, and R20 is make signoff on a clean clone with the
 release bars over both levels with spares. Their slice figures are +41.5 ps
 of setup and +2.9 ps of hold, with 616 cells added to R08's 22,273.
-R21 and R22 give the top after the metal-only change (release 1.5); its
+R21 to R23 give the top after the metal-only change (release 1.5); its
 overflow is that of the change's route, in which only the changed nets and
 the neighbours over the used spares are routed. R21 names the working runs
 of the change with the sign-off that wrote the record, and the hand mutants
-of its RTL patch (``r21_axil_error_mutants.rst``); R22 is make signoff on a
+of its RTL patch (``r21_axil_error_mutants.rst``). R22 is make signoff on a
 clean clone with the release bars over the slice with spares and the
-changed top. The slice's figures in R22 are R20's.
+changed top, which gave SIGNOFF PASS for both and stopped in the failing
+cases of the project's flat timing check; R23 is the same on the fixed
+commit. The slice's figures in R22 and R23 are R20's.

@@ -204,7 +204,7 @@ since none of them asserts ``rst_axil_n`` mid-run. With gate delays the
 outputs fall only after the reset synchronizer's asynchronous clear and the
 ready gate, so the release 1.5 bench samples them once the settling time of
 545 ps has passed, as its other output checks do. Both runs then
-passed. R22 printed:
+passed. R23 printed:
 
 ::
 

@@ -6,7 +6,7 @@ R21 made release 1.5's change, ``STATUS.axil_error`` and the ID revision
 0x0102, on the spares of release 1.4's routed top, in the development build
 (a build of release 1.4 equal to R20's), and signed it off there. It decided
 the routing method, the neighbours that give way, the layers and the
-``nets_rerouted`` bound. The figures of release 1.5 come from R22, which
+``nets_rerouted`` bound. The figures of release 1.5 come from R23, which
 repeats the stage on a clean clone.
 
 1 Plan and Mapping
@@ -120,11 +120,35 @@ checks), and the top's again with ``--record``, which wrote the row
 The figures of the recorded run are given in the following table, against
 R20's release 1.4 top.
 
-FIGURES
+===============================  ============  ============
+Figure                           R20 (1.4)     R21
+===============================  ============  ============
+verdict                          PASS          PASS
+``nets_rerouted``                197           78
+cells added, removed, resized,   1,428, 0, 0,  0, 0, 0, 0
+moved                            0
+setup slack, SS                  +79.1 ps      +79.1 ps
+hold slack, FF func              +8.7 ps       +8.7 ps
+hold slack, FF shift             +7.9 ps       +5.3 ps
+flat hold, FF shift              +4.05 ps      +0.65 ps
+power                            117.54 mW     117.55 mW
+wire length                      924,317 um    925,450 um
+DRC markers of stock classes     227,566       227,563
+===============================  ============  ============
+
+The worst hold at FF in shift mode is the path from ``axil_awaddr[6]`` to
+``write_word_q[4]``, on the ``aclk`` leaf that the change routes afresh with
+a branch to its spare register (Jubbah-MIU Specification, section 15.3). The
+project's checks ran on these databases: every one passed with its failing
+cases but the final-netlist run of ``test=axil_error`` with delays, which
+failed at both corners on a check of the frozen bench that samples the
+AXI4-Lite handshake outputs 1 ps after ``rst_axil_n`` falls, before the
+gates' delays have passed. The release 1.5 bench samples them after the
+settling time, and both runs then passed (``runs/check_gatesim.rst``,
+section 2.3).
 
 5 Not Checked Here
 ==================
 
-The project's checks and the hand-off ran on R21's databases as section 6
-of R22 lists; the release record is R22. Bench traffic tests other than the
-change's own did not run on the final netlist with delays.
+The release record is R23. Bench traffic tests other than the change's own
+did not run on the final netlist with delays.

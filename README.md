@@ -20,13 +20,16 @@ grey. `doc/images/jubbah_miu_routed.png` shows the metal of R08's top GDS.
 
 **Status: release 1.5, the slice with spares and the top after its
 metal-only change signed off.** Release 1.5 is the commit that carries this
-line. Its design, scripts and settings are those of commit RELEASE_COMMIT,
-apart from documents and pictures. On a clean clone of RELEASE_COMMIT, run
-R22 ran `make signoff` once, with the release bars and without a stop: it
-gave SIGNOFF PASS for the slice with spares and for the top after the
-change, passed every project check on the two databases and built every
-hand-off view, in R22_MINUTES minutes (`runs/r22_release_1_5.rst`). The
-figures below come from R22.
+line. Its design, scripts and settings are those of commit ff50be0,
+apart from documents and pictures. On a clean clone of ff50be0, run R23 ran
+`make signoff` once, with the release bars and without a stop: it gave
+SIGNOFF PASS for the slice with spares and for the top after the change,
+passed every project check on the two databases and built every hand-off
+view, in RUN_MINUTES minutes (`runs/r23_release_1_5.rst`). The figures
+below come from R23. A first attempt, R22 on commit 9907724, gave the same
+sign-off verdicts and figures and stopped in a failing case of the flat
+timing check, which read a variable meant for the top alone
+(`runs/r22_release_attempt.rst`).
 
 Release 1.5 makes the first metal-only change, on release 1.4's routed top
 (Jubbah-MIU Specification, section 15): `STATUS.axil_error` (bit 5), a
@@ -48,9 +51,9 @@ keeps ports, pins, pin order, outline, base layers, placement and clock tree
 (the two spare registers excepted), and the change's goals
 (`runs/r21_metal_development.rst`).
 
-![The metal-only change on the top, run R22](doc/images/jubbah_miu_metal.png)
+![The metal-only change on the top, run R23](doc/images/jubbah_miu_metal.png)
 
-The change in R22 (`make image-metal RUN=R22`), drawn by
+The change in R23 (`make image-metal RUN=R23`), drawn by
 `scripts/draw_metal.py`: the used spares of clusters 02 and 03 with the
 changed nets by layer and the neighbours that were routed again beside them,
 and the whole die with the clusters' state.
@@ -124,8 +127,8 @@ spares of release 1.4 change no RTL: `rtl/` is still that of cb00821.
 
 ## Targets and measured results
 
-Figures come from run R22, `make signoff` with the release bars on a clean
-clone of commit RELEASE_COMMIT (record `runs/r22_release_1_5.rst`), unless
+Figures come from run R23, `make signoff` with the release bars on a clean
+clone of commit ff50be0 (record `runs/r23_release_1_5.rst`), unless
 the last column names another run. The slice column is the slice with
 spares, and the top column the top after the metal-only change, which are
 the released ones. Setup is at SS 0.63 V 100 C with 5% OCV and 27 ps
@@ -192,11 +195,11 @@ Closed:
   nets over the used spares, with every other wire held; SIGNOFF PASS of the
   changed top with the release bars, the record and a `[frozen]` table that
   keeps the base layers, with no cell added, removed, resized or moved and
-  78 nets rerouted against a bound of 79 derived before the run (R22); the
+  78 nets rerouted against a bound of 79 derived before the run (R23); the
   layer comparison that names the 12 respun masks; the change compared with
   its prediction (`metal_compare.txt` of the change's build);
 - the project's own checks on the slice with spares and the changed top in
-  R22, each seen to fail on a bad input: flat timing and skew across the
+  R23, each seen to fail on a bad input: flat timing and skew across the
   levels with the used spare registers' leaves reported apart, scan shift
   through all 20 chains (the two used spare registers in them, the other
   spare registers outside), the SLVT share, IR maps of both rails at both
@@ -206,7 +209,7 @@ Closed:
   single MBIST faults, the fault walk over all 24 macros and the change's
   `test=axil_error` on the final netlists of both levels together, with
   delays at SS and FF (`runs/check_gatesim.rst`);
-- the findings of release 1.4: R22 is one uninterrupted `make signoff` on a
+- the findings of release 1.4: R23 is one uninterrupted `make signoff` on a
   clean clone, which checks the free disk first; every stream that the flow
   writes has fixed dates (`scripts/gds_stamp.py`), so a rebuild from the
   same inputs writes the same bytes; the register file's LEF copy is made by
@@ -320,17 +323,17 @@ module serve only the IR maps and the picture, which CI does not draw.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command of this repository): the source checks with the bench, mutants and coverage, the ECO's bench, the lock, design and bench of both configurations with spares and of the changed top, and the layout checks, as two lines of 4 threads side by side (13 minutes on a fresh clone of 9e4ea3c with an empty HOME and a bare environment, beside the release run R20 on 15 cores) |
+| `make ci` | the landing checks (the test command of this repository): the source checks with the bench, mutants and coverage, the ECO's bench, the lock, design and bench of both configurations with spares and of the changed top, and the layout checks, as two lines of 4 threads side by side (CI_MINUTES minutes on a fresh clone of CI_COMMIT with an empty HOME and a bare environment) |
 | `make unit` | unit benches of the slice, TAP and MBIST |
 | `make model` | the Murphi models of the ordering and credit protocol |
 | `make slice-place`, `make top-place` | a level from RTL to placement |
-| `make signoff` | release 1.5: both levels from RTL to GDS, the ECO of the top, the spare stages of both levels, the metal-only change of the top, the sign-off command on the slice with spares and the changed top, the project's checks on them with their failing cases (with the change's bench test on the final netlist with delays), the spare coverage checks, the mapping report, the layer comparison, the change against its prediction, the held pin order, the route overflow and the hand-off views, with the release bars (R22_MINUTES minutes on 15 cores in R22) |
+| `make signoff` | release 1.5: both levels from RTL to GDS, the ECO of the top, the spare stages of both levels, the metal-only change of the top, the sign-off command on the slice with spares and the changed top, the project's checks on them with their failing cases (with the change's bench test on the final netlist with delays), the spare coverage checks, the mapping report, the layer comparison, the change against its prediction, the held pin order, the route overflow and the hand-off views, with the release bars (RUN_MINUTES minutes on 15 cores in R23) |
 | `make metal` | the metal-only change alone, on release 1.4's top: the sources with both patch sets, their synthesis as the reference, the plan and mapping, the reconnection, the routing of the changed nets, the final report and stream, and the views |
 | `make metal-plan` | the change's plan, mapping report and lists of nets to route, before the routing |
 | `make metal-bench` | the patched model's tests, and lock, design and bench of the changed top's configuration (part of `make ci`) |
 | `make metal-netlist-diff` | release 1.3's and release 1.5's synthesized netlists compared, with the cells that the two new registers need alone |
 | `make metal-checks` | the spare coverage after the change with its failing cases, the layer comparison of release 1.4's and 1.5's top streams with its failing cases, and the change against its prediction |
-| `make image-metal RUN=R22` | the picture of the change's spares and nets |
+| `make image-metal RUN=R23` | the picture of the change's spares and nets |
 | `make signoff-spare-top` | release 1.4's top with spares signed off as R20 did, on its database built by this commit |
 | `make spare` | the spare stages alone, on the routed slice of release 1.2 and the top of release 1.3: the plan, the stage with its final report and stream, and the views of both levels |
 | `make spare-bench` | lock, design and bench of both configurations with spares (part of `make ci`) |
@@ -342,7 +345,7 @@ module serve only the IR maps and the picture, which CI does not draw.
 | `make eco-bench` | the patched reference model's tests, and lock, design and bench of the ECO's configuration (part of `make ci`) |
 | `make eco-netlist-diff` | the two synthesized netlists compared, for the ECO's bounds |
 | `make image-eco RUN=R18` | the picture of the ECO's cells on the top |
-| `make handoff` | the hand-off views of each level from its final database and sign-off run (in `make signoff`, both from the databases with spares), in `build/handoff/LEVEL/`: GDS (the top's with the slices merged), abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode, the IR map data of both rails and, for the top, the pin table, each read back by the tool that takes it and listed in `manifest.txt` (46 seconds after sign-off, plus 28 seconds the first time for the top's views) |
+| `make handoff` | the hand-off views of release 1.5 (the slice with spares and the top after its metal-only change) from their final databases and sign-off runs, in `build/handoff/LEVEL/`: GDS (the top's with the slices merged), abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, the SDC of each mode, the IR map data of both rails and, for the top, the pin table, each read back by the tool that takes it and listed in `manifest.txt` (46 seconds after sign-off, plus 28 seconds the first time for the top's views) |
 | `make pin-order-doc` | `doc/pin_order.rst` from the top's final DEF |
 
 The documents are in `doc/`: the specification, the interface, the pin order
