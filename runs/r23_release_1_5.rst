@@ -2,9 +2,9 @@
 R23 Release 1.5
 =================
 
-R23 is ``make signoff`` on a fresh clone of commit 9907724, into an empty
+R23 is ``make signoff`` on a fresh clone of commit ff50be0, into an empty
 build folder, with HOME set to an empty folder and no environment beyond
-PATH. It checked the free disk (71G against the 40G that the recipe asks),
+PATH. It checked the free disk (55G against the 40G that the recipe asks),
 rebuilt both levels of release 1.2, release 1.3's ECO of the top and the
 spare stages of release 1.4, made release 1.5's metal-only change on the
 top (Jubbah-MIU Specification, section 15; record R21), signed off the
@@ -16,7 +16,17 @@ uninterrupted run that ended with exit 0.
 1 Sign-Off
 ==========
 
-SIGNOFF_LINES
+Both levels gave SIGNOFF PASS with the release bars and the record
+compared, and the changed top its ``[frozen]`` table and goals:
+
+::
+
+    SIGNOFF PASS miu_slice_spare: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  frozen       8 of 8 items passed, 192 s
+            note: clock_tree: frozen.except allows 2 changes
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS jubbah_miu_metal: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 The full output of both runs is in ``runs/excerpts/miu_slice_spare_signoff.txt``
 and ``runs/excerpts/jubbah_miu_metal_signoff.txt``.
@@ -28,7 +38,11 @@ The stage's own lines, from the plan to the copy of the wiring:
 
 ::
 
-STAGE_LINES
+    MAPPING top-metal: 18 cells on 2 clusters, longest new wire 76.84 um (eco_error_next/B)
+    METAL APPLY: 18 spares used, 73 pins connected, 53 changed nets and 26 neighbours to route
+    METAL ROUTE: 54996 nets held as special wiring, 1221995 shapes
+    METAL ROUTE: 79 changed nets routed on M2 to M3
+    METAL FINISH: 79 nets' wiring copied (26 neighbours among them), 18 spares used, 1308 free
 
 The change against its prediction (``metal_compare.txt`` of the change's
 build):

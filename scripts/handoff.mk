@@ -230,6 +230,9 @@ handoff-fail:
 # ----------------------------------------------------------------------
 
 TOP_RESULTS    = $(HANDOFF_RESULTS_jubbah_miu)
+# The placed check reads the level flow's placement, which the later
+# stages of a release keep
+PLACED_TOP_RESULTS ?= $(CHECKS_REPO)/build/jubbah_miu/results/asap7/jubbah_miu/base
 PIN_ORDER      = $(PYTHON) $(CHECKS_DIR)/pin_order.py --order $(CHECKS_REPO)/flow/jubbah_miu/north_pin_order.txt \
                  --floorplan $(CHECKS_REPO)/flow/jubbah_miu/floorplan.py
 PIN_ORDER_DOC  = $(CHECKS_REPO)/doc/pin_order.rst
@@ -239,7 +242,7 @@ check-pin-order:
 	$(PIN_ORDER) --def $(TOP_RESULTS)/6_final.def
 
 check-pin-order-placed:
-	$(PIN_ORDER) --def $(TOP_RESULTS)/3_place.def
+	$(PIN_ORDER) --def $(PLACED_TOP_RESULTS)/3_place.def
 
 # The check must fail on a DEF in which the first two M5 pins of the
 # north edge have traded places.
@@ -258,7 +261,7 @@ check-pin-order-fail:
 	$(call pin-order-fail,$(TOP_RESULTS)/6_final.def)
 
 check-pin-order-placed-fail:
-	$(call pin-order-fail,$(TOP_RESULTS)/3_place.def)
+	$(call pin-order-fail,$(PLACED_TOP_RESULTS)/3_place.def)
 
 # The pin table of the document comes from the final DEF
 pin-order-doc:
