@@ -208,7 +208,15 @@ passed. R23 printed:
 
 ::
 
-   GATESIM_LINES
+   GATESIM PASS axil_error slow: BENCH PASS, 7861 cycles, delays at slow, 304 timing-check violations, 5 s
+   GATESIM PASS axil_error fast: BENCH PASS, 7861 cycles, delays at fast, 266 timing-check violations, 4 s
+   MISSES PASS: 5057 misses in 16 runs, 759 within a window after a reset edge, 10 at synchronizer first stages, 4288 at tied spare registers at the start
+
+The 72 misses after reset edges beyond R20's lie after the ``rst_axil_n``
+and ``rst_core_n`` edges that the change's test drives. At the spare
+registers the change's two runs add 536 misses at the start (R21's runs of
+that test alone), and the two used spare registers, now clocked, give none
+in the other runs, 480 more in all.
 
 3 Failing cases
 ===============

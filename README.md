@@ -25,7 +25,7 @@ apart from documents and pictures. On a clean clone of ff50be0, run R23 ran
 `make signoff` once, with the release bars and without a stop: it gave
 SIGNOFF PASS for the slice with spares and for the top after the change,
 passed every project check on the two databases and built every hand-off
-view, in RUN_MINUTES minutes (`runs/r23_release_1_5.rst`). The figures
+view, in 72 minutes (`runs/r23_release_1_5.rst`). The figures
 below come from R23. A first attempt, R22 on commit 9907724, gave the same
 sign-off verdicts and figures and stopped in a failing case of the flat
 timing check, which read a variable meant for the top alone
@@ -323,11 +323,11 @@ module serve only the IR maps and the picture, which CI does not draw.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command of this repository): the source checks with the bench, mutants and coverage, the ECO's bench, the lock, design and bench of both configurations with spares and of the changed top, and the layout checks, as two lines of 4 threads side by side (CI_MINUTES minutes on a fresh clone of CI_COMMIT with an empty HOME and a bare environment) |
+| `make ci` | the landing checks (the test command of this repository): the source checks with the bench, mutants and coverage, the ECO's bench, the lock, design and bench of both configurations with spares and of the changed top, and the layout checks, as two lines of 4 threads side by side (10 minutes on a fresh clone of 53d843c with an empty HOME and a bare environment) |
 | `make unit` | unit benches of the slice, TAP and MBIST |
 | `make model` | the Murphi models of the ordering and credit protocol |
 | `make slice-place`, `make top-place` | a level from RTL to placement |
-| `make signoff` | release 1.5: both levels from RTL to GDS, the ECO of the top, the spare stages of both levels, the metal-only change of the top, the sign-off command on the slice with spares and the changed top, the project's checks on them with their failing cases (with the change's bench test on the final netlist with delays), the spare coverage checks, the mapping report, the layer comparison, the change against its prediction, the held pin order, the route overflow and the hand-off views, with the release bars (RUN_MINUTES minutes on 15 cores in R23) |
+| `make signoff` | release 1.5: both levels from RTL to GDS, the ECO of the top, the spare stages of both levels, the metal-only change of the top, the sign-off command on the slice with spares and the changed top, the project's checks on them with their failing cases (with the change's bench test on the final netlist with delays), the spare coverage checks, the mapping report, the layer comparison, the change against its prediction, the held pin order, the route overflow and the hand-off views, with the release bars (72 minutes on 15 cores in R23) |
 | `make metal` | the metal-only change alone, on release 1.4's top: the sources with both patch sets, their synthesis as the reference, the plan and mapping, the reconnection, the routing of the changed nets, the final report and stream, and the views |
 | `make metal-plan` | the change's plan, mapping report and lists of nets to route, before the routing |
 | `make metal-bench` | the patched model's tests, and lock, design and bench of the changed top's configuration (part of `make ci`) |
