@@ -21,7 +21,9 @@ grey. `doc/images/jubbah_miu_routed.png` shows the metal of R08's top GDS.
 **Status: release 1.5, the slice with spares and the top after its
 metal-only change signed off.** Release 1.5 is the commit that carries this
 line. Its design, scripts and settings are those of commit ff50be0,
-apart from documents and pictures. On a clean clone of ff50be0, run R23 ran
+apart from documents, pictures and commit 53d843c, which points CI's placed
+pin-order check back to the flow's placement and is not part of
+`make signoff`. On a clean clone of ff50be0, run R23 ran
 `make signoff` once, with the release bars and without a stop: it gave
 SIGNOFF PASS for the slice with spares and for the top after the change,
 passed every project check on the two databases and built every hand-off
