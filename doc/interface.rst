@@ -190,21 +190,46 @@ with its id on ``wrc_id``. Completions come in the order in which the write
 descriptors were accepted. Between pulses ``wrc_id`` holds the last id, and
 it is 0 after a core reset. A completion comes after the transfer of the
 descriptor's last beat, once all its sectors have been issued toward the
-sub-banks, so that all later requests are ordered after it. The order between
-completions and read beats is free.
+sub-banks, so that all later requests are ordered after it. The sectors can
+still wait in the sub-bank queues after the completion, which matters only at
+a core reset (section 7.4). The order between completions and read beats is
+free.
 
 2.6 Latency, Throughput and Workloads
 -------------------------------------
 
 The read latency is the number of ``clk`` edges from the request transfer
 (edge 0) to the edge at which the cluster samples ``rd_valid`` = 1 with the
-first beat, with the block idle and ``rd_ready`` held at 1. The design gives
-12, and the limit is 13.
+first beat, with ``rd_ready`` held at 1. A read is without contention when
+the block is idle and its first beat puts at most one sector in each
+sub-bank and at most two in each slice. The design gives 12 for such a read,
+and the limit is 13. A first beat with more sectors in one sub-bank or slice
+takes longer.
 
 A throughput figure is the percentage of 64 B per cycle that a stream of
 back-to-back descriptors sustains, with the cluster always ready, from the
-first to the last sector moved. Unit-stride streams and 2D tiles in fine
-regions must reach at least 85%. The testbench prints the figures in the
+first to the last sector moved. A figure is taken over a stream of at least
+4,096 sectors in fine regions, in descriptors of a multiple of four sectors,
+with all reads, all writes, or reads and writes in turn. The following
+streams must reach at least 85%.
+
+1. Unit-stride streams from any base, in which each descriptor is one row
+   and starts where the one before it ended.
+2. Tiles 4 to 64 sectors wide and 4 to 16 rows high whose width, row pitch
+   and base are multiples of four sectors, with the pitch at least the
+   width.
+3. Tiles one or two sectors wide and 4 to 16 rows high at a power-of-two
+   pitch from 4 to 1,024 sectors, from a base aligned to four times the
+   pitch.
+
+Other streams can fall below 85%. A beat that puts three or four sectors in
+one slice takes two cycles, so tiles three sectors wide can fall to about
+67%. Tiles from a base that is not a multiple of four sectors can fall
+below 80%. A descriptor whose sector count is not a multiple of four ends in
+a partial beat (section 2.2), so a stream of five-sector descriptors reaches
+at most 62.5%.
+
+The testbench measures streams of its own and prints the figures in the
 following table.
 
 ===================================  =====================  ===================================
@@ -283,8 +308,10 @@ rules below.
    address is accepted, ``axil_arready`` stays low until the read data
    transfer.
 2. The write address and write data may come in either order or in one
-   cycle. The write takes effect and ``axil_bvalid`` rises only after both
-   are accepted.
+   cycle. The write takes effect at the first ``aclk`` edge after both are
+   accepted, and ``axil_bvalid`` rises at the next ``aclk`` edge.
+   ``axil_rvalid`` rises at the edge that accepts the read address, for
+   every address, with the registers as they stood before that edge.
 3. The register is selected by address bits 11 to 2. Bits 1 and 0 are
    ignored.
 4. A byte is written only where its ``axil_wstrb`` bit is 1.
@@ -298,9 +325,11 @@ rules below.
    after ``axil_bvalid`` rises for it. The response follows the register
    write by one ``aclk`` cycle, in which the block-mode vector is compiled.
 8. The order between a read and a write that are outstanding at the same
-   time is free. A read of a register that such a write changes returns the
-   old or the new value. The sticky STATUS flags are the exception, with the
-   exact outcomes that sections 4.4 and 4.5 give.
+   time is free. A read of a register that such a write changes, accepted
+   at or before the ``aclk`` edge at which ``axil_bvalid`` rises for the
+   write, returns the old or the new value, and one accepted later returns
+   the new value. The sticky STATUS flags are the exception, with the exact
+   outcomes that sections 4.4 and 4.5 give.
 
 4.2 Registers
 -------------
@@ -348,13 +377,18 @@ Bit   Field              Meaning                                                
 ====  =================  ==========================================================  ======================
 0     ``idle``           no descriptor queued or being walked, all credits home,     live
                          no beat in the reorder banks or the read output, and no
-                         write beat held
+                         write beat held, as the block stood two ``clk`` edges
+                         before the edge that accepts the read. With nothing
+                         owed to the cluster and no write beat held, every read
+                         accepted at the eighth ``clk`` edge after the last
+                         transfer on the cluster channels, or later, returns 1.
 1     ``alias``          two blocks of one 16 KB group have different modes          live, from BLOCK_MODE
 2     ``wr_last_error``  a write beat had a wrong ``wr_last`` (sticky)               ``rst_core_n``, a
                                                                                      write of 1
-3     ``mbist_busy``     a test is pending or running                                live
-4     ``mbist_done``     the last test has finished                                  ``jtag_trst_n``,
-                                                                                     start of a test
+3     ``mbist_busy``     a test is pending or running, as it stood one ``clk``       live
+                         edge before the edge that accepts the read
+4     ``mbist_done``     the last test has finished, as it stood one ``clk`` edge    ``jtag_trst_n``,
+                         before the edge that accepts the read                       start of a test
 5     ``axil_error``     an access to an unmapped address got SLVERR (sticky)        ``rst_axil_n``,
                                                                                      ``rst_core_n``, a
                                                                                      write of 1
@@ -724,7 +758,12 @@ accepted request not yet served     lost, with no read beat or           served.
                                     completion                           formed after the AXI domain enters
                                                                          reset are fine.
 write beat held or accepted         lost. Each sector of the write       written                              written
-                                    reaches memory or not.
+                                    reaches memory or not. A completed
+                                    write is in flight until its
+                                    sectors leave the sub-bank queues,
+                                    which a read of STATUS accepted
+                                    after the completion shows when it
+                                    returns ``idle`` = 1.
 read beats owed                     lost. None leaves after the first    sent                                 sent
                                     ``clk`` edge of the reset.
 completion owed                     lost                                 sent                                 sent
@@ -820,10 +859,14 @@ by a number of cycles that the interface leaves free.
 
 While ``rd_ready`` is low, ``rd_valid`` and the read payload hold. The block
 keeps issuing reads until all 128 reorder beats or all 16 read descriptor
-entries are in use. It then stops,
-later requests wait in order behind the first waiting read, and ``req_ready``
-falls once the descriptor queue is full. No data is lost, and writes issued
-before the stall still complete.
+entries are in use. An entry is freed when the last beat of its descriptor
+leaves the reorder banks for the first of the read port's two output
+registers, so with ``rd_ready`` low from an idle block 18 reads of one beat
+each are issued. The block then stops, later requests wait in order behind
+the first waiting read, and ``req_ready`` falls once the descriptor queue is
+full. No data is lost, and writes issued before the stall still complete.
+When ``rd_ready`` returns to 1, the held beats whose sectors have all
+arrived leave in consecutive cycles.
 
 8.6 Shared Resources inside the Block
 -------------------------------------

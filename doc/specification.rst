@@ -16,9 +16,12 @@ The cluster sends 2D tensor descriptors on a request channel and write data on
 a 512-bit channel, and it takes read data back on a 512-bit channel in tensor
 order. Software programs an eight-region range table over AXI4-Lite. The table
 selects fine, XOR-hashed sector striping or coarse 4 KB striping for each
-region. Unit-stride streams and 2D tiles in fine regions sustain at least 85%
-of the peak. The ports, registers and the rules seen at them are given in
-Jubbah-MIU Interface.
+region. In fine regions, unit-stride streams, tiles whose width, row pitch
+and base are multiples of four sectors, and tiles one or two sectors wide at
+a power-of-two pitch from a base aligned to four times the pitch sustain at
+least 85% of the peak. Tiles of other shapes and bases can fall lower. The
+ports, registers and the rules seen at them, with the exact class of
+streams, are given in Jubbah-MIU Interface.
 
 1.1 Levels and Units
 --------------------
@@ -269,9 +272,11 @@ many times the ten edges between allocation, when the expander forms the
 beat (edge 1), and release, when it enters the read port register (edge 11).
 The read port also keeps the id and the lanes of the last beat for
 ``READ_DESCRIPTORS`` = 16 read descriptors in flight, and the expander starts
-a read descriptor only when one of these entries is free. The reorder beats
-and the descriptor entries therefore limit throughput only while the cluster
-holds ``rd_ready`` low.
+a read descriptor only when one of these entries is free. An entry is freed
+when the last beat of its descriptor leaves the reorder banks for the first
+of the read port's two output registers (the stage register and the port
+register). The reorder beats and the descriptor entries therefore limit
+throughput only while the cluster holds ``rd_ready`` low.
 
 4.3 Sub-bank Credit Loop
 ------------------------
@@ -476,7 +481,9 @@ The following table states what each reset alone does in each domain.
      - TAP and MBIST
    * - ``rst_core_n``
      - Cleared. Requests, beats, reads and completions in flight are lost.
-       A write in flight reaches memory for some sectors and not others.
+       A write in flight reaches memory for some sectors and not others, and
+       a completed write is in flight until its sectors leave the sub-bank
+       queues.
        Memory contents are kept.
      - Cleared. The region table and the default mode return to 0, so all
        blocks are fine. An AXI response that is owed is not sent.
@@ -944,11 +951,12 @@ flat timing                     met across the hierarchy at all corners    proje
                                 and modes
 ==============================  =========================================  ==============================================
 
-The bench figures, which sign-off reports with the prefix ``bench_``, and the
-power workload are defined in Jubbah-MIU Interface, section 2.6. The cell
-ceilings are twice the
-estimates, and the size is held to the estimates by the sizing parameter and
-by the project's own count (Jubbah-MIU Design Review, finding R10).
+The bench figures, which sign-off reports with the prefix ``bench_``, the
+streams that the throughput limit covers, the reads that count as without
+contention, and the power workload are defined in Jubbah-MIU Interface,
+section 2.6. The cell ceilings are twice the estimates, and the size is held
+to the estimates by the sizing parameter and by the project's own count
+(Jubbah-MIU Design Review, finding R10).
 
 12.1 Measured Figures
 ---------------------

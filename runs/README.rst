@@ -77,3 +77,8 @@ clean clone with the release bars over the slice with spares and the
 changed top, which gave SIGNOFF PASS for both and stopped in the failing
 cases of the project's flat timing check; R23 is the same on the fixed
 commit. The slice's figures in R22 and R23 are R20's.
+
+The RTL measurements on which Jubbah-MIU Interface states the streams of the
+throughput limit, the reads without contention, the STATUS ages and the
+AXI4-Lite response edges are in ``interface_measurements_release_1_5.rst``.
+They are simulations of release 1.5's RTL and no layout run.

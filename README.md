@@ -258,6 +258,15 @@ Open, or weak:
   first stage of the AXI4-Lite handshake gates' reset synchronizer left
   without reset (`top_mutant_21`), which changes the ports only for an
   `rst_axil_n` pulse shorter than the specified minimum.
+- The throughput limit of 85% holds for the class of streams that
+  Jubbah-MIU Interface, section 2.6, names: unit-stride streams, tiles whose
+  width, row pitch and base are multiples of four sectors, and tiles one or
+  two sectors wide at a power-of-two pitch from an aligned base. Tiles three
+  sectors wide fall to 67%, and read streams of tiles from a base that is
+  not a multiple of four sectors to 78%, so the requirements' 2D tiles are
+  met only for that class (RTL measurements of release 1.5,
+  `runs/interface_measurements_release_1_5.rst`). The bench's
+  `test=tile_2d` reads and writes in turn, and prints 99%.
 - The clock skew across the levels at SS is 59.1 ps against 100 ps. It runs
   from the earliest register file read clock to the latest SRAM clock pin of
   slice 1 (R15 record).
