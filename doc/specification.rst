@@ -966,36 +966,32 @@ that gave each. The testbench runs are named by their ``test=`` argument and
 ran on the RTL of commit e6a1038. The bench figures were measured again on the
 RTL of commit cb00821 and did not change.
 
-====================================  ==========================  ======================================
-Figure                                Measured                    Run
-====================================  ==========================  ======================================
-``bench_read_latency_cycles``         12                          ``test=unit_stride``, R08
-``bench_unit_stride_pct``             99                          ``test=unit_stride``, R08
-``bench_tile_2d_pct``                 99                          ``test=tile_2d``, R08
-MBIST length, idle to done            5,130 ``clk`` cycles        MBIST unit testbench
-``req_ready`` held low by one test    5,136 ``clk`` cycles        ``test=tap``
-``cells``, slice                      10,796 at depth 4,          synthesis, run record R01 (depth 4)
-                                      13,278 at depth 6
-``cells``, top's own logic            32,134, 32,168 with the     synthesis of the top, R10 to R23
-                                      ECO's patch and 32,269 with
-                                      both patch sets
-slice outline                         128.736 x 128.790 um        fixed at RTL freeze
-top outline                           565.000 x 282.500 um        fixed at RTL freeze
-slice setup and hold slack            +42.8 ps and +3.1 ps        sign-off, R08
-top setup and hold slack              +80.3 ps and +8.7 ps        sign-off, R15 (release 1.2)
-top setup and hold slack, after the   +80.0 ps and +7.7 ps        sign-off, R18 (release 1.3)
-ECO
-top setup and hold slack, after the   +79.1 ps and +5.3 ps        sign-off, R23 (release 1.5)
-metal-only change
-flat setup and hold slack             +81.6 ps and +4.0 ps        project flat timing on R18
-flat setup and hold slack, release    +81.6 ps and +0.65 ps       project flat timing on R23
-1.5
-clock skew across the hierarchy       59.1 ps SS, 31.5 ps FF      project flat timing on R15 and R18
-clock skew across the hierarchy,      59.1 ps SS, 32.9 ps FF      project flat timing on R23
-release 1.5
-slice ``ir_drop_pct``                 0.205                       sign-off, R08
-top ``ir_drop_pct``                   1.35 VDD, 1.39 VSS          sign-off, R15 and R18
-====================================  ==========================  ======================================
+======================================================  ==============================  ======================================
+Figure                                                  Measured                        Run
+======================================================  ==============================  ======================================
+``bench_read_latency_cycles``                           12                              ``test=unit_stride``, R08
+``bench_unit_stride_pct``                               99                              ``test=unit_stride``, R08
+``bench_tile_2d_pct``                                   99                              ``test=tile_2d``, R08
+MBIST length, idle to done                              5,130 ``clk`` cycles            MBIST unit testbench
+``req_ready`` held low by one test                      5,136 ``clk`` cycles            ``test=tap``
+``cells``, slice                                        10,796 at depth 4,              synthesis, run record R01 (depth 4)
+                                                        13,278 at depth 6
+``cells``, top's own logic                              32,134, 32,168 with the ECO's   synthesis of the top, R10 to R23
+                                                        patch and 32,269 with both
+                                                        patch sets
+slice outline                                           128.736 x 128.790 um            fixed at RTL freeze
+top outline                                             565.000 x 282.500 um            fixed at RTL freeze
+slice setup and hold slack                              +42.8 ps and +3.1 ps            sign-off, R08
+top setup and hold slack                                +80.3 ps and +8.7 ps            sign-off, R15 (release 1.2)
+top setup and hold slack, after the ECO                 +80.0 ps and +7.7 ps            sign-off, R18 (release 1.3)
+top setup and hold slack, after the metal-only change   +79.1 ps and +5.3 ps            sign-off, R23 (release 1.5)
+flat setup and hold slack                               +81.6 ps and +4.0 ps            project flat timing on R18
+flat setup and hold slack, release 1.5                  +81.6 ps and +0.65 ps           project flat timing on R23
+clock skew across the hierarchy                         59.1 ps SS, 31.5 ps FF          project flat timing on R15 and R18
+clock skew across the hierarchy, release 1.5            59.1 ps SS, 32.9 ps FF          project flat timing on R23
+slice ``ir_drop_pct``                                   0.205                           sign-off, R08
+top ``ir_drop_pct``                                     1.35 VDD, 1.39 VSS              sign-off, R15 and R18
+======================================================  ==============================  ======================================
 
 13 ECO of Release 1.3
 =====================
