@@ -19,8 +19,11 @@ density under the north edge where the 1,102 cluster pins pull it, the eight
 grey. `doc/images/jubbah_miu_routed.png` shows the metal of R08's top GDS.
 
 **Status: release 1.5, the slice with spares and the top after its
-metal-only change signed off.** Release 1.5 is the commit that carries this
-line. Its design, scripts and settings are those of commit ff50be0,
+metal-only change signed off.** Release 1.5 is commit b574321. The
+commits after it change documents only (Jubbah-MIU Interface and
+Specification, a run record of RTL measurements, this file) and copy the
+locked limits of a 1.2 GHz speed grade, which no configuration includes
+yet. Release 1.5's design, scripts and settings are those of commit ff50be0,
 apart from documents, pictures and commit 53d843c, which points CI's placed
 pin-order check back to the flow's placement and is not part of
 `make signoff`. On a clean clone of ff50be0, run R23 ran
