@@ -19,7 +19,8 @@ selects fine, XOR-hashed sector striping or coarse 4 KB striping for each
 region. In fine regions, unit-stride streams, tiles whose width, row pitch
 and base are multiples of four sectors, and tiles one or two sectors wide at
 a power-of-two pitch from a base aligned to four times the pitch sustain at
-least 85% of the peak. Tiles of other shapes and bases can fall lower. The
+least 85% of the peak. Other tiles can fall lower, so the requirements' 85%
+for 2D tiles is not met for them (section 12.1 gives the figures). The
 ports, registers and the rules seen at them, with the exact class of
 streams, are given in Jubbah-MIU Interface.
 
@@ -954,9 +955,11 @@ flat timing                     met across the hierarchy at all corners    proje
 The bench figures, which sign-off reports with the prefix ``bench_``, the
 streams that the throughput limit covers, the reads that count as without
 contention, and the power workload are defined in Jubbah-MIU Interface,
-section 2.6. The cell ceilings are twice the estimates, and the size is held
-to the estimates by the sizing parameter and by the project's own count
-(Jubbah-MIU Design Review, finding R10).
+section 2.6. The requirements' 85% for 2D tiles is met only for the tiles
+named there, and section 12.1 gives the figures of other tiles. The cell
+ceilings are twice the estimates, and the size is held to the estimates by
+the sizing parameter and by the project's own count (Jubbah-MIU Design
+Review, finding R10).
 
 12.1 Measured Figures
 ---------------------
@@ -972,6 +975,12 @@ Figure                                                  Measured                
 ``bench_read_latency_cycles``                           12                              ``test=unit_stride``, R08
 ``bench_unit_stride_pct``                               99                              ``test=unit_stride``, R08
 ``bench_tile_2d_pct``                                   99                              ``test=tile_2d``, R08
+2D tiles of Jubbah-MIU Interface, section 2.6           89.5% worst                     Port measurements on the RTL of
+                                                                                        release 1.5, section 1
+other 2D tiles, not meeting 85%                         78.2% in reads from a base      as above
+                                                        not a multiple of four
+                                                        sectors, 66.7% for tiles three
+                                                        sectors wide
 MBIST length, idle to done                              5,130 ``clk`` cycles            MBIST unit testbench
 ``req_ready`` held low by one test                      5,136 ``clk`` cycles            ``test=tap``
 ``cells``, slice                                        10,796 at depth 4,              synthesis, run record R01 (depth 4)

@@ -19,8 +19,10 @@ density under the north edge where the 1,102 cluster pins pull it, the eight
 grey. `doc/images/jubbah_miu_routed.png` shows the metal of R08's top GDS.
 
 **Status: release 1.5, the slice with spares and the top after its
-metal-only change signed off.** Release 1.5 is commit b574321. The
-commits after it change documents only (Jubbah-MIU Interface and
+metal-only change signed off.** One requirement is not met in full: 2D
+tile throughput reaches 85% only for the tiles that Jubbah-MIU Interface,
+section 2.6, names (table of targets below). Release 1.5 is commit
+b574321. The commits after it change documents only (Jubbah-MIU Interface and
 Specification, a run record of RTL measurements, this file) and copy the
 locked limits of a 1.2 GHz speed grade, which no configuration includes
 yet. Release 1.5's design, scripts and settings are those of commit ff50be0,
@@ -153,7 +155,7 @@ uncertainty, hold at SS and FF with 8 ps.
 | Channels | <= 12 um | | 10 um | R04 |
 | Routing layers | slice M6, top M7, M8 and M9 power | M6 | M7, M8 and M9 power | sign-off routing |
 | Unit-stride throughput | >= 85% | | 99% | bench `test=unit_stride` |
-| 2D tile throughput | >= 85% | | 99% | bench `test=tile_2d` |
+| 2D tile throughput | >= 85% | | Met for the tiles of Jubbah-MIU Interface, section 2.6: 89.5% worst. **Not met for other tiles:** 78.2% in reads of tiles from a base that is not a multiple of four sectors, 66.7% for tiles three sectors wide. The bench's tile streams, reads and writes in turn: 99% | RTL measurements of release 1.5 (`runs/interface_measurements_release_1_5.rst`, section 1); bench `test=tile_2d` |
 | Read latency | <= 13 cycles | | 12 | bench `test=unit_stride` |
 | Lines and branches covered | 90% | 100%, 100% | 100%, 99.6% (444 of 446) | sign-off coverage |
 | Mutants caught (all, control) | 85%, 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
@@ -261,15 +263,13 @@ Open, or weak:
   first stage of the AXI4-Lite handshake gates' reset synchronizer left
   without reset (`top_mutant_21`), which changes the ports only for an
   `rst_axil_n` pulse shorter than the specified minimum.
-- The throughput limit of 85% holds for the class of streams that
-  Jubbah-MIU Interface, section 2.6, names: unit-stride streams, tiles whose
-  width, row pitch and base are multiples of four sectors, and tiles one or
-  two sectors wide at a power-of-two pitch from an aligned base. Tiles three
-  sectors wide fall to 67%, and read streams of tiles from a base that is
-  not a multiple of four sectors to 78%, so the requirements' 2D tiles are
-  met only for that class (RTL measurements of release 1.5,
-  `runs/interface_measurements_release_1_5.rst`). The bench's
-  `test=tile_2d` reads and writes in turn, and prints 99%.
+- The requirements' 85% for 2D tiles is not met outside the class of tiles
+  that Jubbah-MIU Interface, section 2.6, names; the figures are in the row
+  "2D tile throughput" of the table of targets. The bench's `test=tile_2d`
+  reads and writes in turn, and its tiles are four or more sectors wide or
+  one wide, so it does not show the miss, which appears in read streams and
+  in tiles of other widths. The harnesses of the RTL measurements are not
+  committed, so `make` cannot rebuild their figures.
 - The clock skew across the levels at SS is 59.1 ps against 100 ps. It runs
   from the earliest register file read clock to the latest SRAM clock pin of
   slice 1 (R15 record).
